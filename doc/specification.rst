@@ -1,0 +1,705 @@
+=====================================
+Ternion-RUD specification
+=====================================
+
+Ternion-RUD demaps the resource units (RUs) of a 2x2, 320 MHz Wi-Fi 7 station
+receiver. It takes FFT tones for two receive chains and four 80 MHz
+subblocks, buffers each symbol, reads the tones back in inverse LDPC
+tone-mapper order, removes common phase error and sampling-drift slope with
+corrections from two pilot tracking loops, and hands four lanes of two tones
+per cycle, both chains in each lane, to the equalizer. The kit is ASAP7 and
+the core clock is 900 MHz at the SS corner (0.63 V, 100 C).
+
+The block is built as one top, ``ternion_rud``, that places eight copies of
+one hardened partition, ``rud_partition``. Ports, registers and bus rules are
+in the interface specification (doc/interface.rst). This document fixes the
+function, the arithmetic that the reference model (model/) follows bit for
+bit, the pipeline, the clocking, the floorplan and the budgets.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned cells
+     - Routing layers
+   * - Partition
+     - ``rud_partition``
+     - 8 placements of one master
+     - 27,000
+     - M1 to M6
+   * - Top
+     - ``ternion_rud``
+     - 1
+     - 18,000 own cells
+     - M1 to M7
+
+The partition instances are ``u_chain0_sub0`` to ``u_chain0_sub3`` in the
+north row (orientation R0) and ``u_chain1_sub0`` to ``u_chain1_sub3`` in the
+south row (MX), subblock 0 at the west end. The partition index
+``p = 4*chain + subblock`` orders every per-partition vector at the top.
+
+The parameter ``SINE_DEPTH`` sets the entries of each quarter-wave sine
+table (128, 256 or 512). It changes phase resolution only, never throughput
+or latency. Its setting and the measured cell counts are recorded under
+`Size`_.
+
+Data flow
+=========
+
+Each partition receives one stream of 1,024 tones per OFDM symbol (one
+receive chain, one 80 MHz subblock), keeps the tones that belong to this
+station's RU, and writes them into one of two buffer slots. When every active
+stream has delivered a complete symbol, the top sends ``sym_start`` to all
+eight partitions in the same cycle. Each partition then reads its 16 pilots,
+correlates them with the channel estimates, and sends two sums to the top.
+The top adds the sums of all partitions, runs the phase and slope loops, and
+returns one phase and one slope correction to every partition. Meanwhile the
+partition has started reading data tones in inverse tone-mapper order. It
+rotates each tone by the corrections and sends two tones a cycle to the top,
+which merges the two chains of each subblock into one equalizer lane.
+
+Tone plan
+=========
+
+Tones are numbered within a subblock by the tone index ``i = s + 512``, where
+``s`` is the subcarrier of the 80 MHz subblock (-512 to 511). The index of a
+tone within the 320 MHz channel is ``k = i + 1024*b - 2048`` for subblock
+``b``, so that ``k`` runs from -2048 to 2047 with the channel centre at 0.
+
+The subblock follows the structure of the 80 MHz tone plan of IEEE Std
+802.11be, clause "Resource unit, guard and DC subcarriers": four 242-tone
+blocks, and a 996-tone RU that spans the subblock less five DC tones. The
+positions below are the design's own, regular form of that plan. They were
+not compared with the standard's tables tone by tone, and that comparison is
+an open item of the interface to the FFT and the channel estimator.
+
+242-tone blocks
+---------------
+
+Block ``q`` (0 to 3) starts at tone index ``B[q]`` = 12, 259, 524 and 771
+(subcarriers -500, -253, 12 and 259) and spans 242 tones. Offsets ``o``
+below count from ``B[q]``.
+
+.. list-table:: RUs within one 242-tone block
+   :header-rows: 1
+
+   * - RU
+     - Local index
+     - Tones (offsets)
+     - Pilots (offsets)
+   * - RU26
+     - 0 to 8
+     - ``r .. r+25`` with ``r`` = 1, 27, 53, 79, 108, 137, 163, 189, 215
+     - ``r+5``, ``r+19``
+   * - RU52
+     - 0 to 3
+     - the RU26 pairs (0,1), (2,3), (5,6), (7,8)
+     - both RU26s' pilots
+   * - RU106
+     - 0
+     - 0 .. 105
+     - 6, 32, 58, 84
+   * - RU106
+     - 1
+     - 136 .. 241
+     - 156, 182, 208, 234
+   * - RU242
+     - 0
+     - 0 .. 241
+     - the eight pilots of both RU106s
+   * - MRU52+26
+     - 0
+     - RU52 1 and RU26 4
+     - their six pilots
+   * - MRU52+26
+     - 1
+     - RU26 4 and RU52 2
+     - their six pilots
+   * - MRU106+26
+     - 0
+     - RU106 0 and RU26 4
+     - their six pilots
+   * - MRU106+26
+     - 1
+     - RU26 4 and RU106 1
+     - their six pilots
+
+Larger RUs
+----------
+
+- RU484 ``h`` (0 or 1) within a subblock is blocks ``2h`` and ``2h+1``, 16
+  pilots.
+- RU996 is tone indices 12 to 509 and 515 to 1012 (subcarriers -500 to -3
+  and 3 to 500). Its 16 pilots are at subcarriers +-24, +-92, +-158, +-226,
+  +-266, +-334, +-400 and +-468.
+- MRU484+242 is the three blocks other than block ``q``. It has 24 pilots.
+  Only the 16 of its complete 484-tone half are correlated, and the 8 of the
+  lone 242-tone block are neither data nor correlated.
+- RUs of 2x996 and 4x996 tones are RU996 in each of their subblocks.
+  Puncturing removes 242-tone blocks from them, which gives the large MRUs
+  (996+484, 996+484+242, 2x996+484, 3x996, 3x996+484) as combinations of
+  RU996, MRU484+242, RU484 and RU242 per subblock.
+
+Data tones and LDPC tone mapping
+--------------------------------
+
+The data tones of an RU within one subblock are its tones less its pilots,
+numbered ``d`` = 0 to ``N_SD - 1`` in ascending tone order. The partition
+demaps them with the LDPC tone mapper of IEEE Std 802.11be, clause "LDPC tone
+mapper": with ``R = N_SD / D_TM`` rows, LDPC position ``n`` carries data tone
+``t(n) = D_TM * (n mod R) + floor(n / R)``. Under dual-carrier modulation
+(DCM) the mapper covers the lower half, ``R = (N_SD/2) / D_TM``, and data
+tone ``t(n) + N_SD/2`` is the DCM partner of ``t(n)``.
+
+.. list-table:: Per-subblock RU parameters
+   :header-rows: 1
+
+   * - RU
+     - N_SD
+     - D_TM
+     - D_TM with DCM
+     - Pilots (correlated)
+   * - RU26
+     - 24
+     - 1
+     - 1
+     - 2
+   * - RU52
+     - 48
+     - 3
+     - 1
+     - 4
+   * - RU106
+     - 102
+     - 6
+     - 3
+     - 4
+   * - RU242
+     - 234
+     - 9
+     - 9
+     - 8
+   * - RU484
+     - 468
+     - 12
+     - 9
+     - 16
+   * - RU996
+     - 980
+     - 20
+     - 14
+     - 16
+   * - MRU52+26
+     - 72
+     - 3
+     - 1
+     - 6
+   * - MRU106+26
+     - 126
+     - 6
+     - 3
+     - 6
+   * - MRU484+242
+     - 702
+     - 9
+     - 9
+     - 24 (16)
+
+The RU values follow the standard's table of LDPC tone-mapping distances.
+The three MRU values are the design's choice, each a divisor of its
+``N_SD`` (and of ``N_SD/2``); they were not compared with the standard.
+
+Pilot values
+------------
+
+Correlated pilots are numbered ``c`` = 0 to 15 in ascending tone order. In
+data symbol ``n`` of a packet (``n`` = 0 for the first), pilot ``c`` carries
+``P = p[(n + z) mod 127] * PSI[(c + n) mod 8]``, where ``z`` is the
+pilot-sequence offset from the signaling field, ``PSI`` = (1, 1, 1, -1, -1,
+1, 1, 1), and ``p`` is the pilot polarity sequence of IEEE Std 802.11,
+clause "Pilot subcarriers": the output of the scrambler ``x^7 + x^4 + 1``
+started in the all-ones state, with 0 read as +1 and 1 as -1 (``p[0]`` to
+``p[3]`` are +1 and ``p[4]`` is -1). ``n`` counts every data symbol of the
+packet, whether it was read or dropped.
+
+Symbols and slots
+=================
+
+Every stream delivers symbols of exactly 1,024 tones in ascending tone
+order, at most one tone a cycle, with gaps allowed and no back-pressure.
+The top's sequencer sits at the west input stage, where it sees all eight
+streams, and names the slot of each symbol.
+
+- Symbol ``m`` of a packet goes to slot ``m mod 2`` in every partition. The
+  slot travels with ``fft_sop`` as ``fft_slot`` and with ``sym_start`` and
+  ``sym_drop`` as ``sym_slot``.
+- A symbol is complete when every active stream has delivered all 1,024
+  tones after its ``fft_sop``. The sequencer then sends ``sym_start`` with
+  the slot, one cycle behind the last tone, down the same pipeline as the
+  tones, so every partition starts reading in the same cycle.
+- A symbol is dropped in every partition, with ``sym_drop`` and a sticky
+  status bit, when a stream cuts it short (a new ``fft_sop`` before 1,024
+  tones), when a stream lacks its ``fft_sop`` (a tone arrives on a stream
+  that is between symbols), or when the last active stream's last tone comes
+  more than 256 cycles after the first active stream's last tone.
+  ``sym_drop`` is sent at the cycle the fault is seen. A partition that is
+  still writing the dropped slot ignores the symbol's remaining tones. Tones
+  of a stream that lacks its ``fft_sop`` are not forwarded.
+- Symbols are started or dropped exactly once each, in order. ``sym_first``
+  marks the first data symbol of a packet, started or dropped.
+- The active streams are those of partitions whose RU descriptor is active.
+  Other streams are ignored.
+- ``sig_done`` starts a packet: it clears the sequencer's symbol count and
+  stream states, so a symbol that was being collected is abandoned without a
+  drop.
+
+Partition
+=========
+
+Configuration and descriptors
+-----------------------------
+
+The configuration bus writes the staging registers of the RU descriptor
+(interface specification, partition configuration map). At every
+``fft_sop`` the partition copies the staging registers into its write
+descriptor, so a descriptor written before a symbol's first tone applies to
+the whole of that symbol, writing and reading. While it writes a symbol the
+partition records, in the slot's own state, what the read side needs: the
+active and DCM bits, ``N_SD``, ``D_TM``, ``R``, ``z``, the number of
+correlated pilots, their tone indices, and the breakpoint table described
+below. The gather, correlator and rotators use the state of the slot that
+they read.
+
+Write side
+----------
+
+Tones arrive in ascending tone index. A tone belongs to the RU if it lies in
+one of the descriptor's segments. A tone of the RU that equals a listed
+pilot position is a pilot; it is correlated if its bit in the pilot use mask
+is set, and it is then stored as pilot ``c``. Every other tone of the RU is
+data tone ``d``.
+
+- Data word ``w = floor(d/2)`` holds tones ``2w`` (bits 31:0) and ``2w+1``
+  (bits 63:32). The partition writes a word when its second tone arrives.
+- Without DCM, word ``w`` is in bank ``(floor(w/10) + w mod 10) mod 2`` at
+  address ``floor(w/2)``. With DCM, groups of ten data tones alternate, so
+  word ``w`` is in bank ``floor(w/5) mod 2`` at address ``5*floor(w/10) + w
+  mod 5``. DCM partners (``N_SD/2`` apart) then lie in opposite banks when
+  ``N_SD/2`` is an odd multiple of 10, as for RU996.
+- Correlated pilot ``c`` is in bank ``floor(c/8)`` at address ``248 +
+  floor((c mod 8)/2)``, bits 31:0 for even ``c`` and 63:32 for odd.
+- Slot ``s`` is SRAM ``2s`` (bank 0) and SRAM ``2s+1`` (bank 1).
+- The breakpoint table gives the tone index of each data tone: entry ``e``
+  holds the first data index ``D[e]`` after a gap (a segment start or a
+  pilot) and the offset ``F[e] = i - d`` that applies from there on. A data
+  tone's index is ``d + F[e]`` for the last entry with ``D[e] <= d``. It
+  holds at most 28 entries (four segments and 24 pilots).
+
+The largest RU uses 490 data words and four pilot words, 249 of the 256
+words in each bank.
+
+Gather
+------
+
+On ``sym_start`` the gather reads the 16 pilot slots in 8 cycles, two a
+cycle: in read cycle ``r`` (0 to 7) lane 0 reads pilot ``r`` from bank 0 and
+lane 1 reads pilot ``8 + r`` from bank 1. The first read is in the cycle
+after ``sym_start`` reaches the partition's input register. It reads these 8
+cycles for every RU, so the loop latency never depends on the RU.
+
+It then reads data tones two at a time in LDPC order, as pairs:
+
+- Without DCM, pair ``m`` is LDPC positions ``2m`` and ``2m+1``, that is data
+  tones ``t(2m)`` and ``t(2m+1)``.
+- With DCM, pair ``m`` is data tone ``t(m)`` and its partner
+  ``t(m) + N_SD/2``.
+
+Each pair is read in one cycle when its two tones lie in one word or in
+words of opposite banks. Otherwise it takes two cycles, the first for the
+first tone. Without DCM and with an odd ``R``, a pair straddles two columns
+at every even column ``j``: its second tone is ``j+1``, whose word was read
+at the top of column ``j``. The gather keeps that half-word in a save
+register when it reads tone ``j``, and takes the straddling pair's second
+tone from there. For RU996 this leaves every one of the 490 pairs in one
+cycle, which the reference model proves for both modes. The cycle counts of
+the other RUs are in `Latency of every RU`_.
+
+Each tone carries its 320 MHz tone index ``k``, from the breakpoint table.
+Reads go into a read-ahead buffer of four pairs. Data reads start right
+after the pilot reads and stop when the buffer is full. The buffer is
+drained one pair a cycle once the correction has arrived.
+
+Pilot correlator
+----------------
+
+The correlator keeps two files of 16 references: the loaded file, written by
+the pilot-reference bus, and the rotated file that it reads. A reference
+write sets the entry in both files. In every data phase the partition
+rotates each loaded entry by the symbol's total correction at the pilot's
+tone and writes the result to the rotated file, one entry a cycle, off the
+loop path. The pilots of the next symbol are then correlated against
+references that already include the correction, so the loops see only the
+residual. A reference write in the same cycle as the correlator reads that
+entry gives the correlator the old value.
+
+For pilot ``c`` with received value ``x``, rotated reference ``f``, tone
+index ``k``, and sign ``P`` (see `Pilot values`_):
+
+- weighted reference ``w = sat16((f * k) >>> 11)``, component by component,
+  formed ahead of the pilot's arrival because the read order is fixed,
+- plain product ``P * (x * conj(f)) >>> 13``, 20 bits for each of I and Q,
+- weighted product ``P * (x * conj(w)) >>> 9``, 24 bits each.
+
+Here ``>>>`` is an arithmetic shift (floor), applied after the sign, and
+``sat16`` saturates to -32768 to 32767. Each lane accumulates its eight
+products with its own enable (pilot ``c`` is used when ``c`` is below the
+slot's count of correlated pilots), and the two lane sums are added in the
+output cycle: ``pilot_sum_plain`` is 24 bits for each of I and Q and
+``pilot_sum_weighted`` 28 bits. A partition whose slot is inactive sends
+zero sums, with ``pilot_sum_valid`` at the same time as the others.
+
+The symbol count ``n`` is set to 0 by a ``sym_start`` or ``sym_drop`` with
+``sym_first``, and counts up by one at every other ``sym_start`` and
+``sym_drop``.
+
+Rotators
+--------
+
+The sine table ``S`` has ``SINE_DEPTH = D`` entries, ``S[j] = round(32767 *
+sin(pi/2 * (j + 0.5) / D))``. An angle ``a`` is 16 bits, a full turn being
+65,536. Its top two bits are the quadrant ``q`` and the next ``log2(D)``
+bits are ``j``. With ``u = S[j]`` and ``v = S[D-1-j]``, (cos, sin) is
+(``v``, ``u``), (``-u``, ``v``), (``-v``, ``-u``) and (``u``, ``-v``) for
+``q`` = 0 to 3.
+
+``rot(x, a, +1)`` multiplies ``x`` by ``exp(+j*a)`` and ``rot(x, a, -1)`` by
+``exp(-j*a)``, each component computed exactly and then rounded as
+``sat16((y + 2^14) >>> 15)``.
+
+- Rotator A: ``y = rot(x, corr_phase, -1)``.
+- Rotator B: ``z = rot(y, ((k * corr_slope) >>> 6) mod 2^16, -1)``.
+- Reference rotation: ``f = rot(ref, (corr_phase + ((k * corr_slope) >>>
+  6)) mod 2^16, +1)``.
+
+``corr_phase`` is in turns times 2^16 and ``corr_slope`` in turns per tone
+times 2^22, both signed 16-bit.
+
+Output
+------
+
+The partition sends one pair a cycle on ``out_data`` (first tone in bits
+31:0, second in 63:32, each with I in the low 16 bits), ``out_sop`` with the
+first pair and ``out_eop`` with the last. An inactive slot sends nothing.
+
+Top
+===
+
+Input pipelines and sequencer
+-----------------------------
+
+``fft_*`` and ``pilot_ref_*`` are registered within 30 um of the west edge
+(the west input stage), then carried along the spine in two more register
+stages of at most 200 um each to the partitions' input registers. Every
+partition sees the same depth: a tone registered at the west input stage at
+edge ``T`` is in its partition's input register at ``T + 3``. ``sym_start``
+and ``sym_drop`` follow one cycle behind, at ``T + 4`` for the last tone of
+a symbol. The pilot-reference bus reaches only the partition that
+``pilot_ref_partition`` names.
+
+Pilot sums and tracking loops
+-----------------------------
+
+Each half of the spine adds its four partitions' sums at a node beside
+subblocks 1 and 2, and the spine centre adds the two halves, giving ``S0``
+(plain, 27 bits each for I and Q) and ``S1`` (weighted, 31 bits each). The
+detectors and filters follow, all at the centre.
+
+1. Hold test. The loops hold (no change) when ``max(|S0.I|, |S0.Q|)`` is
+   below ``HOLD_FLOOR``. That covers a symbol whose pilots are all faded or
+   gated, where CORDIC vectoring of zero would return a fixed wrong angle.
+2. Normalization. ``s`` is the least shift that leaves both components of
+   ``S0 >>> s`` within 18 signed bits. ``X0 = S0 >>> s`` and ``X1 =
+   sat24(S1 >>> s)``.
+3. Phase at the centroid. CORDIC vectoring of ``X0``: if ``X0.I < 0`` both
+   components are negated and the angle starts at 32,768, else at 0. Twelve
+   iterations ``i`` = 0 to 11 then follow: with ``y >= 0``, ``x += y >>> i``,
+   ``y -= x >>> i`` (with the old ``x``) and the angle grows by ``A[i]``;
+   otherwise the signs flip. ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163,
+   81, 41, 20, 10, 5. The angle, modulo 2^16 and read as signed, is the
+   phase error ``e_p`` at the pilot centroid.
+4. Slope and centroid. ``C = X1 * conj(X0)``. The magnitude estimate is
+   ``M = max + (min >>> 2) + (min >>> 3)`` of ``|X0.I|`` and ``|X0.Q|``. With
+   ``L`` the bit length of ``M`` and ``u = floor(M * 32 / 2^L)`` (16 to 31),
+   ``RT[u] = round(2^22 / u^2)``. The centroid is ``kc = sat12((C.I * RT[u])
+   >>> (2L + 5))`` in tones and the slope error ``e_s = sat16((C.Q * RT[u])
+   >>> (2L - 4))``. ``kc`` is the amplitude-weighted mean tone index of the
+   pilots, and ``e_s`` is about ``512 * sigma * Var`` for a residual slope of
+   ``sigma`` radians per tone over pilots whose tone indices have the
+   weighted variance ``Var``.
+5. Filters. Each loop keeps an integrator ``f`` of 24 bits (8 fractional).
+   For error ``e`` and gains ``KP``, ``KI`` (16-bit unsigned registers):
+   ``f += (KI * e) >>> 8`` and ``delta = ((KP * e) >>> 16) + (f >>> 8)``.
+   The slope applied is ``corr_slope = sat16(corr_slope + delta_s)``, and
+   ``delta_s'`` is the change actually applied.
+6. Phase at tone 0. ``corr_phase = (corr_phase + delta_p - ((kc *
+   delta_s') >>> 6)) mod 2^16``. The phase is filtered where it was measured,
+   at the pilot centroid, and only then moved to tone 0 with the slope
+   change. Referring it to tone 0 before the filters would turn slope noise
+   on a narrow RU far from tone 0 into a large rotation of its data.
+7. First symbol. The first update after a packet starts sets ``delta_p =
+   e_p`` and ``delta_s = 0``, leaves the integrators at zero, and clears
+   the first-symbol flag.
+8. Enables. With ``PHASE_ENABLE`` or ``SLOPE_ENABLE`` clear, that loop's
+   delta is 0 and its integrator holds.
+
+``sig_done`` clears both loops: corrections, integrators and the previous
+phase, and sets the first-symbol flag. The loops keep the current and the
+previous symbol's ``corr_phase``. ``corr_valid`` goes to all partitions at
+one depth, for every started symbol, held or not.
+
+For a slope loop with unity proportional gain over pilots with tone-index
+variance ``Var``, firmware sets ``KP = 2^28 / (pi * Var)``; the pilot spread
+of the packet's RU is folded into the gain that way.
+
+RU decode
+---------
+
+At ``sig_done`` the RU decode turns the signaling fields into one descriptor
+for each subblock, written to both partitions of that subblock over their
+configuration buses: all 4 subblocks, one word a cycle for both chains
+together. The fields, the RU kinds and the puncturing rules are in the
+interface specification. An allocation that the design does not support
+(outside the bandwidth, a kind or index out of range, or a punctured
+subblock whose remaining 242-tone blocks form no RU) makes every subblock
+inactive and sets ``ALLOCATION_ERROR``.
+
+Configuration arbiter
+---------------------
+
+The partition configuration buses carry RU-decode writes and APB window
+writes. When both wait, the arbiter alternates, so a held APB write waits at
+most two core cycles plus the crossing. An RTL assertion checks the wait.
+
+APB registers and crossings
+---------------------------
+
+The APB register file is in the ``pclk`` domain. Accesses to core-side
+registers cross by a four-phase request and acknowledge handshake, with the
+address and data held stable in registers without reset while the request
+is high. Core status reaches the APB side in the read data of that
+handshake. The crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - request, acknowledge
+     - each side
+     - the other
+     - two-flop synchronizer
+   * - address, write data, read data
+     - held by request or acknowledge
+     - the other side
+     - qualified by the synchronized handshake
+   * - core reset flag and its acknowledge
+     - each side
+     - the other
+     - two-flop synchronizer
+   * - core in reset
+     - core reset synchronizer
+     - APB side
+     - two-flop synchronizer
+
+The core reset flag is a core register whose reset value is 1. The APB side
+sets ``STATUS.CORE_RESET`` when it sees the flag, and acknowledges. The core
+clears the flag when it sees the acknowledge. Every core reset is recorded
+that way, however short, even one that the ``pclk`` synchronizer never
+samples.
+
+Output pipelines
+----------------
+
+Every lane has the same depth from partition pins to the east port: the
+partition's output register at edge ``E`` reaches the east port register,
+within 30 um of the east edge, at ``E + 3``. Lane ``s`` carries partitions
+``s`` and ``4 + s``. An RTL assertion checks that both partitions of a lane
+are valid in the same cycles.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes a
+two-flop synchronizer in its own domain, and every register inside has a
+synchronous reset, since no scan flop of the kit has an asynchronous one.
+The clocks must run while reset is asserted, for at least three cycles of
+its own clock. The top sends the synchronized core reset to the partitions
+through two register stages, so the partition's ``rst_n`` is synchronous to
+``clk``. The interface specification says what each reset alone does.
+
+Pipeline and latency budgets
+============================
+
+Symbol latency is counted from the edge at which the west input stage
+registers the last tone of the last active stream, ``T``, to the edge at
+which the east port register holds the last pair of the symbol.
+
+.. list-table:: Symbol latency, RU996 (limit 540)
+   :header-rows: 1
+
+   * - Step
+     - Edge
+     - Cycles
+   * - Last tone in the partition input register
+     - T + 3
+     - 3
+   * - ``sym_start`` in the partition input register
+     - T + 4
+     - 1
+   * - First pilot read (the SRAM samples its address)
+     - T + 5
+     - 1
+   * - Last pilot read, ``E0``
+     - T + 12
+     - 7
+   * - First corrected pair in the partition output register
+     - E0 + 26
+     - 26
+   * - Last pair in the partition output register
+     - E0 + 515
+     - 489
+   * - Last pair in the east port register
+     - T + 530
+     - 3
+   * - Total
+     -
+     - 530
+
+The pilot loop runs from ``E0``, the edge at which the SRAM samples the last
+pilot's address, to the edge at which the first corrected pair of the same
+symbol is registered at the partition's output pins.
+
+.. list-table:: Pilot loop (limit 28)
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Step
+   * - E0 + 1
+     - partition
+     - SRAM read and crossbar into the sample register
+   * - E0 + 3
+     - partition
+     - plain and weighted complex multiplies, two stages
+   * - E0 + 4
+     - partition
+     - lane accumulate
+   * - E0 + 5
+     - partition
+     - lane sum into the output register
+   * - E0 + 7
+     - half node
+     - input register, sum of four
+   * - E0 + 9
+     - centre
+     - input register, sum of two
+   * - E0 + 10
+     - centre
+     - hold test and normalization
+   * - E0 + 13
+     - centre
+     - CORDIC, four iterations a stage; in parallel ``C`` and ``RT[u]``
+   * - E0 + 14
+     - centre
+     - ``kc`` and ``e_s`` (second multiplier stage)
+   * - E0 + 16
+     - centre
+     - loop filters, two stages; ``corr_slope`` updated
+   * - E0 + 18
+     - centre
+     - centroid term, two stages; ``corr_phase`` updated
+   * - E0 + 20
+     - spine
+     - one spine stage, then the partition's input register
+   * - E0 + 21
+     - partition
+     - sine lookup for rotator A; ``k * corr_slope`` in parallel
+   * - E0 + 23
+     - partition
+     - rotator A, two stages; rotator B's sine lookup in parallel
+   * - E0 + 25
+     - partition
+     - rotator B, two stages
+   * - E0 + 26
+     - partition
+     - output register
+
+The testbench measures both figures at the ports and prints ``FIGURE
+symbol_cycles N`` and ``FIGURE pilot_loop_cycles N``, each the worst over
+the workload. It derives the pilot loop as the cycles from ``T`` to the
+symbol's first pair at the east port, less 15 (the 12 cycles from ``T`` to
+``E0`` and the 3 of the output pipeline). RTL assertions check the fixed
+depths that this relies on.
+
+Timing at the slow corner leaves about 900 ps a cycle after uncertainty,
+OCV, setup and clock to output. Every 16 x 16 multiplier is split over two
+stages. No path crosses a partition boundary unregistered, in either
+direction.
+
+Latency of every RU
+===================
+
+Written from the reference model (``make -C model tables``); the figures
+follow once the model has run. Pairs per symbol are ``N_SD/2`` in both modes.
+Cycles are those of the gather from its first data read to its last, with
+the pipeline as above.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - every partition register, most of the top
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - APB register file and its side of the crossings
+
+- Uncertainty is 33 ps for setup and 10 ps for hold in both modes, with 5%
+  OCV early and late.
+- ``func`` holds ``scan_en = 0`` and ``test_mode = 0``. ``shift`` holds both
+  at 1 and clocks both domains at 100 MHz from their own pins.
+- Clock gates use the kit's ICG behind the wrapper ``rud_clock_gate``, with
+  ``scan_en`` as test enable. They sit on the gather, correlator and rotator
+  pipelines, which idle for most of a symbol period.
+- Scan is full scan with muxed scan flops: four chains in each partition,
+  three on ``clk`` and one on ``pclk`` at the top. No chain crosses a clock
+  domain or ends on a synchronizer's first stage.
+
+Size
+====
+
+The first synthesis sets ``SINE_DEPTH``. Figures are added with the run that
+made them.
