@@ -665,6 +665,203 @@ follow once the model has run. Pairs per symbol are ``N_SD/2`` in both modes.
 Cycles are those of the gather from its first data read to its last, with
 the pipeline as above.
 
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is about 170 x 90 um. Its size follows from the cell count
+and the utilization target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Standard cells
+     - 4,860 um2
+     - 27,000 cells at about 0.15 um2, plus 20% for scan, the clock tree and
+       repair
+   * - Area for cells
+     - 10,800 um2
+     - 4,860 um2 at 45% utilization
+   * - SRAMs with keep-outs
+     - 4,549 um2
+     - four of 16.72 x 42 um, each with 6 um on its pin side and 2 um on the
+       other sides: 24.72 x 46 um
+   * - Partition
+     - 15,300 um2
+     - 170 x 90 um
+
+Utilization is standard-cell area (taps, buffers and tie cells in, fill and
+decap out) over the core area less the SRAMs and their keep-outs. The core is
+sized so that the routed figure is 45 +/- 3%, which the project's own script
+measures.
+
+SRAMs 0 and 2 are stacked on the west side, flipped (MY) so that their pins
+face east; SRAMs 1 and 3 are stacked on the east side (R0), pins facing
+west. The crossbar, correlator and rotators sit between the two stacks, the
+rotators nearest the pin edge. Every pin is on the south edge: the FFT,
+pilot-reference and configuration inputs in the west half, the pilot sums
+and corrections in the middle beside the clock pin, and the output data in
+the east half, in the order in which the top's spine carries them.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Row width
+     - 730 um
+     - four partitions of 170 um, three channels of 10 um between them and
+       one of 10 um to each die edge
+   * - Die height
+     - 248 um
+     - two rows of 90 um, a spine of 48 um, 10 um to each die edge
+   * - Aspect ratio
+     - 2.9 : 1
+     - about 3 : 1, as required
+   * - Channels
+     - 10 um
+     - at most 12 um
+
+The north row is placed R0 and the south row MX, so that both rows' pin edges
+face the spine. The FFT and pilot-reference ports lie on the west edge and
+the equalizer ports on the east edge, within the spine's span. The north
+ports (signaling, APB, clocks, resets and test) sit above the centre
+channel, whose buffers carry them down to the spine. No top-level wire runs
+east to west over a partition.
+
+Spine cuts
+----------
+
+The spine carries the top's wiring between the rows. The table counts the
+bits that cross each north-south cut of it, from the port widths of the
+RTL. Cut A lies between subblocks 0 and 1, cut B at the centre and cut C
+between subblocks 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Bits each
+     - Cut A
+     - Cut B
+     - Cut C
+   * - Tones to the partitions further east (valid, sop, slot, data)
+     - 35
+     - 210
+     - 140
+     - 70
+   * - Pilot-reference bus and its per-partition valids
+     - 45
+     - 45
+     - 45
+     - 45
+   * - ``sym_start``, ``sym_drop``, ``sym_slot``, ``sym_first``
+     - 4
+     - 4
+     - 4
+     - 4
+   * - Output pairs from the partitions further west (valid, sop, eop, data)
+     - 67
+     - 134
+     - 268
+     - 402
+   * - Pilot sums to the half node across the cut
+     - 105
+     - 210
+     - 0
+     - 210
+   * - Half-node sums to the centre
+     - 113
+     - 0
+     - 113
+     - 0
+   * - Configuration buses to the partitions beyond the cut
+     - 23
+     - 46
+     - 92
+     - 46
+   * - Corrections
+     - 33
+     - 33
+     - 33
+     - 33
+   * - Status
+     - 4
+     - 8
+     - 16
+     - 8
+   * - Total
+     -
+     - 690
+     - 711
+     - 818
+
+Cross-spine wires use M4 and M6 only: M2 serves the spine's own cells, M7 is
+vertical and carries the power straps, and no top wire may run east to west
+over a partition. A 48 um spine holds 1,000 M4 tracks (48 nm pitch) and 750
+M6 tracks (64 nm pitch). Taking a quarter of them for the M6 straps, vias to
+the spine's cells and pin access leaves about 1,310, so the worst cut (C,
+818 bits) uses 62%, against the limit of 70%. The figure is checked against
+the top's global-route congestion map once the top is routed.
+
+Clock plan
+==========
+
+The clock enters at the north edge centre, runs down the centre channel to
+the spine centre, and spreads east and west along the spine to each
+partition's clock pin at the middle of its pin edge. The trunk uses LVT
+clock buffers on M6 and M7 with a double-width, double-spacing rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Plan
+     - Limit
+   * - Block pin to partition clock pins
+     - 220 ps
+     -
+   * - Partition clock pin to its registers
+     - 340 ps
+     - 350 ps
+   * - Block pin to any register
+     - 560 ps
+     - 590 ps
+   * - Skew within a partition
+     - 80 ps
+     - 80 ps
+   * - Skew over the block
+     - 100 ps
+     - 100 ps
+
+The top's own registers are delayed to the partitions' mean latency. The
+sign-off command measures each level's own registers only, so the project's
+own script measures insertion delay and skew across both levels from flat
+timing data.
+
+Power grid and IR drop
+======================
+
+The partition has M1 rails and M5 and M6 straps, with its supply pins on M6.
+The top has M7 straps over the whole die, with its supply pins on M7, on a
+fixed pitch that every partition placement shares; the chip's M8 grid feeds
+every M7 strap. The partition's own IR run is fed at the points where the
+top's M7 straps cross its M6 pins, so the drop along M6 between them is
+counted.
+
+The limit of 3% per rail is shared out as 1.0% to the partition and 2.0% to
+the top, since the drops of the two levels add. Each SRAM counts 3 mW.
+
+
 Clocks and modes
 ================
 
