@@ -1,0 +1,91 @@
+source flow/common.tcl
+source flow/rud_partition/setup.tcl
+
+read_kit
+read_verilog $build/synth/synth.v
+link_design $design
+read_constraints $sdc
+set_cell_rules
+
+# DIE AND ROWS
+set sites [expr {int(($die_width - 2 * $core_margin_x) / $site_width)}]
+set rows [expr {int(($die_height - $core_margin_bottom - $core_margin_top) / $row_height)}]
+set core_left $core_margin_x
+set core_bottom $core_margin_bottom
+set core_right [format %.3f [expr {$core_left + $sites * $site_width}]]
+set core_top [format %.3f [expr {$core_bottom + $rows * $row_height}]]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAMS
+# Bank 0 of each slot goes west (MY, pins facing east) and bank 1 east (R0, pins facing west);
+# slot 0 takes the north row and slot 1 the south row. Both stacks sit flush with the core edge.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+if {[llength $srams] != 4} {
+  error "expected four $sram_master instances, found [llength $srams]"
+}
+
+set sram_master_object [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_master_object getWidth] / 1000.0}]
+set sram_height [expr {[$sram_master_object getHeight] / 1000.0}]
+set north_y [format %.3f [expr {$core_bottom + floor(($core_top - $sram_height - $core_bottom) / $row_height) * $row_height}]]
+set south_y $core_bottom
+set west_x $core_left
+set east_x [format %.3f [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]]
+
+foreach inst $srams {
+  set name [$inst getName]
+  if {![regexp {slot(\d)\D*bank(\d)} $name -> slot bank]} {
+    error "$name does not name its slot and bank"
+  }
+  set y [expr {$slot == 0 ? $north_y : $south_y}]
+  if {$bank == 0} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# SRAM KEEP-OUTS
+# Rows stop 2 um short of every SRAM edge. The 6 um on the pin side is kept from global placement
+# by a soft blockage, so that repair can still put hold buffers beside the pins.
+foreach inst $srams {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / 1000.0}]
+  set bottom [expr {[$box yMin] / 1000.0}]
+  set right [expr {[$box xMax] / 1000.0}]
+  set top [expr {[$box yMax] / 1000.0}]
+  set bottom [expr {max($core_bottom, $bottom - $sram_keepout)}]
+  set top [expr {min($core_top, $top + $sram_keepout)}]
+  if {[$inst getOrient] eq "MY"} {
+    create_blockage -soft -region [list $right $bottom [expr {$right + $sram_pin_keepout}] $top]
+  } else {
+    create_blockage -soft -region [list [expr {$left - $sram_pin_keepout}] $bottom $left $top]
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $sram_keepout -halo_width_y $sram_keepout
+
+# PINS
+source flow/rud_partition/pins.tcl
+
+# POWER GRID
+source flow/rud_partition/power.tcl
+
+# CHECKS
+check_macros $srams $sram_keepout
+check_supplies -floorplanning
+check_constraints $build/floorplan/check_setup.rpt
+
+save_stage $build/floorplan/floorplan

@@ -1,0 +1,37 @@
+source flow/common.tcl
+source flow/ternion_rud/setup.tcl
+
+read_kit
+read_lef $partition_lef
+read_liberty $partition_lib
+read_def $build/stitch/stitch.def
+read_constraints $sdc
+set_cell_rules
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PLACEMENT
+# The stitched chains add short wires only, so the first placement is refined, not redone.
+global_placement -timing_driven -incremental -density $place_density
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# SUPPLIES OF NEW CELLS
+connect_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_timing_summary $build/place/timing.rpt
+
+# CHECKS
+check_supplies
+check_constraints $build/place/check_setup.rpt
+
+save_stage $build/place/place
