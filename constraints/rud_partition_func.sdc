@@ -21,11 +21,21 @@ set outside [at_mean_arrival clk]
 set top_share 0.65
 set budget [expr {$top_share * $period}]
 
-set inputs [get_ports {rst_n subblock* chain fft_* pilot_ref_* cfg_* sym_* corr_*}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
-set outputs [get_ports {pilot_sum_* out_* status*}]
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

@@ -47,15 +47,21 @@ proc set_cell_rules {} {
   source $::platform/setRC.tcl
 }
 
-# A constraint that matches nothing stops the flow.
+# A constraint that names anything that the design lacks stops the flow: each pattern of a query
+# must match.
 proc read_constraints {file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::unchecked_$query
     proc ::$query {args} [format {
       set found [::unchecked_%1$s {*}$args]
-      if {![llength $found] && "-quiet" ni $args} {
-        error "%1$s $args matches nothing"
+      if {"-quiet" in $args || "-of_objects" in $args} {
+        return $found
+      }
+      foreach pattern [lindex $args end] {
+        if {![llength [::unchecked_%1$s {*}[lrange $args 0 end-1] $pattern]]} {
+          error "%1$s $pattern matches nothing"
+        }
       }
       return $found
     } $query]

@@ -8,20 +8,39 @@ read_constraints $sdc
 set_cell_rules
 
 # DIE AND ROWS
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set sram_cell [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$sram_cell getWidth] / 1000.0}]
+set sram_height [expr {[$sram_cell getHeight] / 1000.0}]
+set keepout_area [expr {4 * ($sram_width + $sram_pin_keepout + $sram_keepout) * ($sram_height + 2 * $sram_keepout)}]
+set core_area [expr {$cell_area * $placement_growth / ($target_utilization / 100) + $keepout_area}]
+set die_width [expr {sqrt($core_area * $aspect) + 2 * $core_margin_x}]
+set die_width [expr {ceil(($die_width + $channel_width) / $strap_pitch) * $strap_pitch - $channel_width}]
+set core_height [expr {$core_area / ($die_width - 2 * $core_margin_x)}]
+set core_height [expr {max($core_height, 2 * ($sram_height + $sram_keepout) + $row_height)}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set die_height [format %.3f [expr {$core_margin_bottom + $rows * $row_height + $core_margin_top}]]
 set sites [expr {int(($die_width - 2 * $core_margin_x) / $site_width)}]
-set rows [expr {int(($die_height - $core_margin_bottom - $core_margin_top) / $row_height)}]
 set core_left $core_margin_x
 set core_bottom $core_margin_bottom
 set core_right [format %.3f [expr {$core_left + $sites * $site_width}]]
 set core_top [format %.3f [expr {$core_bottom + $rows * $row_height}]]
+puts [format "cells %.0f um2, die %.3f x %.3f um" $cell_area $die_width $die_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMS
-# Bank 0 of each slot goes west (MY, pins facing east) and bank 1 east (R0, pins facing west);
-# slot 0 takes the north row and slot 1 the south row. Both stacks sit flush with the core edge.
+# SRAM n holds bank n mod 2 of slot n / 2. Bank 0 goes west (MY, pins facing east) and bank 1
+# east (R0, pins facing west); slot 0 takes the north row and slot 1 the south row. Both stacks
+# sit flush with the core edge.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -33,19 +52,26 @@ if {[llength $srams] != 4} {
   error "expected four $sram_master instances, found [llength $srams]"
 }
 
-set sram_master_object [[lindex $srams 0] getMaster]
-set sram_width [expr {[$sram_master_object getWidth] / 1000.0}]
-set sram_height [expr {[$sram_master_object getHeight] / 1000.0}]
 set north_y [format %.3f [expr {$core_bottom + floor(($core_top - $sram_height - $core_bottom) / $row_height) * $row_height}]]
 set south_y $core_bottom
 set west_x $core_left
 set east_x [format %.3f [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]]
 
+set indices {}
 foreach inst $srams {
   set name [$inst getName]
-  if {![regexp {slot(\d)\D*bank(\d)} $name -> slot bank]} {
-    error "$name does not name its slot and bank"
+  if {[regexp {slot(\d)\D*bank(\d)} $name -> slot bank]} {
+    set index [expr {2 * $slot + $bank}]
+  } elseif {[regexp {\[(\d)\\?\]} $name -> index]} {
+    set slot [expr {$index / 2}]
+    set bank [expr {$index % 2}]
+  } else {
+    error "$name names neither its slot and bank nor its SRAM number"
   }
+  if {$index in $indices} {
+    error "two SRAMs are number $index"
+  }
+  lappend indices $index
   set y [expr {$slot == 0 ? $north_y : $south_y}]
   if {$bank == 0} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact

@@ -5,13 +5,18 @@ set build $::env(BUILD_DIR)
 set sdc constraints/rud_partition_func.sdc
 
 # FLOORPLAN
-# 27,000 cells of about 0.15 um2 with 20% growth, at 45% utilization, plus four SRAMs with keep-outs.
-set die_width 170.0
-set die_height 90.0
+# The core is sized from the synthesized cell area so that the routed utilization comes to the
+# target. Scan flops, taps, port buffers and repair added 8% to the cell area at placement, and
+# the clock tree and hold buffers are taken to add 3% more. The core keeps the plan's 170 x 90 um
+# aspect, which holds the top near 3:1, and a width that leaves the partitions a whole number of
+# strap pitches apart across 10 um channels.
+set target_utilization 45.0
+set placement_growth 1.11
+set aspect [expr {170.0 / 90.0}]
+set channel_width 10.0
 set core_margin_x 0.216
 set core_margin_bottom 1.08
 set core_margin_top 0.27
-set target_utilization 45.0
 
 # MACROS
 set sram_master fakeram_256x64

@@ -1,8 +1,10 @@
-"""Prints the RTL files and include folders that a design file lists, for make's dependencies."""
+"""Prints the RTL files and the headers of the include folders that a design file lists, for make's dependencies."""
 
+import glob
 import json
 import sys
 
 with open(sys.argv[1]) as design_file:
     design = json.load(design_file)
-print(" ".join(design["files"] + design.get("inc", [])))
+headers = [path for folder in design.get("inc", []) for path in sorted(glob.glob(f"{folder}/*.svh") + glob.glob(f"{folder}/*.vh"))]
+print(" ".join(design["files"] + headers))
