@@ -1,0 +1,191 @@
+// Walk of the LDPC tone-mapper order that places the two data tones of each pair in the SRAMs.
+module rud_gather_walker (
+  input  logic        clk,                // gated clock of the read pipeline
+  input  logic        start,
+  input  logic        load,               // the request stage takes the next pair
+
+  // READ PARAMETERS
+  input  logic        dcm,
+  input  logic [4:0]  distance,           // D_TM
+  input  logic [9:0]  rows,               // R
+  input  logic [8:0]  pair_total,
+  output logic        pair_ready,         // the walk holds a pair for the request stage
+
+  // REQUEST STAGE
+  output logic        request_first,
+  output logic        request_last,
+  output logic        request_straddle,   // second tone comes from the save register
+  output logic        request_same_word,
+  output logic        request_two_cycle,
+  output logic        request_column_top, // first tone opens a column
+  output logic        request_bank0,
+  output logic [7:0]  request_address0,
+  output logic        request_half0,
+  output logic [9:0]  request_index0,     // data tone d
+  output logic        request_bank1,
+  output logic [7:0]  request_address1,
+  output logic        request_half1,
+  output logic [9:0]  request_index1
+);
+
+  typedef struct packed {
+    logic [5:0] group;                    // tone t = 20*group + offset
+    logic [4:0] offset;
+  } tone_t;
+
+  typedef struct packed {
+    logic       bank;
+    logic [7:0] address;
+    logic       half;
+    logic [9:0] index;
+  } location_t;
+
+  // Steps of at most 40 carry at most twice past 20.
+  function automatic tone_t step(tone_t tone, logic [5:0] increment);
+    tone_t result;
+    logic [5:0] sum;
+    sum = 6'(tone.offset) + increment;
+    if (sum >= 6'd40) begin
+      result.group = tone.group + 6'd2;
+      result.offset = 5'(sum - 6'd40);
+    end else if (sum >= 6'd20) begin
+      result.group = tone.group + 6'd1;
+      result.offset = 5'(sum - 6'd20);
+    end else begin
+      result.group = tone.group;
+      result.offset = 5'(sum);
+    end
+    return result;
+  endfunction
+
+  // Bank, address and half of a data tone, as the writer placed it.
+  function automatic location_t locate(tone_t tone, logic dcm_mode);
+    location_t result;
+    logic [3:0] pair;
+    pair = tone.offset[4:1];
+    result.bank = dcm_mode ? tone.offset >= 5'd10 : tone.group[0] ^ tone.offset[1];
+    result.address = 8'({tone.group, 2'b00}) + 8'(tone.group)
+                   + (dcm_mode ? 8'(pair >= 4'd5 ? 4'(pair - 4'd5) : pair) : 8'(tone.offset[4:2]));
+    result.half = tone.offset[0];
+    result.index = 10'({tone.group, 4'b0000}) + 10'({tone.group, 2'b00}) + 10'(tone.offset);
+    return result;
+  endfunction
+
+  // WALK STATE
+  tone_t      tone0;
+  tone_t      partner;
+  tone_t      partner_base;
+  logic [9:0] row;
+  logic [4:0] column;
+  logic       last_row;
+  logic       next_to_last_row;
+  logic [8:0] generated;
+
+  // HALF OF N_SD IN GROUPS OF 20
+  // floor(x/20) is floor(floor(x/4) * 205 / 1024), exact for x below 512.
+  tone_t half_tone;
+
+  assign half_tone.group = 6'((15'(pair_total[8:2]) * 15'd205) >> 10);
+  assign half_tone.offset = 5'(pair_total - 9'(half_tone.group) * 9'd20);
+
+  // CURRENT PAIR
+  tone_t column_next;
+  tone_t tone1;
+
+  assign column_next = '{group: 6'd0, offset: column + 5'd1};
+
+  always_comb begin
+    if (dcm) begin
+      tone1 = partner;
+    end else if (last_row) begin
+      tone1 = column_next;
+    end else begin
+      tone1 = step(tone0, 6'(distance));
+    end
+  end
+
+  assign pair_ready = generated != pair_total;
+
+  // NEXT PAIR
+  tone_t      tone0_next;
+  tone_t      partner_next;
+  tone_t      partner_base_next;
+  logic [9:0] row_next;
+  logic       column_change;
+
+  always_comb begin
+    tone0_next = step(tone0, 6'(distance) + 6'(distance));
+    partner_next = step(partner, 6'(distance));
+    partner_base_next = partner_base;
+    row_next = row + 10'd2;
+    column_change = 1'b0;
+    if (dcm) begin
+      tone0_next = step(tone0, 6'(distance));
+      row_next = row + 10'd1;
+      if (last_row) begin
+        tone0_next = column_next;
+        partner_base_next = step(partner_base, 6'd1);
+        partner_next = partner_base_next;
+        row_next = '0;
+        column_change = 1'b1;
+      end
+    end else if (last_row) begin
+      tone0_next = step(column_next, 6'(distance));
+      row_next = 10'd1;
+      column_change = 1'b1;
+    end else if (next_to_last_row) begin
+      tone0_next = column_next;
+      row_next = '0;
+      column_change = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      tone0 <= '0;
+      partner <= half_tone;
+      partner_base <= half_tone;
+      row <= '0;
+      column <= '0;
+      last_row <= rows == 10'd1;
+      next_to_last_row <= rows == 10'd2;
+      generated <= '0;
+    end else if (load) begin
+      tone0 <= tone0_next;
+      partner <= partner_next;
+      partner_base <= partner_base_next;
+      row <= row_next;
+      if (column_change) begin
+        column <= column + 5'd1;
+      end
+      last_row <= row_next == rows - 10'd1;
+      next_to_last_row <= row_next == rows - 10'd2;
+      generated <= generated + 9'd1;
+    end
+  end
+
+  // REQUEST STAGE
+  location_t location0;
+  location_t location1;
+  logic      straddle;
+  logic      same_word;
+
+  assign location0 = locate(tone0, dcm);
+  assign location1 = locate(tone1, dcm);
+  assign straddle = !dcm && last_row;
+  assign same_word = tone0.group == tone1.group && tone0.offset[4:1] == tone1.offset[4:1];
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      request_first <= generated == 9'd0;
+      request_last <= generated == pair_total - 9'd1;
+      request_straddle <= straddle;
+      request_same_word <= same_word;
+      request_two_cycle <= !straddle && !same_word && location0.bank == location1.bank;
+      request_column_top <= row == 10'd0;
+      {request_bank0, request_address0, request_half0, request_index0} <= location0;
+      {request_bank1, request_address1, request_half1, request_index1} <= location1;
+    end
+  end
+
+endmodule
