@@ -23,7 +23,7 @@ TOP_SDC := constraints/ternion_rud_func.sdc constraints/ternion_rud_ports.sdc co
 SCAN_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_insert.py
 STITCH_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_stitch.py
 
-.PHONY: all synth-partition floorplan-partition place-partition abstract-partition \
+.PHONY: check-flow all synth-partition floorplan-partition place-partition abstract-partition \
   synth-top floorplan-top place-top clean clean-partition clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -36,6 +36,11 @@ abstract-partition: $(P)/abstract/rud_partition.lef
 synth-top: $(T)/synth/synth.v
 floorplan-top: $(T)/floorplan/floorplan.def
 place-top: $(T)/place/place.def
+
+# Each of the flow's own checks is fed a bad input and must stop on it.
+check-flow: $(P)/place/place.def
+	@$(call lay_out,flow/tests/check_faults.tcl,$(P),$(P)/check_faults.log) || $(call show_log,$(P)/check_faults.log)
+	@grep -E "^(caught|missed)|passed, .* failed" $(P)/check_faults.log
 
 clean: clean-partition clean-top
 clean-partition:

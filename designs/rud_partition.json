@@ -4,6 +4,7 @@
     "rtl/rud_breakpoint_lookup.sv",
     "rtl/rud_gather_walker.sv",
     "rtl/rud_pair_buffer.sv",
+    "rtl/rud_pilot_reader.sv",
     "rtl/rud_gather.sv",
     "rtl/rud_partition_config.sv",
     "rtl/rud_pilot_sign.sv",
