@@ -395,8 +395,16 @@ Requests that meet
      - It applies from the next ``fft_sop``. The symbol being written and
        every symbol already buffered keep the descriptor that they were
        written with.
-   * - ``sym_start`` or ``sym_drop`` while the gather is still reading
-     - Partition status bit 0 is set. The new command is ignored.
+   * - ``sym_start`` while the gather is still reading, or ``sym_drop`` for
+       the slot being read
+     - Partition status bit 0 is set. The new command is ignored, and the
+       symbol count does not move.
+   * - ``sym_drop`` for the other slot while the gather is reading
+     - Normal: the writer stops writing that slot and the symbol count
+       moves on. A drop can come at any time while the next symbol is being
+       collected.
+   * - ``sym_start`` and ``sym_drop`` in the same cycle
+     - Never sent. If they come, the start wins.
    * - ``sig_valid`` and ``sig_done`` in the same cycle
      - The field is written first.
    * - An APB access to a core-side register while the core is in reset

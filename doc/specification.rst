@@ -344,9 +344,10 @@ Pilot correlator
 The correlator keeps two files of 16 references: the loaded file, written by
 the pilot-reference bus, and the rotated file that it reads. A reference
 write sets the entry in both files. In every data phase the partition
-rotates each loaded entry by the symbol's total correction at the pilot's
-tone and writes the result to the rotated file, one entry a cycle, off the
-loop path. The pilots of the next symbol are then correlated against
+rotates each loaded entry below the slot's count of correlated pilots by the
+symbol's total correction at the pilot's tone and writes the result to the
+rotated file, one entry a cycle, off the loop path. An inactive slot rotates
+nothing. The pilots of the next symbol are then correlated against
 references that already include the correction, so the loops see only the
 residual. A reference write in the same cycle as the correlator reads that
 entry gives the correlator the old value.
