@@ -164,6 +164,21 @@ def add(block, domains):
     return added, touched
 
 
+def walk(block, number):
+    """Follows chain number from its scan_in port to its scan_out port and returns its flops."""
+    net = block.findBTerm(f"scan_in[{number}]").getNet()
+    flops = []
+    while True:
+        if any(port.getName() == f"scan_out[{number}]" for port in net.getBTerms()):
+            return flops
+        loads = [term for term in net.getITerms()
+                 if term.getMTerm().getName() == "SI" and term.getInst() not in flops]
+        if len(loads) != 1:
+            sys.exit(f"chain {number} forks or breaks after {len(flops)} flops, at net {net.getName()}")
+        flops.append(loads[0].getInst())
+        net = loads[0].getInst().findITerm("QN").getNet()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("input_def")
@@ -198,6 +213,16 @@ def main():
             for number, chain in sorted(chains.items()):
                 report.write(f"chain {number} {domains[chain[0].getName()]} {len(chain)} "
                              f"{chain[0].getName()} {chain[-1].getName()}\n")
+        stitched = 0
+        for clock, numbers in sorted(plan.items()):
+            for number in numbers:
+                chain = walk(block, number)
+                if any(domains[inst.getName()] != clock for inst in chain):
+                    sys.exit(f"chain {number} leaves the clock {clock}")
+                stitched += len(chain)
+                report.write(f"walked chain {number}: {len(chain)} flops\n")
+        if stitched != len(domains):
+            sys.exit(f"{len(domains) - stitched} scan flops are on no chain")
     kit.save(block, args.output_def)
 
 
