@@ -1,0 +1,239 @@
+// Symbol sequencer that follows every stream at the west input stage and starts or drops each symbol once.
+module rud_sequencer (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       packet_start,
+  input  logic [3:0] active_subblocks,
+
+  input  logic [7:0] tone_valid,       // west input registers
+  input  logic [7:0] tone_sop,
+
+  output logic [7:0] forward_valid,    // to the first spine stage, with the tones
+  output logic [7:0] forward_slot,
+
+  output logic       sym_start,
+  output logic       sym_drop,
+  output logic       sym_slot,
+  output logic       sym_first
+);
+
+  localparam int STREAMS = 8;
+  localparam logic [9:0] LAST_BUT_ONE = 10'd1022;   // tones counted before the last of 1,024
+  localparam logic [8:0] SKEW_LIMIT = 9'd256;
+
+  // A stream's latest symbol, counted from the symbol being collected
+  localparam logic [1:0] BEHIND = 2'd0;
+  localparam logic [1:0] CURRENT = 2'd1;
+  localparam logic [1:0] NEXT = 2'd2;
+  localparam logic [1:0] AFTER_NEXT = 2'd3;
+
+  // STATE
+  logic             start_pending;              // packet start, registered at the west end
+  logic [7:0]       stream_active;
+  logic [7:0]       stream_busy;                // inside a symbol, between fft_sop and its last tone
+  logic [7:0]       stream_orphan;              // the symbol lacks its fft_sop, so its tones are discarded
+  logic [7:0]       stream_last;                // the next tone ends the symbol
+  logic [1:0]       stream_position [STREAMS];
+  logic [9:0]       stream_count [STREAMS];
+
+  logic             collect_slot;
+  logic             collect_first;
+  logic             current_dropped;            // the collected symbol's sym_drop has been sent
+  logic             doomed_current;             // a fault was seen in this symbol before it was collected
+  logic             doomed_next;
+  logic             doomed_after_next;
+  logic             skew_running;
+  logic [8:0]       skew_count;
+  logic             skew_expired;
+
+  // STREAM EVENTS
+  logic [1:0] new_position [STREAMS];
+  logic [7:0] begins;
+  logic [7:0] continues;
+  logic [7:0] cut_short;
+  logic [7:0] missing_sop;
+  logic [7:0] delivered;
+  logic [7:0] fault_current;
+  logic [7:0] fault_next;
+  logic [7:0] fault_after_next;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      new_position[p] = (stream_position[p] == AFTER_NEXT) ? AFTER_NEXT : stream_position[p] + 2'd1;
+      begins[p] = tone_valid[p] & tone_sop[p];
+      continues[p] = tone_valid[p] & ~tone_sop[p];
+      cut_short[p] = stream_active[p] & begins[p] & stream_busy[p];
+      missing_sop[p] = stream_active[p] & continues[p] & ~stream_busy[p];
+    end
+  end
+
+  // A cut counts against the stream's own symbol, a missing fft_sop against
+  // the one after it. Faults of a symbol behind the collected one are void.
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      delivered[p] = stream_position[p][1] | ((stream_position[p] == CURRENT) & (~stream_busy[p] | (continues[p] & stream_last[p])));
+      fault_current[p] = (cut_short[p] & (stream_position[p] == CURRENT)) | (missing_sop[p] & (stream_position[p] == BEHIND));
+      fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & (stream_position[p] == CURRENT));
+      fault_after_next[p] = (cut_short[p] & (stream_position[p] == AFTER_NEXT)) | (missing_sop[p] & stream_position[p][1]);
+    end
+  end
+
+  // DECISION
+  // A symbol is dropped as soon as a fault is seen, but it stays the
+  // collected one until every active stream has moved past it or the skew
+  // bound runs out. Streams that begin it late are then still counted in
+  // step with the others.
+  logic all_delivered;
+  logic drop;
+  logic complete;
+  logic advance;
+  logic any_delivered;
+
+  assign all_delivered = (|stream_active) & (&(delivered | ~stream_active));
+  assign drop = ~current_dropped & ((|fault_current) | doomed_current | skew_expired);
+  assign complete = all_delivered & ~current_dropped & ~drop;
+  assign advance = all_delivered | skew_expired;
+  assign any_delivered = |(delivered & stream_active);
+
+  // FORWARDED TONES
+  // Tones of a stream that lacks its fft_sop stop here. The slot of a new
+  // symbol follows from how far the stream runs ahead of the collected one.
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      forward_valid[p] = tone_valid[p] & (tone_sop[p] | (stream_busy[p] & ~stream_orphan[p]));
+      forward_slot[p] = ~start_pending & (collect_slot ^ (new_position[p] == NEXT));
+    end
+  end
+
+  // STREAM UPDATE
+  logic [1:0] moved_position [STREAMS];
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      moved_position[p] = (begins[p] | (continues[p] & ~stream_busy[p])) ? new_position[p] : stream_position[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      stream_active <= '0;
+      stream_busy <= '0;
+      stream_orphan <= '0;
+      stream_last <= '0;
+      for (int p = 0; p < STREAMS; p++) begin
+        stream_position[p] <= BEHIND;
+        stream_count[p] <= '0;
+      end
+    end else begin
+      start_pending <= packet_start;
+      stream_active <= {active_subblocks, active_subblocks};
+      for (int p = 0; p < STREAMS; p++) begin
+        if (start_pending) begin
+          stream_position[p] <= begins[p] ? CURRENT : BEHIND;
+        end else if (advance && moved_position[p] != BEHIND) begin
+          stream_position[p] <= moved_position[p] - 2'd1;
+        end else begin
+          stream_position[p] <= moved_position[p];
+        end
+        if (begins[p]) begin
+          stream_busy[p] <= 1'b1;
+          stream_orphan[p] <= 1'b0;
+          stream_last[p] <= 1'b0;
+          stream_count[p] <= 10'd1;
+        end else if (continues[p] && stream_busy[p]) begin
+          stream_busy[p] <= ~stream_last[p];
+          stream_orphan[p] <= stream_orphan[p] & ~stream_last[p];
+          stream_last[p] <= (stream_count[p] == LAST_BUT_ONE);
+          stream_count[p] <= stream_count[p] + 10'd1;
+        end else if (continues[p]) begin
+          stream_busy[p] <= 1'b1;
+          stream_orphan[p] <= 1'b1;
+          stream_last[p] <= 1'b0;
+          stream_count[p] <= 10'd1;
+        end
+      end
+    end
+  end
+
+  // COLLECTOR UPDATE
+  // A packet start is applied at the end of its cycle, so that it stays off
+  // the decision path. Tones of the old packet in that cycle are judged as
+  // before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collect_slot <= 1'b0;
+      collect_first <= 1'b1;
+      current_dropped <= 1'b0;
+      doomed_current <= 1'b0;
+      doomed_next <= 1'b0;
+      doomed_after_next <= 1'b0;
+    end else if (start_pending) begin
+      collect_slot <= 1'b0;
+      collect_first <= 1'b1;
+      current_dropped <= 1'b0;
+      doomed_current <= 1'b0;
+      doomed_next <= 1'b0;
+      doomed_after_next <= 1'b0;
+    end else if (advance) begin
+      collect_slot <= ~collect_slot;
+      collect_first <= 1'b0;
+      current_dropped <= 1'b0;
+      doomed_current <= doomed_next | (|fault_next);
+      doomed_next <= doomed_after_next | (|fault_after_next);
+      doomed_after_next <= 1'b0;
+    end else begin
+      current_dropped <= current_dropped | drop;
+      doomed_current <= 1'b0;
+      doomed_next <= doomed_next | (|fault_next);
+      doomed_after_next <= doomed_after_next | (|fault_after_next);
+    end
+  end
+
+  // SKEW BOUND
+  // The count starts with the first active stream's last tone. At 257 cycles
+  // the symbol is dropped, even if the last stream ends in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skew_running <= 1'b0;
+      skew_count <= '0;
+      skew_expired <= 1'b0;
+    end else if (advance || start_pending) begin
+      skew_running <= 1'b0;
+      skew_count <= '0;
+      skew_expired <= 1'b0;
+    end else if (any_delivered || skew_running) begin
+      skew_running <= 1'b1;
+      skew_count <= skew_count + 9'd1;
+      skew_expired <= (skew_count == SKEW_LIMIT);
+    end
+  end
+
+  // COMMANDS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sym_start <= 1'b0;
+      sym_drop <= 1'b0;
+      sym_slot <= 1'b0;
+      sym_first <= 1'b0;
+    end else begin
+      sym_start <= complete;
+      sym_drop <= drop;
+      sym_slot <= collect_slot;
+      sym_first <= collect_first;
+    end
+  end
+
+  // ASSERTIONS
+  // The checks stay off while reset is low or still unknown, so a four-state
+  // simulation does not fail on the edges before reset reaches them.
+  // A symbol starts one cycle behind the tone that completes it.
+  a_start_behind_tone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !sym_start || $past(|(continues & stream_busy & stream_last)));
+  a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(sym_start && sym_drop));
+  a_no_skew_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    skew_count <= SKEW_LIMIT + 9'd1);
+
+endmodule
