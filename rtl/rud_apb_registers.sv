@@ -1,0 +1,167 @@
+// APB slave on pclk with the APB-side registers and the handshake master towards the core.
+module rud_apb_registers (
+  input  logic        pclk,
+  input  logic        rst_n,
+
+  // APB
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:2] apb_paddr,           // word address of the byte address
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  // HANDSHAKE TO THE CORE
+  output logic        request,
+  output logic [9:0]  request_address,          // word address, held while request is high
+  output logic        request_write,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,              // clk domain
+  input  logic        acknowledge_error,        // held while acknowledge is high
+  input  logic [31:0] acknowledge_data,
+
+  // CORE RESET
+  input  logic        core_reset_flag,          // clk domain
+  output logic        core_reset_acknowledge,
+  input  logic        core_rst_n                // clk domain, from the core reset synchronizer
+);
+
+  localparam logic [31:0] IDENTITY = 32'h5255_0100;
+  localparam logic [9:0] ID = 10'h000;
+  localparam logic [9:0] STATUS = 10'h001;
+  localparam logic [9:0] EVENTS = 10'h002;
+  localparam logic [9:0] LOOP_STATE = 10'h008;
+
+  // SYNCHRONIZERS
+  logic acknowledge_seen;
+  logic flag_seen;
+  logic core_running;
+
+  rud_sync #(
+    .WIDTH (3)
+  ) u_sync (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     ({core_rst_n, core_reset_flag, acknowledge}),
+    .q     ({core_running, flag_seen, acknowledge_seen})
+  );
+
+  // The synchronizers read low for two cycles after reset, so a core-side
+  // access waits until they have settled.
+  logic [1:0] settle;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  // ADDRESS DECODE
+  logic [9:0]  word;
+  logic        core_side;
+  logic [31:0] local_value;
+  logic        core_reset;
+
+  assign word = apb_paddr[11:2];
+  assign core_side = word[9] | (word >= EVENTS && word <= LOOP_STATE);
+
+  always_comb begin
+    case (word)
+      ID: local_value = IDENTITY;
+      STATUS: local_value = {31'b0, core_reset};
+      default: local_value = '0;
+    endcase
+  end
+
+  // TRANSFERS
+  typedef enum logic [1:0] {
+    IDLE,
+    HOLD,
+    REQUEST,
+    RESPOND
+  } state_t;
+
+  state_t state;
+  logic   decide;
+  logic   complete;
+
+  assign decide = (state == IDLE && apb_psel) || state == HOLD;
+  assign complete = (state == RESPOND) & apb_psel & apb_penable;
+
+  // APB-side registers answer at once. A core-side access waits for the
+  // handshake, or gets an error at once while the core is seen in reset.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else if (decide) begin
+      if (!core_side) begin
+        state <= RESPOND;
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b0;
+        apb_prdata <= local_value;
+      end else if (!settle[1] || acknowledge_seen) begin
+        state <= HOLD;
+      end else if (!core_running) begin
+        state <= RESPOND;
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= '0;
+      end else begin
+        state <= REQUEST;
+        request <= 1'b1;
+      end
+    end else if (state == REQUEST) begin
+      if (acknowledge_seen) begin
+        state <= RESPOND;
+        request <= 1'b0;
+        apb_pready <= 1'b1;
+        apb_pslverr <= acknowledge_error;
+        apb_prdata <= acknowledge_data;
+      end
+    end else if (complete) begin
+      state <= IDLE;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+    end
+  end
+
+  // The request's address and data need no reset: the core reads them only
+  // while request is high, and they change only while it is low.
+  always_ff @(posedge pclk) begin
+    if (decide) begin
+      request_address <= word;
+      request_write <= apb_pwrite;
+      request_data <= apb_pwdata;
+    end
+  end
+
+  // STATUS AND THE CORE RESET FLAG
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      core_reset <= 1'b0;
+      core_reset_acknowledge <= 1'b0;
+    end else begin
+      core_reset_acknowledge <= flag_seen;
+      if (flag_seen) begin
+        core_reset <= 1'b1;
+      end else if (complete && apb_pwrite && word == STATUS && apb_pwdata[0]) begin
+        core_reset <= 1'b0;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  // The checks stay off while reset is low or still unknown, so a four-state
+  // simulation does not fail on the edges before reset reaches them.
+  a_request_held: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+    !($past(request) && request && request_address != $past(request_address)));
+
+endmodule
