@@ -39,7 +39,7 @@ place-top: $(T)/place/place.def
 
 # Each of the flow's own checks is fed a bad input and must stop on it.
 check-flow: $(P)/place/place.def
-	@$(call lay_out,flow/tests/check_faults.tcl,$(P),$(P)/check_faults.log) || $(call show_log,$(P)/check_faults.log)
+	@$(call timed,$(call lay_out,flow/tests/check_faults.tcl,$(P),$(P)/check_faults.log),$(P)/check_faults.log)
 	@grep -E "^(caught|missed)|passed, .* failed" $(P)/check_faults.log
 
 clean: clean-partition clean-top
@@ -64,12 +64,15 @@ define stage
 endef
 show_log = { echo "failed, see $(1)"; tail -n 20 $(1); exit 1; }
 
+# $(call timed,command,log) runs a stage's command and prints its wall time.
+timed = start=$$(date +%s); { $(1); } || $(call show_log,$(2)); echo "  $$(( $$(date +%s) - start )) s"
+
 # PARTITION
 $(P)/synth/inputs.sha256: $(PARTITION_DESIGN) $(PARTITION_SOURCES) tools/synthesis.tcl $(PARTITION_SDC) FORCE
 	$(fingerprint)
 $(P)/synth/synth.v: $(P)/synth/inputs.sha256
 	$(call stage,synthesis of rud_partition)
-	@$(call synthesize,rud_partition,$(PARTITION_DESIGN),$(@D)) || $(call show_log,$(@D)/synthesis.log)
+	@$(call timed,$(call synthesize,rud_partition,$(PARTITION_DESIGN),$(@D)),$(@D)/synthesis.log)
 	@cat $(@D)/cell_counts.txt
 
 $(P)/floorplan/inputs.sha256: $(P)/synth/synth.v $(LAYOUT_COMMON) $(PARTITION_SDC) flow/rud_partition/setup.tcl \
@@ -77,21 +80,21 @@ $(P)/floorplan/inputs.sha256: $(P)/synth/synth.v $(LAYOUT_COMMON) $(PARTITION_SD
 	$(fingerprint)
 $(P)/floorplan/floorplan.def: $(P)/floorplan/inputs.sha256
 	$(call stage,floorplan of rud_partition)
-	@$(call lay_out,flow/rud_partition/floorplan.tcl,$(P),$(@D)/floorplan.log) || $(call show_log,$(@D)/floorplan.log)
+	@$(call timed,$(call lay_out,flow/rud_partition/floorplan.tcl,$(P),$(@D)/floorplan.log),$(@D)/floorplan.log)
 
 $(P)/scan/inputs.sha256: $(P)/floorplan/floorplan.def $(SCAN_SCRIPTS) FORCE
 	$(fingerprint)
 $(P)/scan/scan.def: $(P)/scan/inputs.sha256
 	$(call stage,scan flops of rud_partition)
-	@$(call run_database_script,flow/scripts/scan_insert.py $(P)/floorplan/floorplan.def $@ \
-	  --report $(@D)/scan.rpt,$(@D)/scan.log) || $(call show_log,$(@D)/scan.log)
+	@$(call timed,$(call run_database_script,flow/scripts/scan_insert.py $(P)/floorplan/floorplan.def $@ \
+	  --report $(@D)/scan.rpt,$(@D)/scan.log),$(@D)/scan.log)
 
 $(P)/global/inputs.sha256: $(P)/scan/scan.def $(LAYOUT_COMMON) $(PARTITION_SDC) flow/rud_partition/setup.tcl \
   flow/rud_partition/place_global.tcl FORCE
 	$(fingerprint)
 $(P)/global/global.def: $(P)/global/inputs.sha256
 	$(call stage,first global placement of rud_partition)
-	@$(call lay_out,flow/rud_partition/place_global.tcl,$(P),$(@D)/global.log) || $(call show_log,$(@D)/global.log)
+	@$(call timed,$(call lay_out,flow/rud_partition/place_global.tcl,$(P),$(@D)/global.log),$(@D)/global.log)
 
 PARTITION_CHAINS := clk=0,1,2,3
 TOP_CHAINS := clk=32,33,34 pclk=35
@@ -100,15 +103,15 @@ $(P)/stitch/inputs.sha256: $(P)/global/global.def $(STITCH_SCRIPTS) FORCE
 	$(call fingerprint,$(PARTITION_CHAINS))
 $(P)/stitch/stitch.def: $(P)/stitch/inputs.sha256
 	$(call stage,scan chains of rud_partition)
-	@$(call run_database_script,flow/scripts/scan_stitch.py $(P)/global/global.def $@ --chains $(PARTITION_CHAINS) \
-	  --report $(@D)/chains.rpt,$(@D)/stitch.log) || $(call show_log,$(@D)/stitch.log)
+	@$(call timed,$(call run_database_script,flow/scripts/scan_stitch.py $(P)/global/global.def $@ --chains $(PARTITION_CHAINS) \
+	  --report $(@D)/chains.rpt,$(@D)/stitch.log),$(@D)/stitch.log)
 
 $(P)/place/inputs.sha256: $(P)/stitch/stitch.def $(LAYOUT_COMMON) $(PARTITION_SDC) flow/rud_partition/setup.tcl \
   flow/rud_partition/place.tcl FORCE
 	$(fingerprint)
 $(P)/place/place.def: $(P)/place/inputs.sha256
 	$(call stage,placement of rud_partition)
-	@$(call lay_out,flow/rud_partition/place.tcl,$(P),$(@D)/place.log) || $(call show_log,$(@D)/place.log)
+	@$(call timed,$(call lay_out,flow/rud_partition/place.tcl,$(P),$(@D)/place.log),$(@D)/place.log)
 	@cat $(@D)/utilization.txt
 	@head -n 3 $(@D)/timing.rpt
 
@@ -117,7 +120,7 @@ $(P)/abstract/inputs.sha256: $(P)/place/place.def $(LAYOUT_COMMON) $(PARTITION_S
 	$(fingerprint)
 $(P)/abstract/rud_partition.lef $(P)/abstract/rud_partition_slow.lib &: $(P)/abstract/inputs.sha256
 	$(call stage,views of rud_partition for the top)
-	@$(call lay_out,flow/rud_partition/abstract.tcl,$(P),$(@D)/abstract.log) || $(call show_log,$(@D)/abstract.log)
+	@$(call timed,$(call lay_out,flow/rud_partition/abstract.tcl,$(P),$(@D)/abstract.log),$(@D)/abstract.log)
 
 # TOP
 TOP_ENV := PARTITION_BUILD=$(P) BLOCK_LEFS=$(P)/abstract/rud_partition.lef
@@ -126,7 +129,7 @@ $(T)/synth/inputs.sha256: $(TOP_DESIGN) $(TOP_SOURCES) tools/synthesis.tcl $(TOP
 	$(fingerprint)
 $(T)/synth/synth.v: $(T)/synth/inputs.sha256
 	$(call stage,synthesis of ternion_rud)
-	@$(call synthesize,ternion_rud,$(TOP_DESIGN),$(@D)) || $(call show_log,$(@D)/synthesis.log)
+	@$(call timed,$(call synthesize,ternion_rud,$(TOP_DESIGN),$(@D)),$(@D)/synthesis.log)
 	@cat $(@D)/cell_counts.txt
 
 $(T)/floorplan/inputs.sha256: $(T)/synth/synth.v $(P)/abstract/rud_partition.lef $(P)/abstract/rud_partition_slow.lib $(LAYOUT_COMMON) $(TOP_SDC) \
@@ -134,33 +137,33 @@ $(T)/floorplan/inputs.sha256: $(T)/synth/synth.v $(P)/abstract/rud_partition.lef
 	$(fingerprint)
 $(T)/floorplan/floorplan.def: $(T)/floorplan/inputs.sha256
 	$(call stage,floorplan of ternion_rud)
-	@$(TOP_ENV) $(call lay_out,flow/ternion_rud/floorplan.tcl,$(T),$(@D)/floorplan.log) || $(call show_log,$(@D)/floorplan.log)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/floorplan.tcl,$(T),$(@D)/floorplan.log),$(@D)/floorplan.log)
 
 $(T)/scan/inputs.sha256: $(T)/floorplan/floorplan.def $(SCAN_SCRIPTS) FORCE
 	$(fingerprint)
 $(T)/scan/scan.def: $(T)/scan/inputs.sha256
 	$(call stage,scan flops of ternion_rud)
-	@$(TOP_ENV) $(call run_database_script,flow/scripts/scan_insert.py $(T)/floorplan/floorplan.def $@ \
-	  --report $(@D)/scan.rpt,$(@D)/scan.log) || $(call show_log,$(@D)/scan.log)
+	@$(call timed,$(TOP_ENV) $(call run_database_script,flow/scripts/scan_insert.py $(T)/floorplan/floorplan.def $@ \
+	  --report $(@D)/scan.rpt,$(@D)/scan.log),$(@D)/scan.log)
 
 $(T)/global/inputs.sha256: $(T)/scan/scan.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
   flow/ternion_rud/place_global.tcl FORCE
 	$(fingerprint)
 $(T)/global/global.def: $(T)/global/inputs.sha256
 	$(call stage,first global placement of ternion_rud)
-	@$(TOP_ENV) $(call lay_out,flow/ternion_rud/place_global.tcl,$(T),$(@D)/global.log) || $(call show_log,$(@D)/global.log)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/place_global.tcl,$(T),$(@D)/global.log),$(@D)/global.log)
 
 $(T)/stitch/inputs.sha256: $(T)/global/global.def $(STITCH_SCRIPTS) FORCE
 	$(call fingerprint,$(TOP_CHAINS))
 $(T)/stitch/stitch.def: $(T)/stitch/inputs.sha256
 	$(call stage,scan chains of ternion_rud)
-	@$(TOP_ENV) $(call run_database_script,flow/scripts/scan_stitch.py $(T)/global/global.def $@ \
-	  --chains $(TOP_CHAINS) --report $(@D)/chains.rpt,$(@D)/stitch.log) || $(call show_log,$(@D)/stitch.log)
+	@$(call timed,$(TOP_ENV) $(call run_database_script,flow/scripts/scan_stitch.py $(T)/global/global.def $@ \
+	  --chains $(TOP_CHAINS) --report $(@D)/chains.rpt,$(@D)/stitch.log),$(@D)/stitch.log)
 
 $(T)/place/inputs.sha256: $(T)/stitch/stitch.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
   flow/ternion_rud/place.tcl FORCE
 	$(fingerprint)
 $(T)/place/place.def: $(T)/place/inputs.sha256
 	$(call stage,placement of ternion_rud)
-	@$(TOP_ENV) $(call lay_out,flow/ternion_rud/place.tcl,$(T),$(@D)/place.log) || $(call show_log,$(@D)/place.log)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/place.tcl,$(T),$(@D)/place.log),$(@D)/place.log)
 	@head -n 3 $(@D)/timing.rpt

@@ -17,5 +17,7 @@ def load(def_file):
 
 
 def save(block, def_file):
+    """Writes the stage's DEF, which the next stage reads, and a database beside it."""
     if not odb.write_def(block, def_file):
         raise SystemExit(f"could not write {def_file}")
+    odb.write_db(block.getDataBase(), def_file.rsplit(".", 1)[0] + ".odb")

@@ -168,15 +168,18 @@ def walk(block, number):
     """Follows chain number from its scan_in port to its scan_out port and returns its flops."""
     net = block.findBTerm(f"scan_in[{number}]").getNet()
     flops = []
+    seen = set()
     while True:
         if any(port.getName() == f"scan_out[{number}]" for port in net.getBTerms()):
             return flops
         loads = [term for term in net.getITerms()
-                 if term.getMTerm().getName() == "SI" and term.getInst() not in flops]
+                 if term.getMTerm().getName() == "SI" and term.getInst().getName() not in seen]
         if len(loads) != 1:
             sys.exit(f"chain {number} forks or breaks after {len(flops)} flops, at net {net.getName()}")
-        flops.append(loads[0].getInst())
-        net = loads[0].getInst().findITerm("QN").getNet()
+        flop = loads[0].getInst()
+        flops.append(flop)
+        seen.add(flop.getName())
+        net = flop.findITerm("QN").getNet()
 
 
 def main():
