@@ -14,15 +14,17 @@ def is_scan_flop(inst):
     return inst.getMaster().getName().startswith("SDFH")
 
 
+DRIVERS = {}
+
+
 def driver(net):
     """The output pin or input port that drives net, or None."""
-    for term in net.getITerms():
-        if term.isOutputSignal():
-            return term
-    for port in net.getBTerms():
-        if port.getIoType() == "INPUT":
-            return port
-    return None
+    if net.getId() not in DRIVERS:
+        found = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if found is None:
+            found = next((port for port in net.getBTerms() if port.getIoType() == "INPUT"), None)
+        DRIVERS[net.getId()] = found
+    return DRIVERS[net.getId()]
 
 
 def trace_back(net, through):
