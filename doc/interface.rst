@@ -360,7 +360,8 @@ bits read 0.
      - WO
      - core
      - a write sets configuration address ``paddr[7:2]`` of partition
-       ``paddr[10:8]`` to ``pwdata[15:0]``; reads return 0
+       ``paddr[10:8]`` to ``pwdata[15:0]``; reads return 0 (an error while
+       the core is in reset, as for every core-side address)
 
 ``EVENTS`` bits are set in the core by their event (a dropped symbol, a
 partition status bit that rises, an unsupported allocation, a loop hold) and

@@ -251,16 +251,23 @@ streams, and names the slot of each symbol.
   tones), when a stream lacks its ``fft_sop`` (a tone arrives on a stream
   that is between symbols), or when the last active stream's last tone comes
   more than 256 cycles after the first active stream's last tone.
-  ``sym_drop`` is sent at the cycle the fault is seen. A partition that is
+  ``sym_drop`` is sent one cycle after the fault is seen, like
+  ``sym_start``. A partition that is
   still writing the dropped slot ignores the symbol's remaining tones. Tones
   of a stream that lacks its ``fft_sop`` are not forwarded.
 - Symbols are started or dropped exactly once each, in order. ``sym_first``
   marks the first data symbol of a packet, started or dropped.
 - The active streams are those of partitions whose RU descriptor is active.
   Other streams are ignored.
-- ``sig_done`` starts a packet: it clears the sequencer's symbol count and
-  stream states, so a symbol that was being collected is abandoned without a
-  drop.
+- ``sig_done`` starts a packet: the next symbol to be started or dropped is
+  the packet's first. The streams' tone counts are kept, so a symbol that is
+  being collected when ``sig_done`` comes completes or drops as usual and
+  counts as the new packet's first. ``sig_done`` is expected between
+  packets, with no symbol in collection.
+- If every stream cuts two symbols short in a row within a few cycles, a
+  ``sym_drop`` can name the slot still being read. The partition then flags
+  a read overrun and ignores the drop. This is a known limit of the
+  sequencer.
 
 Partition
 =========
@@ -785,11 +792,12 @@ between subblocks 2 and 3.
      - 0
      - 113
      - 0
-   * - Configuration buses to the partitions beyond the cut
-     - 23
-     - 46
-     - 92
-     - 46
+   * - Configuration buses to the subblocks beyond the cut (address and
+       data shared by both chains)
+     - 24
+     - 24
+     - 48
+     - 24
    * - Corrections
      - 33
      - 33
@@ -802,16 +810,16 @@ between subblocks 2 and 3.
      - 8
    * - Total
      -
-     - 690
-     - 711
-     - 818
+     - 668
+     - 667
+     - 796
 
 Cross-spine wires use M4 and M6 only: M2 serves the spine's own cells, M7 is
 vertical and carries the power straps, and no top wire may run east to west
 over a partition. A 48 um spine holds 1,000 M4 tracks (48 nm pitch) and 750
 M6 tracks (64 nm pitch). Taking a quarter of them for the M6 straps, vias to
 the spine's cells and pin access leaves about 1,310, so the worst cut (C,
-818 bits) uses 62%, against the limit of 70%. The figure is checked against
+796 bits) uses 61%, against the limit of 70%. The figure is checked against
 the top's global-route congestion map once the top is routed.
 
 Clock plan
