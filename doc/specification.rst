@@ -449,13 +449,15 @@ detectors and filters follow, all at the centre.
    ``L`` the bit length of ``M`` and ``u = floor(M * 32 / 2^L)`` (16 to 31),
    ``RT[u] = round(2^22 / u^2)``. The centroid is ``kc = sat12((C.I * RT[u])
    >>> (2L + 5))`` in tones and the slope error ``e_s = sat16((C.Q * RT[u])
-   >>> (2L - 4))``. ``kc`` is the amplitude-weighted mean tone index of the
+   >>> (2L - 4))``, a left shift when ``2L - 4`` is negative. With ``M = 0``,
+   ``C`` is 0 and so are both results. ``kc`` is the amplitude-weighted mean tone index of the
    pilots, and ``e_s`` is about ``512 * sigma * Var`` for a residual slope of
    ``sigma`` radians per tone over pilots whose tone indices have the
    weighted variance ``Var``.
 5. Filters. Each loop keeps an integrator ``f`` of 24 bits (8 fractional).
    For error ``e`` and gains ``KP``, ``KI`` (16-bit unsigned registers):
-   ``f += (KI * e) >>> 8`` and ``delta = ((KP * e) >>> 16) + (f >>> 8)``.
+   ``f = sat24(f + ((KI * e) >>> 8))`` and ``delta = ((KP * e) >>> 16) + (f
+   >>> 8)``. The integrator saturates rather than wraps.
    The slope applied is ``corr_slope = sat16(corr_slope + delta_s)``, and
    ``delta_s'`` is the change actually applied.
 6. Phase at tone 0. ``corr_phase = (corr_phase + delta_p - ((kc *
@@ -463,11 +465,17 @@ detectors and filters follow, all at the centre.
    at the pilot centroid, and only then moved to tone 0 with the slope
    change. Referring it to tone 0 before the filters would turn slope noise
    on a narrow RU far from tone 0 into a large rotation of its data.
-7. First symbol. The first update after a packet starts sets ``delta_p =
-   e_p`` and ``delta_s = 0``, leaves the integrators at zero, and clears
-   the first-symbol flag.
+7. First symbol. The first update after a packet starts that does not
+   hold sets ``delta_p = e_p`` and ``delta_s = 0``, leaves the integrators
+   at zero, and clears the first-symbol flag. A held update leaves the flag
+   set.
 8. Enables. With ``PHASE_ENABLE`` or ``SLOPE_ENABLE`` clear, that loop's
-   delta is 0 and its integrator holds.
+   delta is 0 and its integrator holds, on the first symbol too.
+9. Previous phase. Every update, held or not, copies ``corr_phase`` into
+   the previous-phase register before changing it.
+
+A packet start that comes while an update is in flight clears the loops,
+and that update still sends ``corr_valid`` with the cleared values.
 
 ``sig_done`` clears both loops: corrections, integrators and the previous
 phase, and sets the first-symbol flag. The loops keep the current and the
@@ -628,15 +636,16 @@ symbol is registered at the partition's output pins.
    * - E0 + 13
      - centre
      - CORDIC, four iterations a stage; in parallel ``C`` and ``RT[u]``
-   * - E0 + 14
+   * - E0 + 15
      - centre
-     - ``kc`` and ``e_s`` (second multiplier stage)
-   * - E0 + 16
+     - ``e_s`` at E0 + 14 and ``kc`` at E0 + 15, on shared multipliers
+   * - E0 + 17
      - centre
-     - loop filters, two stages; ``corr_slope`` updated
+     - slope filter at E0 + 15 and 16 (``corr_slope`` updated), phase
+       filter at E0 + 16 and 17, sharing one datapath
    * - E0 + 18
      - centre
-     - centroid term, two stages; ``corr_phase`` updated
+     - centroid term and ``corr_phase`` updated
    * - E0 + 20
      - spine
      - one spine stage, then the partition's input register
