@@ -1,4 +1,4 @@
-lassign $argv level design_json out_dir threads
+lassign $argv level design_json out_dir threads partition_lib
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 
@@ -41,6 +41,12 @@ foreach vt {RVT LVT} {
 read_liberty $cell_libs
 read_liberty $lib_dir/fakeram_256x64.lib
 
+# The top reads the partition's timing view, so that the partition is a library cell: its paths are
+# timed, and it is written without the RTL's parameters, which layout tools refuse.
+if {$partition_lib ne ""} {
+  read_liberty $partition_lib
+}
+
 # Flops map to DFFHQN only, which has a scan twin of the same polarity (SDFH); scan and clock
 # gate cells come in by hand, and the smallest drives crowd the pins.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
@@ -51,7 +57,7 @@ set rtl_options [list -top $top]
 foreach dir $include_dirs {
   lappend rtl_options -include $dir
 }
-if {$level eq "ternion_rud"} {
+if {$partition_lib ne ""} {
   lappend rtl_options -blackbox rud_partition
 }
 read_rtl {*}$rtl_options {*}$sources

@@ -1,6 +1,6 @@
 # SYNTHESIS
-# $(call synthesize,level,design file,output folder)
-synthesize = gatesyn tools/synthesis.tcl $(1) $(2) $(3) $(THREADS) > $(3)/synthesis.log 2>&1
+# $(call synthesize,level,design file,output folder[,partition timing view])
+synthesize = gatesyn tools/synthesis.tcl $(1) $(2) $(3) $(THREADS) $(4) > $(3)/synthesis.log 2>&1
 
 # LAYOUT
 # $(call lay_out,script,build folder,log)
