@@ -125,11 +125,11 @@ $(P)/abstract/rud_partition.lef $(P)/abstract/rud_partition_slow.lib &: $(P)/abs
 # TOP
 TOP_ENV := PARTITION_BUILD=$(P) BLOCK_LEFS=$(P)/abstract/rud_partition.lef
 
-$(T)/synth/inputs.sha256: $(TOP_DESIGN) $(TOP_SOURCES) tools/synthesis.tcl $(TOP_SDC) FORCE
+$(T)/synth/inputs.sha256: $(TOP_DESIGN) $(TOP_SOURCES) tools/synthesis.tcl $(TOP_SDC) $(P)/abstract/rud_partition_slow.lib FORCE
 	$(fingerprint)
 $(T)/synth/synth.v: $(T)/synth/inputs.sha256
 	$(call stage,synthesis of ternion_rud)
-	@$(call timed,$(call synthesize,ternion_rud,$(TOP_DESIGN),$(@D)),$(@D)/synthesis.log)
+	@$(call timed,$(call synthesize,ternion_rud,$(TOP_DESIGN),$(@D),$(P)/abstract/rud_partition_slow.lib),$(@D)/synthesis.log)
 	@cat $(@D)/cell_counts.txt
 
 $(T)/floorplan/inputs.sha256: $(T)/synth/synth.v $(P)/abstract/rud_partition.lef $(P)/abstract/rud_partition_slow.lib $(LAYOUT_COMMON) $(TOP_SDC) \

@@ -5,6 +5,8 @@
     "rtl/rud_config_arbiter.sv",
     "rtl/rud_sync.sv",
     "rtl/rud_core_registers.sv",
+    "rtl/rud_ru_decode.sv",
+    "rtl/rud_control.sv",
     "rtl/rud_half_node.sv",
     "rtl/rud_input_stage.sv",
     "rtl/rud_output_stage.sv",
@@ -29,8 +31,8 @@
     "rtl/rud_reset_sync.sv",
     "rtl/rud_reset_tree.sv",
     "rtl/rud_sequencer.sv",
-    "rtl/rud_spine.sv",
     "rtl/rud_spine_stage.sv",
+    "rtl/rud_spine.sv",
     "rtl/rud_cordic_vectoring.sv",
     "rtl/rud_loop_filter.sv",
     "rtl/rud_reciprocal_table.sv",
