@@ -97,8 +97,4 @@ proc save_stage {name} {
   write_def $name.def
 }
 
-proc snap {value pitch} {
-  expr {round($value / $pitch) * $pitch}
-}
-
 source flow/checks.tcl

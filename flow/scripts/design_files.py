@@ -1,5 +1,3 @@
-"""Prints the RTL files and the headers of the include folders that a design file lists, for make's dependencies."""
-
 import glob
 import json
 import sys

@@ -1,5 +1,3 @@
-"""Replaces every flip-flop by the kit's muxed scan flip-flop of the same drive."""
-
 import argparse
 import re
 import sys
@@ -32,7 +30,8 @@ def replace(block, database, inst, scan_master):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Replaces every flip-flop by the kit's muxed scan flip-flop of the same drive.")
     parser.add_argument("input_def")
     parser.add_argument("output_def")
     parser.add_argument("--scan-enable", default="scan_en")

@@ -1,5 +1,3 @@
-"""Stitches scan chains by location, or adds new scan flops to the nearest existing chains."""
-
 import argparse
 import sys
 
@@ -185,7 +183,8 @@ def walk(block, number):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Stitches scan chains by location, or adds new scan flops to the nearest existing chains.")
     parser.add_argument("input_def")
     parser.add_argument("output_def")
     parser.add_argument("--chains", nargs="+", required=True,
