@@ -65,7 +65,7 @@ define stage
 	@echo "$(1)"
 	@rm -f $@
 endef
-show_log = { echo "failed, see $(1)"; tail -n 20 $(1); exit 1; }
+show_log = { echo "failed, see $(strip $(1))"; tail -n 20 $(1); exit 1; }
 
 # $(call timed,command,log) runs a stage's command and prints its wall time.
 timed = start=$$(date +%s); { $(1); } || $(call show_log,$(2)); echo "  $$(( $$(date +%s) - start )) s"

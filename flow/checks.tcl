@@ -15,13 +15,15 @@ proc check_macros {insts keepout} {
         error "$name is off the manufacturing grid"
       }
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       error "$name lies outside the core"
     }
     foreach other $boxes {
       lassign $other other_name x0 y0 x1 y1
       set gap [expr {int(2 * $keepout * 1000)}]
-      if {[$box xMin] < $x1 + $gap && [$box xMax] + $gap > $x0 && [$box yMin] < $y1 + $gap && [$box yMax] + $gap > $y0} {
+      if {[$box xMin] < $x1 + $gap && [$box xMax] + $gap > $x0
+          && [$box yMin] < $y1 + $gap && [$box yMax] + $gap > $y0} {
         error "$name and $other_name are closer than their keep-outs"
       }
     }

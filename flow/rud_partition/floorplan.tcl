@@ -52,10 +52,12 @@ if {[llength $srams] != 4} {
   error "expected four $sram_master instances, found [llength $srams]"
 }
 
-set north_y [format %.3f [expr {$core_bottom + floor(($core_top - $sram_height - $core_bottom) / $row_height) * $row_height}]]
+set north_rows [expr {floor(($core_top - $sram_height - $core_bottom) / $row_height)}]
+set north_y [format %.3f [expr {$core_bottom + $north_rows * $row_height}]]
 set south_y $core_bottom
 set west_x $core_left
-set east_x [format %.3f [expr {$core_left + floor(($core_right - $sram_width - $core_left) / $site_width) * $site_width}]]
+set east_sites [expr {floor(($core_right - $sram_width - $core_left) / $site_width)}]
+set east_x [format %.3f [expr {$core_left + $east_sites * $site_width}]]
 
 set indices {}
 foreach inst $srams {

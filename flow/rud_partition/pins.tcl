@@ -34,8 +34,8 @@ proc on_track {x} {
 proc place_groups {groups x} {
   foreach group $groups {
     foreach name [group_ports $group] {
-      place_pin -pin_name $name -layer $::pin_layer -location [list [on_track $x] [expr {[lindex $::pin_size 1] / 2}]] \
-        -pin_size $::pin_size -force_to_die_boundary
+      set location [list [on_track $x] [expr {[lindex $::pin_size 1] / 2}]]
+      place_pin -pin_name $name -layer $::pin_layer -location $location -pin_size $::pin_size -force_to_die_boundary
       set x [expr {$x + $::pin_pitch}]
     }
     set x [expr {$x + $::pin_group_gap}]
@@ -43,7 +43,8 @@ proc place_groups {groups x} {
 }
 
 set clock_x [on_track [expr {$die_width / 2}]]
-place_pin -pin_name clk -layer $pin_layer -location [list $clock_x [expr {[lindex $pin_size 1] / 2}]] -pin_size $pin_size -force_to_die_boundary
+set location [list $clock_x [expr {[lindex $pin_size 1] / 2}]]
+place_pin -pin_name clk -layer $pin_layer -location $location -pin_size $pin_size -force_to_die_boundary
 
 set west_count [llength [group_ports [join $west_groups]]]
 set west_span [expr {($west_count - 1) * $pin_pitch + ([llength $west_groups] - 1) * $pin_group_gap}]

@@ -4,5 +4,7 @@ import sys
 
 with open(sys.argv[1]) as design_file:
     design = json.load(design_file)
-headers = [path for folder in design.get("inc", []) for path in sorted(glob.glob(f"{folder}/*.svh") + glob.glob(f"{folder}/*.vh"))]
+headers = []
+for folder in design.get("inc", []):
+    headers += sorted(glob.glob(f"{folder}/*.svh") + glob.glob(f"{folder}/*.vh"))
 print(" ".join(design["files"] + headers))

@@ -23,9 +23,11 @@ set rows [expr {int(($die_height - 2 * $row_height) / $row_height)}]
 set sites [expr {int(($die_width - 2 * 0.216) / $site_width)}]
 set core_bottom [format %.3f [expr {($die_height - $rows * $row_height) / 2}]]
 set core_left 0.216
+set core_right [expr {$core_left + $sites * $site_width}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom [expr {$core_left + $sites * $site_width}] [expr {$core_bottom + $rows * $row_height}]]
+  -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
 # PARTITIONS

@@ -33,7 +33,10 @@ expect_failure "ports without delays" {
 
 # CONSTRAINT ON A MISSING PORT
 set missing $build/check_faults/missing_port.sdc
-write_file $missing "create_clock -name clk -period 1111 \[get_ports clk\]\nset_input_delay -clock clk 100 \[get_ports {fft_valid no_such_port}\]"
+write_file $missing [join {
+  "create_clock -name clk -period 1111 \[get_ports clk\]"
+  "set_input_delay -clock clk 100 \[get_ports {fft_valid no_such_port}\]"
+} "\n"]
 expect_failure "constraint naming a missing port" {read_constraints $missing}
 
 # ILLEGAL MACROS
