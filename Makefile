@@ -25,18 +25,20 @@ STITCH_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_stitch.py
 PARTITION_LEF := $(PARTITION_DIR)/abstract/rud_partition.lef
 PARTITION_LIB := $(PARTITION_DIR)/abstract/rud_partition_slow.lib
 
-.PHONY: check-flow all synth-partition floorplan-partition place-partition abstract-partition \
-  synth-top floorplan-top place-top clean clean-partition clean-top FORCE
+.PHONY: check-flow all synth-partition floorplan-partition global-partition place-partition abstract-partition \
+  synth-top floorplan-top global-top place-top clean clean-partition clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place-partition place-top
 
 synth-partition: $(PARTITION_DIR)/synth/synth.v
 floorplan-partition: $(PARTITION_DIR)/floorplan/floorplan.def
+global-partition: $(PARTITION_DIR)/stitch/stitch.def
 place-partition: $(PARTITION_DIR)/place/place.def
 abstract-partition: $(PARTITION_LEF)
 synth-top: $(TOP_DIR)/synth/synth.v
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.def
+global-top: $(TOP_DIR)/stitch/stitch.def
 place-top: $(TOP_DIR)/place/place.def
 
 # Each of the flow's own checks is fed a bad input and must stop on it.
