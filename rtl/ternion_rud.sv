@@ -1,7 +1,5 @@
 // Top of the RU demapper: eight partitions astride the spine, with the shared pipelines, loops and registers.
-module ternion_rud #(
-  parameter int SINE_DEPTH = 256
-) (
+module ternion_rud (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
@@ -253,9 +251,7 @@ module ternion_rud #(
   logic [7:0]   out_eop;
   logic [511:0] out_data;
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain0_sub0 (
+  rud_partition u_chain0_sub0 (
     .clk (clk), .rst_n (branch_rst_n[0]), .subblock (2'd0),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[3:0]), .scan_out (scan_out[3:0]),
     .fft_valid (partition_fft_valid[0]), .fft_sop (partition_fft_sop[0]), .fft_slot (partition_fft_slot[0]), .fft_data (partition_fft_data[31:0]),
@@ -268,9 +264,7 @@ module ternion_rud #(
     .status (partition_status[3:0])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain0_sub1 (
+  rud_partition u_chain0_sub1 (
     .clk (clk), .rst_n (branch_rst_n[1]), .subblock (2'd1),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[7:4]), .scan_out (scan_out[7:4]),
     .fft_valid (partition_fft_valid[1]), .fft_sop (partition_fft_sop[1]), .fft_slot (partition_fft_slot[1]), .fft_data (partition_fft_data[63:32]),
@@ -283,9 +277,7 @@ module ternion_rud #(
     .status (partition_status[7:4])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain0_sub2 (
+  rud_partition u_chain0_sub2 (
     .clk (clk), .rst_n (branch_rst_n[2]), .subblock (2'd2),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[11:8]), .scan_out (scan_out[11:8]),
     .fft_valid (partition_fft_valid[2]), .fft_sop (partition_fft_sop[2]), .fft_slot (partition_fft_slot[2]), .fft_data (partition_fft_data[95:64]),
@@ -298,9 +290,7 @@ module ternion_rud #(
     .status (partition_status[11:8])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain0_sub3 (
+  rud_partition u_chain0_sub3 (
     .clk (clk), .rst_n (branch_rst_n[3]), .subblock (2'd3),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[15:12]), .scan_out (scan_out[15:12]),
     .fft_valid (partition_fft_valid[3]), .fft_sop (partition_fft_sop[3]), .fft_slot (partition_fft_slot[3]), .fft_data (partition_fft_data[127:96]),
@@ -313,9 +303,7 @@ module ternion_rud #(
     .status (partition_status[15:12])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain1_sub0 (
+  rud_partition u_chain1_sub0 (
     .clk (clk), .rst_n (branch_rst_n[4]), .subblock (2'd0),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[19:16]), .scan_out (scan_out[19:16]),
     .fft_valid (partition_fft_valid[4]), .fft_sop (partition_fft_sop[4]), .fft_slot (partition_fft_slot[4]), .fft_data (partition_fft_data[159:128]),
@@ -328,9 +316,7 @@ module ternion_rud #(
     .status (partition_status[19:16])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain1_sub1 (
+  rud_partition u_chain1_sub1 (
     .clk (clk), .rst_n (branch_rst_n[5]), .subblock (2'd1),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[23:20]), .scan_out (scan_out[23:20]),
     .fft_valid (partition_fft_valid[5]), .fft_sop (partition_fft_sop[5]), .fft_slot (partition_fft_slot[5]), .fft_data (partition_fft_data[191:160]),
@@ -343,9 +329,7 @@ module ternion_rud #(
     .status (partition_status[23:20])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain1_sub2 (
+  rud_partition u_chain1_sub2 (
     .clk (clk), .rst_n (branch_rst_n[6]), .subblock (2'd2),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[27:24]), .scan_out (scan_out[27:24]),
     .fft_valid (partition_fft_valid[6]), .fft_sop (partition_fft_sop[6]), .fft_slot (partition_fft_slot[6]), .fft_data (partition_fft_data[223:192]),
@@ -358,9 +342,7 @@ module ternion_rud #(
     .status (partition_status[27:24])
   );
 
-  rud_partition #(
-    .SINE_DEPTH (SINE_DEPTH)
-  ) u_chain1_sub3 (
+  rud_partition u_chain1_sub3 (
     .clk (clk), .rst_n (branch_rst_n[7]), .subblock (2'd3),
     .scan_en (scan_en), .test_mode (test_mode), .scan_in (scan_in[31:28]), .scan_out (scan_out[31:28]),
     .fft_valid (partition_fft_valid[7]), .fft_sop (partition_fft_sop[7]), .fft_slot (partition_fft_slot[7]), .fft_data (partition_fft_data[255:224]),
