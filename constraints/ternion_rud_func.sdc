@@ -38,10 +38,15 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN PORTS
-# The chains carry nothing while scan_en is low, so the scan ports are only bounded by a period.
-set_input_delay {*}$core 0 [get_ports $core_scan_in]
-set_output_delay {*}$core 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb 0 [get_ports $apb_scan_in]
-set_output_delay {*}$apb 0 [get_ports $apb_scan_out]
+# The chains carry nothing while scan_en is low. The core chains keep the FFT ports' budget and the
+# APB chain the APB ports' budget, so that no port is left without a bound.
+set_input_delay {*}$core -max 450 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 5000 [get_ports $apb_scan_in]
+set_input_delay {*}$apb -min 0 [get_ports $apb_scan_in]
+set_output_delay {*}$apb -max 5000 [get_ports $apb_scan_out]
+set_output_delay {*}$apb -min 0 [get_ports $apb_scan_out]
 
 source constraints/ternion_rud_async.sdc

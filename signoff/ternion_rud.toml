@@ -28,3 +28,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# PORT BUDGETS IN SHIFT MODE
+# The functional budgets are the specification's (signoff/ternion_rud.limits.toml);
+# shift mode keeps the same budgets on the functional ports.
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "pilot_ref_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "sig_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
