@@ -66,7 +66,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "ternion_rud_tb",
+    "files": [
+      "tb/ternion_rud_bench_pkg.sv",
+      "tb/fft_stream_driver.sv",
+      "tb/apb_master.sv",
+      "tb/apb_reset_checker.sv",
+      "tb/equalizer_monitor.sv",
+      "tb/ternion_rud_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep_small",
+      "+test=sweep_large",
+      "+test=faults",
+      "+test=pilots",
+      "+test=polarity",
+      "+test=drift",
+      "+test=drift_single",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ternion.py",
   "macros": [

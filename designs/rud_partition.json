@@ -35,7 +35,55 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "ternion_rud_tb",
+    "files": [
+      "rtl/rud_apb_registers.sv",
+      "rtl/rud_config_arbiter.sv",
+      "rtl/rud_sync.sv",
+      "rtl/rud_core_registers.sv",
+      "rtl/rud_ru_decode.sv",
+      "rtl/rud_control.sv",
+      "rtl/rud_half_node.sv",
+      "rtl/rud_input_stage.sv",
+      "rtl/rud_output_stage.sv",
+      "rtl/rud_reset_sync.sv",
+      "rtl/rud_reset_tree.sv",
+      "rtl/rud_sequencer.sv",
+      "rtl/rud_spine_stage.sv",
+      "rtl/rud_spine.sv",
+      "rtl/rud_cordic_vectoring.sv",
+      "rtl/rud_loop_filter.sv",
+      "rtl/rud_reciprocal_table.sv",
+      "rtl/rud_tracking_loop.sv",
+      "rtl/ternion_rud.sv",
+      "tb/ternion_rud_bench_pkg.sv",
+      "tb/fft_stream_driver.sv",
+      "tb/apb_master.sv",
+      "tb/apb_reset_checker.sv",
+      "tb/equalizer_monitor.sv",
+      "tb/ternion_rud_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep_small",
+      "+test=sweep_large",
+      "+test=faults",
+      "+test=pilots",
+      "+test=polarity",
+      "+test=drift",
+      "+test=drift_single",
+      "+test=resets",
+      "+test=registers"
+    ],
+    "instance": "dut.u_chain0_sub0"
+  },
   "spec": "doc/specification.rst",
   "model": "model/partition.py",
   "macros": [
