@@ -169,6 +169,9 @@ FFT streams
   earlier than 512 cycles later, so that the RU decode has written every
   descriptor. A symbol that starts earlier uses the descriptor that the
   partition held at its ``fft_sop``.
+- ``sig_done`` of a packet comes no earlier than 540 cycles after the last
+  tone of the previous packet, so that the previous packet's last symbol
+  has been read. Between packets on air there are many thousand cycles.
 
 Pilot references
 ----------------
@@ -411,8 +414,12 @@ Requests that meet
    * - An APB access to a core-side register while the core is in reset
      - Completes with ``apb_pslverr = 1`` and changes nothing.
    * - An APB access to a core-side register pending when the core is reset
-     - The core answers it with an error acknowledge after its reset and
-       does not write. It completes with ``apb_pslverr = 1``.
+     - If the core had not yet answered, it answers with an error
+       acknowledge after its reset and does not write, and the access
+       completes with ``apb_pslverr = 1``. If the core had already answered,
+       the access completes without an error, and the reset then returns the
+       register to its reset value. ``STATUS.CORE_RESET`` records the reset
+       in both cases.
    * - An APB access in the first cycle after ``presetn`` rises
      - ``apb_pready`` stays low while the APB side leaves reset (two
        ``pclk`` cycles), then the access completes normally.
