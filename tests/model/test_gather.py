@@ -1,0 +1,37 @@
+import pytest
+
+from model.gather_schedule import prove_ru996, schedule
+from model.partition import read_order
+
+
+def alternating_groups(w, dcm):
+    return (w // 5) % 2, 5 * (w // 10) + w % 5
+
+
+def test_ru996_bank_rule_holds_in_both_modes():
+    assert prove_ru996()
+
+
+def test_groups_of_ten_without_dcm_fail_the_proof():
+    with pytest.raises(AssertionError, match="no DCM: pair 0"):
+        prove_ru996(location=alternating_groups)
+
+
+def test_ru996_schedule_meets_the_budget():
+    for dcm in (False, True):
+        row = schedule("RU996", dcm)
+        assert (row["pairs"], row["two_cycle"], row["read_cycles"], row["latency"]) == (490, 0, 490, 530)
+        assert row["read_ahead"] <= 4
+
+
+def test_straddling_pairs_use_the_save_register():
+    reads = read_order(980, 20, 49, False)
+    saved = [m for m, read in enumerate(reads) if read.saved]
+    assert len(saved) == 10
+    assert reads[24].pair == (960, 1)
+    assert reads[24].saved
+
+
+def test_ldpc_order_of_ru26_and_dcm_pairs():
+    assert [read.pair for read in read_order(24, 1, 24, False)][:3] == [(0, 1), (2, 3), (4, 5)]
+    assert [read.pair for read in read_order(102, 3, 17, True)][:3] == [(0, 51), (3, 54), (6, 57)]

@@ -1,0 +1,45 @@
+from model.gather_schedule import SHAPES, geometry
+from model.partition import (MAX_BREAKPOINTS, Correlator, classify, data_location, pilot_location,
+                             tone_of_data)
+from model.scenario import signaling_fields
+from model.toneplan import decode
+
+ALLOCATIONS = ((0, 8), (1, 2), (2, 1), (3, 0), (4, 1), (5, 0), (8, 0), (9, 1), (10, 2))
+
+
+def test_breakpoint_table_gives_every_data_tone():
+    for kind, index in ALLOCATIONS:
+        descriptor = decode(signaling_fields(kind, index))[0][0]
+        state = classify(descriptor)
+        assert len(state.breakpoints) <= MAX_BREAKPOINTS
+        assert len(state.data_tones) == state.n_sd and not state.descriptor_error
+        assert [tone_of_data(state, d) for d in range(state.n_sd)] == state.data_tones
+
+
+def test_every_shape_has_a_whole_number_of_rows():
+    for shape in SHAPES:
+        for dcm in (False, True):
+            n_sd, d_tm, rows = geometry(shape, dcm)
+            assert rows * d_tm == (n_sd // 2 if dcm else n_sd)
+
+
+def test_banks_and_addresses():
+    assert data_location(10, False) == (1, 5)
+    assert data_location(11, False) == (0, 5)
+    assert data_location(5, True) == (1, 0)
+    assert data_location(12, True) == (0, 7)
+    assert pilot_location(9) == (1, 248)
+    assert pilot_location(7) == (0, 251)
+
+
+def test_one_pilot_product():
+    state = classify(decode(signaling_fields(0, 0))[0][0])
+    assert state.pilot_tones == [18, 32]
+    correlator = Correlator()
+    correlator.write(0, (8192, 0))
+    sums, _ = correlator.correlate(state, 0, 0, [(4096, 0), (0, 0)])
+    assert sums == (4096, 0, (4096 * ((8192 * (18 - 2048)) >> 11)) >> 9, 0)
+    sums, _ = correlator.correlate(state, 5, 0, [(4096, 0), (0, 0)])
+    assert sums[0] == -4096
+    sums, _ = correlator.correlate(state, 4, 0, [(0, 0), (0, 0)])
+    assert sums == (0, 0, 0, 0)
