@@ -677,10 +677,152 @@ direction.
 Latency of every RU
 ===================
 
-Written from the reference model (``make -C model tables``); the figures
-follow once the model has run. Pairs per symbol are ``N_SD/2`` in both modes.
-Cycles are those of the gather from its first data read to its last, with
-the pipeline as above.
+The reference model prints this table (``make -C model tables``). Read
+cycles count the gather from its first data read to its last, one cycle for
+each pair and a second one for each pair whose tones lie in two words of one
+bank. The symbol latency is the RU996 budget with the read cycles in place of
+its 490 data cycles, which assumes that the output pauses one cycle for every
+two-cycle pair. The last column gives the smallest read-ahead buffer, in
+pairs and counting reads in flight, with which the output leaves one pair a
+cycle from the first corrected pair on. "No depth" means that the two-cycle
+pairs outnumber what the reads can gain before the correction arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - DCM
+     - Pairs
+     - Two-cycle pairs
+     - Read cycles
+     - Symbol latency
+     - Read-ahead for one pair a cycle
+   * - RU26
+     - no
+     - 12
+     - 0
+     - 12
+     - 52
+     - 2
+   * - RU26
+     - yes
+     - 12
+     - 2
+     - 14
+     - 54
+     - 4
+   * - RU52
+     - no
+     - 24
+     - 8
+     - 32
+     - 72
+     - 9
+   * - RU52
+     - yes
+     - 24
+     - 16
+     - 40
+     - 80
+     - 11
+   * - RU106
+     - no
+     - 51
+     - 13
+     - 64
+     - 104
+     - 13
+   * - RU106
+     - yes
+     - 51
+     - 5
+     - 56
+     - 96
+     - 6
+   * - RU242
+     - no
+     - 117
+     - 65
+     - 182
+     - 222
+     - no depth
+   * - RU242
+     - yes
+     - 117
+     - 81
+     - 198
+     - 238
+     - no depth
+   * - RU484
+     - no
+     - 234
+     - 92
+     - 326
+     - 366
+     - no depth
+   * - RU484
+     - yes
+     - 234
+     - 92
+     - 326
+     - 366
+     - no depth
+   * - RU996
+     - no
+     - 490
+     - 0
+     - 490
+     - 530
+     - 2
+   * - RU996
+     - yes
+     - 490
+     - 0
+     - 490
+     - 530
+     - 2
+   * - MRU52+26
+     - no
+     - 36
+     - 12
+     - 48
+     - 88
+     - 13
+   * - MRU52+26
+     - yes
+     - 36
+     - 20
+     - 56
+     - 96
+     - no depth
+   * - MRU106+26
+     - no
+     - 63
+     - 18
+     - 81
+     - 121
+     - 16
+   * - MRU106+26
+     - yes
+     - 63
+     - 45
+     - 108
+     - 148
+     - no depth
+   * - MRU484+242
+     - no
+     - 351
+     - 195
+     - 546
+     - 586
+     - no depth
+   * - MRU484+242
+     - yes
+     - 351
+     - 35
+     - 386
+     - 426
+     - no depth
 
 Floorplan
 =========
