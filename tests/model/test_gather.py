@@ -1,6 +1,9 @@
+import re
+from pathlib import Path
+
 import pytest
 
-from model.gather_schedule import prove_ru996, schedule
+from model.gather_schedule import prove_ru996, rows_of_table, rst_table, schedule
 from model.partition import read_order
 
 
@@ -35,3 +38,10 @@ def test_straddling_pairs_use_the_save_register():
 def test_ldpc_order_of_ru26_and_dcm_pairs():
     assert [read.pair for read in read_order(24, 1, 24, False)][:3] == [(0, 1), (2, 3), (4, 5)]
     assert [read.pair for read in read_order(102, 3, 17, True)][:3] == [(0, 51), (3, 54), (6, 57)]
+
+
+def test_specification_table_matches_the_model():
+    text = (Path(__file__).resolve().parents[2] / "doc" / "specification.rst").read_text()
+    section = text.split("Latency of every RU\n===================\n", 1)[1]
+    section = re.split(r"\n[^\n]+\n=+\n", section, maxsplit=1)[0]
+    assert rst_table(rows_of_table()) in section
