@@ -291,8 +291,10 @@ Equalizer lanes
 Lane ``s`` carries subblock ``s``: each cycle with ``eq_valid[s]``, one pair
 of tones from chain 0 and the same pair from chain 1. The pairs of a symbol
 come in LDPC order (specification, "Gather"), ``eq_sop[s]`` with the first
-and ``eq_eop[s]`` with the last. Lanes of an RU that spans subblocks run in
-step. Symbols leave in the order in which they were completed. A symbol of
+and ``eq_eop[s]`` with the last. The lanes of an RU that spans subblocks
+start in the same cycle; lanes whose subblocks carry the same RU shape run
+in step to the end, and a lane with fewer pairs or more two-read pairs (for
+example MRU484+242 in a punctured 4x996) ends at its own cycle. Symbols leave in the order in which they were completed. A symbol of
 RU996 leaves its last pair at most 540 cycles after its last tone was
 registered (specification, "Pipeline and latency budgets").
 
@@ -342,7 +344,7 @@ bits read 0.
      - ``PHASE_GAIN``
      - RW
      - core
-     - 15:0 ``KP`` (0x8000), 31:16 ``KI`` (0x1000)
+     - 15:0 ``KP`` (0x8000), 31:16 ``KI`` (0)
    * - 0x018
      - ``SLOPE_GAIN``
      - RW

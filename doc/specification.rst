@@ -350,13 +350,15 @@ Pilot correlator
 
 The correlator keeps two files of 16 references: the loaded file, written by
 the pilot-reference bus, and the rotated file that it reads. A reference
-write sets the entry in both files. In every data phase the partition
+write sets the entry in both files. After every correction the partition
 rotates each loaded entry below the slot's count of correlated pilots by the
-symbol's total correction at the pilot's tone and writes the result to the
-rotated file, one entry a cycle, off the loop path. An inactive slot rotates
-nothing. The pilots of the next symbol are then correlated against
-references that already include the correction, so the loops see only the
-residual. A reference write in the same cycle as the correlator reads that
+prediction ``P`` for the next symbol (see `Pilot sums and tracking loops`_)
+at the pilot's tone and writes the result to the rotated file, one entry a
+cycle, off the loop path. An inactive slot rotates nothing. The pilots of
+the next symbol are then correlated against references that already include
+the predicted correction, so the loops see only the residual. The partition
+keeps the last two corrections it received for the prediction; the first
+correction after a ``sym_first`` command sets both. A reference write in the same cycle as the correlator reads that
 entry gives the correlator the old value.
 
 For pilot ``c`` with received value ``x``, rotated reference ``f``, tone
@@ -395,8 +397,8 @@ bits are ``j``. With ``u = S[j]`` and ``v = S[D-1-j]``, (cos, sin) is
 
 - Rotator A: ``y = rot(x, corr_phase, -1)``.
 - Rotator B: ``z = rot(y, ((k * corr_slope) >>> 6) mod 2^16, -1)``.
-- Reference rotation: ``f = rot(ref, (corr_phase + ((k * corr_slope) >>>
-  6)) mod 2^16, +1)``.
+- Reference rotation: ``f = rot(ref, (P.phase + ((k * P.slope) >>> 6)) mod
+  2^16, +1)``.
 
 ``corr_phase`` is in turns times 2^16 and ``corr_slope`` in turns per tone
 times 2^22, both signed 16-bit.
@@ -431,9 +433,19 @@ subblocks 1 and 2, and the spine centre adds the two halves, giving ``S0``
 (plain, 27 bits each for I and Q) and ``S1`` (weighted, 31 bits each). The
 detectors and filters follow, all at the centre.
 
-1. Hold test. The loops hold (no change) when ``max(|S0.I|, |S0.Q|)`` is
-   below ``HOLD_FLOOR``. That covers a symbol whose pilots are all faded or
-   gated, where CORDIC vectoring of zero would return a fixed wrong angle.
+The loops keep the correction sent for the last symbol, ``C`` (phase and
+slope), the one before it, ``Q``, and from them the prediction for the next
+symbol, ``P``: ``P.phase = (2*C.phase - Q.phase) mod 2^16`` and ``P.slope =
+sat16(2*C.slope - Q.slope)``. Every partition keeps the same two
+corrections, from the ``corr_*`` values it receives, and rotates its
+references by ``P`` (see `Pilot correlator`_). The pilots of a symbol are
+then measured against the prediction, so a drift ramp leaves no lag. At the
+first correction of a packet both sides set ``Q`` equal to the new ``C``.
+
+1. Hold test. The loops hold when ``max(|S0.I|, |S0.Q|)`` is below
+   ``HOLD_FLOOR``, and the new correction is then the prediction, ``C =
+   P``. That covers a symbol whose pilots are all faded or gated, where
+   CORDIC vectoring of zero would return a fixed wrong angle.
 2. Normalization. ``s`` is the least shift that leaves both components of
    ``S0 >>> s`` within 18 signed bits. ``X0 = S0 >>> s`` and ``X1 =
    sat24(S1 >>> s)``.
@@ -443,48 +455,55 @@ detectors and filters follow, all at the centre.
    ``y -= x >>> i`` (with the old ``x``) and the angle grows by ``A[i]``;
    otherwise the signs flip. ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163,
    81, 41, 20, 10, 5. The angle, modulo 2^16 and read as signed, is the
-   phase error ``e_p`` at the pilot centroid.
+   phase error ``e_p`` at the pilot centroid, against the prediction.
 4. Slope and centroid. ``C = X1 * conj(X0)``. The magnitude estimate is
    ``M = max + (min >>> 2) + (min >>> 3)`` of ``|X0.I|`` and ``|X0.Q|``. With
    ``L`` the bit length of ``M`` and ``u = floor(M * 32 / 2^L)`` (16 to 31),
    ``RT[u] = round(2^22 / u^2)``. The centroid is ``kc = sat12((C.I * RT[u])
    >>> (2L + 5))`` in tones and the slope error ``e_s = sat16((C.Q * RT[u])
-   >>> (2L - 4))``, a left shift when ``2L - 4`` is negative. With ``M = 0``,
-   ``C`` is 0 and so are both results. ``kc`` is the amplitude-weighted mean tone index of the
-   pilots, and ``e_s`` is about ``512 * sigma * Var`` for a residual slope of
-   ``sigma`` radians per tone over pilots whose tone indices have the
-   weighted variance ``Var``.
+   >>> (2L - 1))``, a left shift when ``2L - 1`` is negative. With ``M = 0``,
+   ``C`` is 0 and so are both results. ``kc`` is the amplitude-weighted mean
+   tone index of the pilots, and ``e_s`` is about ``64 * sigma * Var`` for a
+   residual slope of ``sigma`` radians per tone over pilots whose tone
+   indices have the weighted variance ``Var``. The scale leaves room for a
+   residual of 300 slope units on a 4x996 RU before ``e_s`` saturates.
 5. Filters. Each loop keeps an integrator ``f`` of 24 bits (8 fractional).
    For error ``e`` and gains ``KP``, ``KI`` (16-bit unsigned registers):
    ``f = sat24(f + ((KI * e) >>> 8))`` and ``delta = ((KP * e) >>> 16) + (f
-   >>> 8)``. The integrator saturates rather than wraps.
-   The slope applied is ``corr_slope = sat16(corr_slope + delta_s)``, and
-   ``delta_s'`` is the change actually applied.
-6. Phase at tone 0. ``corr_phase = (corr_phase + delta_p - ((kc *
-   delta_s') >>> 6)) mod 2^16``. The phase is filtered where it was measured,
-   at the pilot centroid, and only then moved to tone 0 with the slope
-   change. Referring it to tone 0 before the filters would turn slope noise
-   on a narrow RU far from tone 0 into a large rotation of its data.
-7. First symbol. The first update after a packet starts that does not
+   >>> 8)``. The integrator saturates rather than wraps. With the
+   prediction above, the integrator is needed only against a bias, and its
+   gains reset to 0.
+6. New slope. ``C.slope = sat16(P.slope + delta_s)``, and ``delta_s'`` is the
+   change actually applied, ``C.slope - P.slope``.
+7. Phase at tone 0. ``C.phase = (P.phase + delta_p - ((kc * delta_s') >>>
+   6)) mod 2^16``. The phase is filtered where it was measured, at the pilot
+   centroid, and only then moved to tone 0 with the slope change. Referring
+   it to tone 0 before the filters would turn slope noise on a narrow RU far
+   from tone 0 into a large rotation of its data.
+8. First symbol. The first update after a packet starts that does not
    hold sets ``delta_p = e_p`` and ``delta_s = 0``, leaves the integrators
    at zero, and clears the first-symbol flag. A held update leaves the flag
    set.
-8. Enables. With ``PHASE_ENABLE`` or ``SLOPE_ENABLE`` clear, that loop's
+9. Enables. With ``PHASE_ENABLE`` or ``SLOPE_ENABLE`` clear, that loop's
    delta is 0 and its integrator holds, on the first symbol too.
-9. Previous phase. Every update, held or not, copies ``corr_phase`` into
-   the previous-phase register before changing it.
+10. Previous phase. Every update, held or not, copies ``C.phase`` into the
+    previous-phase register before changing it.
 
-A packet start that comes while an update is in flight clears the loops,
-and that update still sends ``corr_valid`` with the cleared values.
+After each update ``Q`` takes the old ``C`` (the new one at the packet's
+first correction), ``C`` the new value, which goes out as ``corr_phase`` and
+``corr_slope``, and ``P`` is formed for the next symbol. A dropped symbol
+changes nothing. A packet start that comes while an update is in flight
+clears the loops, and that update still sends ``corr_valid`` with the
+cleared values.
 
-``sig_done`` clears both loops: corrections, integrators and the previous
-phase, and sets the first-symbol flag. The loops keep the current and the
-previous symbol's ``corr_phase``. ``corr_valid`` goes to all partitions at
-one depth, for every started symbol, held or not.
+``sig_done`` clears both loops: ``C``, ``Q``, ``P``, the integrators and the
+previous phase, and sets the first-symbol flag. ``corr_valid`` goes to all
+partitions at one depth, for every started symbol, held or not.
 
 For a slope loop with unity proportional gain over pilots with tone-index
-variance ``Var``, firmware sets ``KP = 2^28 / (pi * Var)``; the pilot spread
-of the packet's RU is folded into the gain that way.
+variance ``Var``, firmware sets ``KP = 2^31 / (pi * Var)``; the pilot spread
+of the packet's RU is folded into the gain that way. ``corr_slope`` holds
+about 312 symbols of a 20 ppm drift before it saturates.
 
 RU decode
 ---------
