@@ -22,24 +22,45 @@ TOP_SDC := constraints/ternion_rud_func.sdc constraints/ternion_rud_ports.sdc co
   constraints/derates.sdc
 SCAN_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_insert.py
 STITCH_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_stitch.py
-PARTITION_LEF := $(PARTITION_DIR)/abstract/rud_partition.lef
-PARTITION_LIB := $(PARTITION_DIR)/abstract/rud_partition_slow.lib
+VIEW_CORNERS := slow fast typical
+PARTITION_VIEWS := $(PARTITION_DIR)/views
+PARTITION_LEF := $(PARTITION_VIEWS)/rud_partition.lef
+PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/rud_partition_$(corner).lib)
+PARTITION_LIB := $(PARTITION_VIEWS)/rud_partition_slow.lib
+PARTITION_GDS := $(PARTITION_DIR)/final/final.gds
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_SCRIPT := flow/scripts/stream_gds.py
+PICTURE_SCRIPT := flow/scripts/picture.tcl
 
-.PHONY: check-flow all synth-partition floorplan-partition global-partition place-partition abstract-partition \
-  synth-top floorplan-top global-top place-top clean clean-partition clean-top FORCE
+.PHONY: check-flow all synth-partition floorplan-partition global-partition place-partition cts-partition \
+  route-partition final-partition gds-partition views-partition picture-partition synth-top floorplan-top global-top \
+  place-top cts-top route-top final-top gds-top picture-top picture signoff signoff-partition signoff-top \
+  project-checks clean clean-partition clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: place-partition place-top
+all: gds-partition views-partition gds-top picture
 
 synth-partition: $(PARTITION_DIR)/synth/synth.v
 floorplan-partition: $(PARTITION_DIR)/floorplan/floorplan.def
 global-partition: $(PARTITION_DIR)/stitch/stitch.def
 place-partition: $(PARTITION_DIR)/place/place.def
-abstract-partition: $(PARTITION_LEF)
+cts-partition: $(PARTITION_DIR)/cts/cts.def
+route-partition: $(PARTITION_DIR)/route/route.def
+final-partition: $(PARTITION_DIR)/final/final.def
+gds-partition: $(PARTITION_GDS)
+views-partition: $(PARTITION_LEF)
+picture-partition: $(PARTITION_DIR)/final/layout.png
 synth-top: $(TOP_DIR)/synth/synth.v
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.def
 global-top: $(TOP_DIR)/stitch/stitch.def
 place-top: $(TOP_DIR)/place/place.def
+cts-top: $(TOP_DIR)/cts/cts.def
+route-top: $(TOP_DIR)/route/route.def
+final-top: $(TOP_DIR)/final/final.def
+gds-top: $(TOP_DIR)/final/final.gds
+picture-top: $(TOP_DIR)/final/layout.png
+picture: doc/layout.png picture-partition
 
 # Each of the flow's own checks is fed a bad input and must stop on it.
 CHECK_LOG := $(PARTITION_DIR)/check_faults.log
@@ -52,6 +73,14 @@ clean-partition:
 	rm -rf $(PARTITION_DIR)
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# $(call stream,DEF,GDS,LEFs,cell GDS files,black boxes) streams a layout and merges its cells with KLayout.
+stream = $(KLAYOUT_PYTHON) $(STREAM_SCRIPT) $(1) $(2) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(3) \
+  --cells $(4) --black-boxes '$(5)' > $(@D)/gds.log 2>&1
+
+# $(call draw,DEF,PNG,width) draws a layout with OpenROAD, which needs no display for it.
+draw = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) BLOCK_LEFS="$(4)" \
+  openroad -no_splash -exit $(PICTURE_SCRIPT) > $(basename $(2)).log 2>&1 || $(call show_log,$(basename $(2)).log)
 
 # STAGE INPUTS
 # Each stage keeps a hash of its inputs' contents and settings, which changes only when one of them
@@ -123,13 +152,59 @@ $(PARTITION_DIR)/place/place.def: $(PARTITION_DIR)/place/inputs.sha256
 	@cat $(@D)/utilization.txt
 	@head -n 3 $(@D)/timing.rpt
 
-$(PARTITION_DIR)/abstract/inputs.sha256: $(PARTITION_DIR)/place/place.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/abstract.tcl FORCE
+$(PARTITION_DIR)/cts/inputs.sha256: $(PARTITION_DIR)/place/place.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
+  flow/rud_partition/setup.tcl flow/rud_partition/cts.tcl FORCE
 	$(fingerprint)
-$(PARTITION_LEF) $(PARTITION_LIB) &: $(PARTITION_DIR)/abstract/inputs.sha256
+$(PARTITION_DIR)/cts/cts.def: $(PARTITION_DIR)/cts/inputs.sha256
+	$(call stage,clock tree of rud_partition)
+	@$(call timed,$(call lay_out,flow/rud_partition/cts.tcl,$(PARTITION_DIR),$(@D)/cts.log),$(@D)/cts.log)
+	@head -n 2 $(@D)/clock_tree.rpt
+
+$(PARTITION_DIR)/grt/inputs.sha256: $(PARTITION_DIR)/cts/cts.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
+  flow/rud_partition/setup.tcl flow/rud_partition/route_global.tcl FORCE
+	$(fingerprint)
+$(PARTITION_DIR)/grt/grt.def: $(PARTITION_DIR)/grt/inputs.sha256
+	$(call stage,global route of rud_partition)
+	@$(call timed,$(call lay_out,flow/rud_partition/route_global.tcl,$(PARTITION_DIR),$(@D)/grt.log),$(@D)/grt.log)
+
+$(PARTITION_DIR)/route/inputs.sha256: $(PARTITION_DIR)/grt/grt.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
+  flow/rud_partition/setup.tcl flow/rud_partition/route.tcl FORCE
+	$(fingerprint)
+$(PARTITION_DIR)/route/route.def: $(PARTITION_DIR)/route/inputs.sha256
+	$(call stage,detailed route of rud_partition)
+	@$(call timed,$(call lay_out,flow/rud_partition/route.tcl,$(PARTITION_DIR),$(@D)/route.log),$(@D)/route.log)
+
+$(PARTITION_DIR)/eco/inputs.sha256: $(PARTITION_DIR)/route/route.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
+  flow/rud_partition/setup.tcl flow/rud_partition/eco.tcl FORCE
+	$(fingerprint)
+$(PARTITION_DIR)/eco/eco.def: $(PARTITION_DIR)/eco/inputs.sha256
+	$(call stage,timing ECO of rud_partition)
+	@$(call timed,$(call lay_out,flow/rud_partition/eco.tcl,$(PARTITION_DIR),$(@D)/eco.log),$(@D)/eco.log)
+
+$(PARTITION_DIR)/final/inputs.sha256: $(PARTITION_DIR)/eco/eco.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
+  flow/rud_partition/setup.tcl flow/rud_partition/final.tcl FORCE
+	$(fingerprint)
+$(PARTITION_DIR)/final/final.def: $(PARTITION_DIR)/final/inputs.sha256
+	$(call stage,fill and final checks of rud_partition)
+	@$(call timed,$(call lay_out,flow/rud_partition/final.tcl,$(PARTITION_DIR),$(@D)/final.log),$(@D)/final.log)
+	@cat $(@D)/figures.txt
+	@cat $(@D)/corners.rpt
+
+$(PARTITION_GDS): $(PARTITION_DIR)/final/final.def $(STREAM_SCRIPT)
+	$(call stage,GDS of rud_partition)
+	@$(call timed,$(call stream,$<,$@,$(CELL_LEFS),$(KIT_GDS),^fakeram_256x64$$),$(@D)/gds.log)
+
+$(PARTITION_DIR)/views/inputs.sha256: $(PARTITION_DIR)/final/final.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
+  flow/rud_partition/setup.tcl flow/rud_partition/views.tcl FORCE
+	$(fingerprint)
+$(PARTITION_LEF) $(PARTITION_LIBS) &: $(PARTITION_DIR)/views/inputs.sha256
 	$(call stage,views of rud_partition for the top)
-	@$(call timed,$(call lay_out,flow/rud_partition/abstract.tcl,$(PARTITION_DIR),$(@D)/abstract.log),\
-	  $(@D)/abstract.log)
+	@for corner in $(VIEW_CORNERS); do \
+	  $(call timed,VIEW_CORNER=$$corner $(call lay_out,flow/rud_partition/views.tcl,$(PARTITION_DIR),$(@D)/views_$$corner.log),$(@D)/views_$$corner.log); \
+	done
+
+$(PARTITION_DIR)/final/layout.png: $(PARTITION_DIR)/final/final.def $(PICTURE_SCRIPT)
+	@$(call draw,$<,$@,800)
 
 # TOP
 TOP_ENV := PARTITION_BUILD=$(PARTITION_DIR) BLOCK_LEFS=$(PARTITION_LEF)

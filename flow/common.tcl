@@ -25,11 +25,40 @@ foreach vt {RVT LVT SLVT} {
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
+# FAST AND TYPICAL CORNERS
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    lappend libs \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
 proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
   read_liberty $::sram_lib
+}
+
+# Repair after the clock tree sees setup and hold at SS and FF in one session. The SRAM has one
+# view, which both corners take with the derates of constraints/derates.sdc.
+proc read_corner_libraries {{blocks {}}} {
+  define_corners slow fast
+  foreach corner {slow fast} kit {SS FF} {
+    foreach lib [corner_libs $kit] {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $::sram_lib
+    if {[dict exists $blocks $corner]} {
+      read_liberty -corner $corner [dict get $blocks $corner]
+    }
+  }
 }
 
 proc read_kit {} {
@@ -95,6 +124,114 @@ proc connect_supplies {} {
 proc save_stage {name} {
   write_db $name.odb
   write_def $name.def
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
+# registers that talk to them. Their clock pins are taken off the clock before the tree, and each
+# is then put on the leaf net whose driver stands nearest, so that it shares the registers' latency.
+proc detach_macro_clocks {master pin} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set term [$inst findITerm $pin]
+    lappend detached [list $term [[$term getNet] getName]]
+    $term disconnect
+  }
+  return $detached
+}
+
+proc attach_macro_clocks {detached} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match DFF* $name] && ![string match SDF* $name]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set leaves [$net getName] [[$term getInst] getLocation]
+      }
+    }
+  }
+  foreach item $detached {
+    lassign $item term root
+    set box [$term getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best ""
+    set best_distance 0
+    dict for {name location} $leaves {
+      lassign $location leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf net of the $root tree for [[$term getInst] getName]"
+    }
+    $term connect [$block findNet $best]
+    puts [format "%s on %s, %.1f um from its driver" [[$term getInst] getName] $best [expr {$best_distance / 1000.0}]]
+  }
+}
+
+# Latency of each register's clock pin at each corner, midway between early and late, with clock
+# gates and macros left out, as the skew limits count it.
+proc register_latencies {clock corner} {
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set times {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  return $times
+}
+
+proc report_clock_tree {file {corners {slow fast}}} {
+  set channel [open $file w]
+  foreach corner $corners {
+    set times [register_latencies clk $corner]
+    if {![llength $times]} {
+      close $channel
+      error "no register latencies at $corner"
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $channel [format "%s registers %d latency_min %.1f latency_mean %.1f latency_max %.1f skew %.1f" \
+      $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+  }
+  close $channel
+  report_clock_latency >> $file
+}
+
+proc count_markers {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Worst setup and hold slack at each corner, one line each.
+proc report_corner_slacks {file} {
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach side {max min} check {setup hold} {
+      with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only}
+      set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text]
+      set worst [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
+      puts $channel [format "%s %s %.2f" $corner $check $worst]
+    }
+  }
+  close $channel
 }
 
 source flow/checks.tcl

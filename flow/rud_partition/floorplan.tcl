@@ -52,9 +52,10 @@ if {[llength $srams] != 4} {
   error "expected four $sram_master instances, found [llength $srams]"
 }
 
-set north_rows [expr {floor(($core_top - $sram_height - $core_bottom) / $row_height)}]
-set north_y [format %.3f [expr {$core_bottom + $north_rows * $row_height}]]
-set south_y $core_bottom
+# The SRAM's M4 pins lie on the M4 tracks only when its origin is a whole number of M4 pitches
+# from the die's, so both rows are lowered or raised to that grid, which the rows do not share.
+set north_y [format %.3f [expr {floor(($core_top - $sram_height) / $sram_pin_pitch) * $sram_pin_pitch}]]
+set south_y [format %.3f [expr {ceil($core_bottom / $sram_pin_pitch) * $sram_pin_pitch}]]
 set west_x $core_left
 set east_sites [expr {floor(($core_right - $sram_width - $core_left) / $site_width)}]
 set east_x [format %.3f [expr {$core_left + $east_sites * $site_width}]]

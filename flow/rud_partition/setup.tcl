@@ -22,6 +22,7 @@ set core_margin_top 0.27
 set sram_master fakeram_256x64
 set sram_pin_keepout 6.0
 set sram_keepout 2.0
+set sram_pin_pitch 0.048
 
 # PINS
 set pin_layer M5
@@ -38,3 +39,12 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 50
+set hold_margin 15
+
+# FILL
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -11,8 +11,8 @@ set sdc constraints/ternion_rud_func.sdc
 # lands on a top-level track; the 10 um channels then keep each placement a whole number of strap
 # pitches from the next.
 set partition_master rud_partition
-set partition_lef $partition_build/abstract/rud_partition.lef
-set partition_lib $partition_build/abstract/rud_partition_slow.lib
+set partition_lef $partition_build/views/rud_partition.lef
+set partition_lib $partition_build/views/rud_partition_slow.lib
 set partition_channel 10.0
 set edge_channel_x 10.08
 set edge_channel_y 10.0
