@@ -319,6 +319,7 @@ module rud_partition #(
     .reference_write_data  (pilot_ref_data_q),
     .symbol_command        (start_accept || drop_accept),
     .symbol_command_first  (sym_first_q),
+    .symbol_start          (start_accept),
     .pilot_sample_valid    (pilot_sample_valid),
     .pilot_sample_index    (pilot_sample_index),
     .pilot_sample_lane0    (pilot_sample_lane0),

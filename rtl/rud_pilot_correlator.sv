@@ -11,8 +11,9 @@ module rud_pilot_correlator #(
     input  logic [3:0] reference_write_index,
     input  logic [31:0] reference_write_data,
 
-    input  logic symbol_command,
+    input  logic symbol_command,            // a start or a drop, in order
     input  logic symbol_command_first,
+    input  logic symbol_start,
 
     input  logic pilot_sample_valid,
     input  logic [2:0] pilot_sample_index,
@@ -176,7 +177,7 @@ module rud_pilot_correlator #(
     end
 
     // REFERENCE SELECT FOR READ CYCLES 0 TO 7
-    assign select_valid = symbol_command | select_running;
+    assign select_valid = symbol_start | select_running;
     assign select_index = select_count;
 
     always_ff @(posedge clk) begin
@@ -360,6 +361,7 @@ module rud_pilot_correlator #(
         .rst_n(rst_n),
         .symbol_command(symbol_command),
         .symbol_command_first(symbol_command_first),
+        .symbol_start(symbol_start),
         .pilot_offset(read_pilot_offset),
         .polarity_negative(polarity_negative),
         .symbol_phase(symbol_phase)
