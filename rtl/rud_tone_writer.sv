@@ -332,8 +332,10 @@ module rud_tone_writer (
   logic collision_flag;
   logic count_error;
 
-  assign sop_collision = sop_accept && reading && fft_slot == read_slot;
-  assign start_collision = start_accept && symbol_active && command_slot == symbol_slot;
+  // Only an active write descriptor can collide. The stream of an inactive partition is outside the
+  // sequencer's checks, so its symbols may start, stop or be skewed at any time.
+  assign sop_collision = sop_accept && staged_active && reading && fft_slot == read_slot;
+  assign start_collision = start_accept && symbol_active && descriptor_active && command_slot == symbol_slot;
   assign collision_event = sop_collision || start_collision;
   assign collision = collision_flag || collision_event;
   assign count_error = tone_valid && tone_last && descriptor_active
