@@ -233,7 +233,14 @@ module rud_sequencer (
     !sym_start || $past(|(continues & stream_busy & stream_last)));
   a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sym_start && sym_drop));
+
+  // The skew check steps from a settled count, which every reset leaves, so
+  // that a random start state before the first reset cannot fire it.
+  logic skew_settled;
+
+  assign skew_settled = (skew_count <= SKEW_LIMIT + 9'd1) && (skew_expired == (skew_count == SKEW_LIMIT + 9'd1));
+
   a_no_skew_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    skew_count <= SKEW_LIMIT + 9'd1);
+    !$past(skew_settled) || skew_settled);
 
 endmodule
