@@ -164,7 +164,9 @@ FFT streams
   set, when a stream cuts it short, lacks its ``fft_sop``, or breaks the
   skew bound (specification, "Symbols and slots"). Every other symbol is
   delivered on the equalizer port.
-- Streams of partitions with no RU tones in the packet are ignored.
+- Streams of partitions with no RU tones in the packet are ignored: their
+  faults drop nothing, and their partitions write nothing and set no
+  status.
 - After ``sig_done`` the first data symbol's ``fft_sop`` may come no
   earlier than 512 cycles later, so that the RU decode has written every
   descriptor. A symbol that starts earlier uses the descriptor that the

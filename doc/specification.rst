@@ -257,8 +257,11 @@ streams, and names the slot of each symbol.
   of a stream that lacks its ``fft_sop`` are not forwarded.
 - Symbols are started or dropped exactly once each, in order. ``sym_first``
   marks the first data symbol of a packet, started or dropped.
-- The active streams are those of partitions whose RU descriptor is active.
-  Other streams are ignored.
+- The active streams are those of the subblocks that the RU decode made
+  active. The sequencer judges only those. It still forwards the tones of
+  the other streams, since firmware can make a partition active through
+  the configuration window, and a partition whose descriptor is inactive
+  writes nothing and flags nothing.
 - ``sig_done`` starts a packet: the next symbol to be started or dropped is
   the packet's first. The streams' tone counts are kept, so a symbol that is
   being collected when ``sig_done`` comes completes or drops as usual and
