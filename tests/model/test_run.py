@@ -1,6 +1,6 @@
 import numpy as np
 
-from model import Registers, make_packet, run
+from model import Model, Registers, make_packet, run
 from model.convergence import check
 from model.scenario import residual_phase
 
@@ -48,3 +48,18 @@ def test_loops_converge_at_20_ppm():
     assert largest < 2.0
     largest, _ = check("4x996")
     assert largest < 21.0
+
+
+def test_register_writes_between_packets_reach_the_loops():
+    registers = Registers()
+    model = Model(registers)
+    packet = make_packet(5, 1, symbols=2, cpe_degrees=40)
+    assert model.run_packet(packet).symbols[0].corr_phase != 0
+    registers.phase_enable = False
+    assert [s.corr_phase for s in model.run_packet(packet).symbols] == [0, 0]
+
+    registers.phase_enable = True
+    registers.phase_kp = 0x1_4000
+    wide = model.run_packet(make_packet(5, 1, symbols=3, cpe_degrees=40, drift_ppm=10.0))
+    plain = Model(Registers(phase_kp=0x4000)).run_packet(make_packet(5, 1, symbols=3, cpe_degrees=40, drift_ppm=10.0))
+    assert [s.corr_phase for s in wide.symbols] == [s.corr_phase for s in plain.symbols]
