@@ -253,3 +253,81 @@ $(TOP_DIR)/place/place.def: $(TOP_DIR)/place/inputs.sha256
 	$(call stage,placement of ternion_rud)
 	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/place.tcl,$(TOP_DIR),$(@D)/place.log),$(@D)/place.log)
 	@head -n 3 $(@D)/timing.rpt
+
+include checks/checks.mk
+
+$(TOP_DIR)/cts/inputs.sha256: $(TOP_DIR)/place/place.def $(PARTITION_LIBS) $(PARTITION_DIR)/final/clock_tree.rpt \
+  $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl flow/ternion_rud/cts.tcl FORCE
+	$(fingerprint)
+$(TOP_DIR)/cts/cts.def: $(TOP_DIR)/cts/inputs.sha256
+	$(call stage,clock tree of ternion_rud)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/cts.tcl,$(TOP_DIR),$(@D)/cts.log),$(@D)/cts.log)
+	@head -n 4 $(@D)/clock_tree.rpt
+
+$(TOP_DIR)/grt/inputs.sha256: $(TOP_DIR)/cts/cts.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+  flow/ternion_rud/route_global.tcl FORCE
+	$(fingerprint)
+$(TOP_DIR)/grt/grt.def: $(TOP_DIR)/grt/inputs.sha256
+	$(call stage,global route of ternion_rud)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/route_global.tcl,$(TOP_DIR),$(@D)/grt.log),$(@D)/grt.log)
+
+$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/grt/grt.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+  flow/ternion_rud/route.tcl FORCE
+	$(fingerprint)
+$(TOP_DIR)/route/route.def: $(TOP_DIR)/route/inputs.sha256
+	$(call stage,detailed route of ternion_rud)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/route.tcl,$(TOP_DIR),$(@D)/route.log),$(@D)/route.log)
+
+$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/route.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+  flow/ternion_rud/eco.tcl FORCE
+	$(fingerprint)
+$(TOP_DIR)/eco/eco.def: $(TOP_DIR)/eco/inputs.sha256
+	$(call stage,timing ECO of ternion_rud)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/eco.tcl,$(TOP_DIR),$(@D)/eco.log),$(@D)/eco.log)
+
+$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/eco.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+  flow/ternion_rud/final.tcl FORCE
+	$(fingerprint)
+$(TOP_DIR)/final/final.def: $(TOP_DIR)/final/inputs.sha256
+	$(call stage,fill and final checks of ternion_rud)
+	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/final.tcl,$(TOP_DIR),$(@D)/final.log),$(@D)/final.log)
+	@cat $(@D)/figures.txt $(@D)/corners.rpt
+
+# The partition's GDS goes in whole, SRAM black boxes and all.
+$(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/final.def $(PARTITION_GDS) $(STREAM_SCRIPT)
+	$(call stage,GDS of ternion_rud)
+	@$(call timed,$(call stream,$<,$@,$(CELL_LEFS) $(PARTITION_LEF),$(KIT_GDS) $(PARTITION_GDS),^fakeram_256x64$$),\
+	  $(@D)/gds.log)
+
+$(TOP_DIR)/final/layout.png: $(TOP_DIR)/final/final.def $(PICTURE_SCRIPT)
+	@$(call draw,$<,$@,900,$(PARTITION_LEF))
+
+doc/layout.png: $(TOP_DIR)/final/layout.png
+	cp $< $@
+
+# SIGN-OFF
+# One whole run at a time, the partition first, since the top's levels check reads its verdict.
+# Both run however the first ends, and the project's own checks follow; PROJECT_CHECKS names their
+# targets.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_JOBS ?= $(THREADS)
+PROJECT_CHECKS ?=
+PARTITION_SOURCES_TOML := signoff/rud_partition.sources.toml
+
+$(PARTITION_SOURCES_TOML): $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan/floorplan.def flow/scripts/power_sources.py
+	python3 flow/scripts/power_sources.py $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan/floorplan.def \
+	  --instance u_chain0_sub0 --output $@
+
+signoff-partition: gds-partition views-partition $(PARTITION_SOURCES_TOML)
+	signoff run signoff/rud_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition
+signoff-top: gds-top
+	signoff run signoff/ternion_rud.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud
+
+signoff: all $(PARTITION_SOURCES_TOML)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+project-checks: $(PROJECT_CHECKS)

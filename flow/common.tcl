@@ -105,14 +105,43 @@ proc read_constraints {file} {
   }
 }
 
+# Once port delays have a reference pin, the timer lists an input port that drives nothing as an
+# unconstrained endpoint. Such ports (the APB address's byte offset) are named and let pass; any
+# other gap stops the flow.
 proc check_constraints {report} {
   check_setup -verbose > $report
   set channel [open $report]
   set text [read $channel]
   close $channel
-  if {[regexp -line {^Warning: There (is|are) .*} $text]} {
-    error "check_setup found gaps in the constraints:\n$text"
+  set gaps {}
+  set group ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb group]} {
+      if {$group ne "unconstrained endpoints"} {
+        lappend gaps $line
+      }
+    } elseif {$group eq "unconstrained endpoints" && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {[unloaded_input $name]} {
+        puts "unloaded input port $name is not timed"
+      } else {
+        lappend gaps "unconstrained endpoint $name"
+      }
+    } elseif {![regexp {^\s} $line]} {
+      set group ""
+    }
   }
+  if {[llength $gaps]} {
+    error "check_setup found gaps in the constraints:\n[join $gaps \n]"
+  }
+}
+
+proc unloaded_input {name} {
+  set port [get_ports -quiet $name]
+  if {![llength $port] || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [[ord::get_db_block] findNet $name]
+  expr {$net ne "NULL" && ![llength [$net getITerms]]}
 }
 
 proc connect_supplies {} {
@@ -180,12 +209,22 @@ proc attach_macro_clocks {detached} {
 
 # Latency of each register's clock pin at each corner, midway between early and late, with clock
 # gates and macros left out, as the skew limits count it.
-proc register_latencies {clock corner} {
+proc clock_pin_latency {pin clock corner} {
+  set head "([get_name [get_clocks $clock]] ^) r "
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc register_latencies {clock corner {macros 0}} {
   set head "([get_name [get_clocks $clock]] ^) r "
   set times {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    if {[get_property $cell is_macro] != $macros || [string match ICG* [get_property $cell ref_name]]} continue
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
@@ -208,6 +247,14 @@ proc report_clock_tree {file {corners {slow fast}}} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     puts $channel [format "%s registers %d latency_min %.1f latency_mean %.1f latency_max %.1f skew %.1f" \
       $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+    set times [register_latencies clk $corner 1]
+    if {[llength $times]} {
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $channel [format "%s macro_pins %d latency_min %.1f latency_mean %.1f latency_max %.1f skew %.1f" \
+        $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
   }
   close $channel
   report_clock_latency >> $file

@@ -1,4 +1,4 @@
-include = "signoff/rud_partition.limits.toml"
+include = ["signoff/rud_partition.limits.toml", "signoff/rud_partition.sources.toml"]
 design = "designs/rud_partition.json"
 
 [files]
@@ -16,6 +16,17 @@ sdc = ["constraints/rud_partition_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# POWER
+# The partition's grid is fed where the top's M7 straps cross its M6 supply pins, the points in
+# signoff/rud_partition.sources.toml. Each SRAM counts 3 mW.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port is part of the partition's interface, and no test logic inside the partition uses it"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -33,3 +33,20 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.50
+
+# CLOCK TREE
+# The trunk runs from the clock pin down the centre channel and along the spine on M6 and M7, in
+# LVT buffers, at double width and spacing.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 60
+set clock_buffer_distance 300
+set trunk_layers M6-M7
+set hold_margin 15
+
+# The top's registers are delayed to the partitions' mean register latency, which the partition's
+# final clock report gives.
+set partition_clock_report $partition_build/final/clock_tree.rpt
+
+# FILL
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -1,0 +1,46 @@
+source flow/common.tcl
+source flow/ternion_rud/setup.tcl
+
+read_corner_libraries [list slow $partition_build/views/rud_partition_slow.lib \
+  fast $partition_build/views/rud_partition_fast.lib]
+read_db $build/cts/cts.odb
+set clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+set_cell_rules
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# TRUNK LAYERS
+set trunk {}
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    lappend trunk [$net getName]
+  }
+}
+set_net_routing -layers $trunk_layers [get_nets $trunk]
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/grt/congestion.rpt
+
+# TIMING REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+connect_supplies
+global_route -verbose -congestion_report_file $build/grt/congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_timing_summary $build/grt/timing.rpt
+report_corner_slacks $build/grt/corners.rpt
+report_clock_tree $build/grt/clock_tree.rpt
+
+# CHECKS
+check_supplies
+check_constraints $build/grt/check_setup.rpt
+
+save_stage $build/grt/grt
