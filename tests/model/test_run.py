@@ -1,7 +1,11 @@
 import numpy as np
+import pytest
 
 from model import Model, Registers, make_packet, run
+from model.arithmetic import wrap
 from model.convergence import check
+from model.loops import Detection, Loops
+from model.partition import Correlator
 from model.scenario import residual_phase
 
 
@@ -44,10 +48,16 @@ def test_allocation_error_starts_no_symbol():
 
 
 def test_loops_converge_at_20_ppm():
-    largest, _ = check("RU996 subblock 0")
-    assert largest < 2.0
-    largest, _ = check("4x996")
-    assert largest < 21.0
+    largest, rms = check("RU996 subblock 0")
+    assert largest <= 1.0 and rms <= 0.6
+    largest, rms = check("4x996")
+    assert largest <= 0.5 and rms <= 0.2
+
+
+def test_convergence_check_fails_once_the_slope_saturates():
+    # At 40 ppm corr_slope reaches its limit after about 156 symbols, and the band edges then drift away.
+    with pytest.raises(AssertionError, match="4x996"):
+        check("4x996", drift_ppm=40.0)
 
 
 def test_register_writes_between_packets_reach_the_loops():
@@ -63,3 +73,39 @@ def test_register_writes_between_packets_reach_the_loops():
     wide = model.run_packet(make_packet(5, 1, symbols=3, cpe_degrees=40, drift_ppm=10.0))
     plain = Model(Registers(phase_kp=0x4000)).run_packet(make_packet(5, 1, symbols=3, cpe_degrees=40, drift_ppm=10.0))
     assert [s.corr_phase for s in wide.symbols] == [s.corr_phase for s in plain.symbols]
+
+
+def detection(e_p, e_s=0, kc=0, hold=False):
+    return Detection(hold, 0, (0, 0), (0, 0), e_p, e_s, kc, 0, 0, 0)
+
+
+def test_loops_predict_and_coast_on_the_prediction():
+    loops = Loops()
+    registers = Registers(slope_kp=0x8000)
+    loops.update(detection(1000), registers)
+    assert (loops.corr_phase, loops.older_phase, loops.predicted_phase) == (1000, 1000, 1000)
+    loops.update(detection(2000, e_s=600, kc=64), registers)
+    assert (loops.corr_slope, loops.predicted_slope) == (300, 600)
+    assert (loops.corr_phase, loops.older_phase, loops.predicted_phase) == (1700, 1000, 2400)
+    loops.update(detection(-5000, hold=True), registers)
+    assert (loops.corr_phase, loops.corr_slope, loops.predicted_phase, loops.predicted_slope) == (2400, 600, 3100, 900)
+    assert loops.previous_phase == 1700
+
+    loops.clear()
+    loops.update(detection(30000), registers)
+    loops.update(detection(4000), registers)
+    assert (loops.corr_phase, loops.predicted_phase) == (32000, 32000 * 2 - 30000 - 65536)
+
+
+def test_correlator_keeps_the_last_two_corrections():
+    correlator = Correlator()
+    correlator.start_packet()
+    correlator.receive(100, 20)
+    assert correlator.prediction() == (100, 20)
+    correlator.receive(150, 32767)
+    assert correlator.prediction() == (200, 32767)
+    correlator.receive(-32768, -32768)
+    assert correlator.prediction() == (wrap(-65536 - 150, 16), -32768)
+    correlator.start_packet()
+    correlator.receive(7, 3)
+    assert correlator.prediction() == (7, 3)
