@@ -508,6 +508,33 @@ variance ``Var``, firmware sets ``KP = 2^31 / (pi * Var)``; the pilot spread
 of the packet's RU is folded into the gain that way. ``corr_slope`` holds
 about 312 symbols of a 20 ppm drift before it saturates.
 
+The loops must meet the bounds below at 20 ppm over 200 symbols, with a
+common phase error of 10 degrees and no noise, the reset phase gains, no
+slope integrator and the slope ``KP`` of the formula above. After the
+settling symbols, every corrected data tone stays within the largest
+error of its ideal phase, and no symbol's RMS error exceeds the RMS bound.
+The reference model checks both cases (``make -C model convergence``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RU
+     - Settling symbols
+     - Largest error
+     - RMS error
+   * - 4x996
+     - 3
+     - 0.5 degrees
+     - 0.2 degrees
+   * - RU996 in subblock 0, unequal chain gains
+     - 8
+     - 1.0 degree
+     - 0.6 degrees
+
+The bench's drift runs add noise and a small slope integrator gain. From
+symbol 10 on, the RMS error of each symbol stays within 1.5 degrees for
+4x996 and 2.5 degrees for RU996 in subblock 0.
+
 RU decode
 ---------
 
