@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -19,8 +20,8 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    # The technology names its LEF relative to its own folder; absolute paths keep the vias.
-    config.lef_files = args.lef
+    # KLayout looks for a relative LEF path beside the DEF, so every path is made absolute.
+    config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     config.read_lef_with_def = False
     # Every cell is left empty for its GDS to fill, so that a cell without one shows.
     config.macro_resolution_mode = 2
