@@ -76,12 +76,14 @@ module rud_pilot_correlator #(
     logic [3:0] rotation_valid;
     logic [3:0] rotation_index [4];
     logic rotation_write;
+    logic prediction_load;
 
     // CLOCK GATES
     logic pilot_clk;
     logic multiplier_clk;
     logic rotation_clk;
     logic correction_clk;
+    logic prediction_clk;
     logic sum_clk;
 
     rud_clock_gate u_pilot_gate (
@@ -110,6 +112,13 @@ module rud_pilot_correlator #(
         .enable(corr_valid),
         .test_enable(test_enable),
         .gated_clk(correction_clk)
+    );
+
+    rud_clock_gate u_prediction_gate (
+        .clk(clk),
+        .enable(prediction_load),
+        .test_enable(test_enable),
+        .gated_clk(prediction_clk)
     );
 
     rud_clock_gate u_sum_gate (
@@ -447,17 +456,55 @@ module rud_pilot_correlator #(
         end
     end
 
-    // REFERENCE ROTATION CONTROL
-    // A reference write holds the rotation for a cycle. An entry whose loaded value is
-    // rewritten after the rotation read it is dropped, so that the write sets both files.
+    // LAST TWO CORRECTIONS
+    // The first correction after a packet's first symbol command sets both, as the loops do.
+    logic correction_first;
     logic [15:0] correction_phase;
     logic [15:0] correction_slope;
+    logic [15:0] older_phase;
+    logic [15:0] older_slope;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            correction_first <= 1'b1;
+        end else if (symbol_command && symbol_command_first) begin
+            correction_first <= 1'b1;
+        end else if (corr_valid) begin
+            correction_first <= 1'b0;
+        end
+    end
 
     always_ff @(posedge correction_clk) begin
         correction_phase <= corr_phase;
         correction_slope <= corr_slope;
+        older_phase <= correction_first ? corr_phase : correction_phase;
+        older_slope <= correction_first ? corr_slope : correction_slope;
     end
 
+    // PREDICTION P = 2C - Q
+    // P is formed in the cycle after the correction, and the rotation starts once it is loaded.
+    logic [15:0] predicted_phase;
+    logic [15:0] predicted_slope;
+    logic [17:0] slope_extrapolated;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prediction_load <= 1'b0;
+        end else begin
+            prediction_load <= corr_valid;
+        end
+    end
+
+    assign slope_extrapolated = {correction_slope[15], correction_slope, 1'b0} - 18'(signed'(older_slope));
+
+    always_ff @(posedge prediction_clk) begin
+        predicted_phase <= {correction_phase[14:0], 1'b0} - older_phase;
+        predicted_slope <= saturate(slope_extrapolated);
+    end
+
+    // REFERENCE ROTATION CONTROL
+    // A reference write holds the rotation for a cycle. An entry whose loaded value is
+    // rewritten after the rotation read it is dropped, so that the write sets both files.
     assign rotation_hold = reference_write_valid;
 
     // Only the correlated pilots of an active slot are rotated; the other entries keep their value.
@@ -474,7 +521,7 @@ module rud_pilot_correlator #(
                 rotation_index[stage] <= '0;
             end
         end else begin
-            if (corr_valid) begin
+            if (prediction_load) begin
                 rotation_running <= 1'b1;
                 rotation_count <= '0;
             end else if (rotation_running && !rotation_hold) begin
@@ -498,7 +545,7 @@ module rud_pilot_correlator #(
 
     assign rotation_write = rotation_valid[3] && !rotation_hold;
 
-    // REFERENCE ROTATION, STAGE 1: PARTIAL PRODUCTS OF k AND THE SLOPE
+    // REFERENCE ROTATION, STAGE 1: PARTIAL PRODUCTS OF k AND P.slope
     logic [11:0] rotation_tone;
     logic signed [11:0] rotation_tone_signed;
     logic signed [7:0] slope_high;
@@ -508,8 +555,8 @@ module rud_pilot_correlator #(
 
     assign rotation_tone = pilot_tone[rotation_count];
     assign rotation_tone_signed = rotation_tone;
-    assign slope_high = correction_slope[15:8];
-    assign slope_low = {1'b0, correction_slope[7:0]};
+    assign slope_high = predicted_slope[15:8];
+    assign slope_low = {1'b0, predicted_slope[7:0]};
 
     // Only bits 21:6 of k * slope are kept: the high partial product needs its low 14 bits,
     // and the low one can drop its 6 bits below the cut, which carry into nothing.
@@ -518,11 +565,11 @@ module rud_pilot_correlator #(
         angle_low <= 14'((20'(rotation_tone_signed) * 20'(slope_low)) >>> 6);
     end
 
-    // REFERENCE ROTATION, STAGE 2: ANGLE corr_phase + ((k * slope) >>> 6)
+    // REFERENCE ROTATION, STAGE 2: ANGLE P.phase + ((k * P.slope) >>> 6)
     logic [15:0] rotation_angle;
 
     always_ff @(posedge rotation_clk) begin
-        rotation_angle <= {angle_high, 2'd0} + 16'(angle_low) + correction_phase;
+        rotation_angle <= {angle_high, 2'd0} + 16'(angle_low) + predicted_phase;
     end
 
     // REFERENCE ROTATION, STAGE 3: SINE LOOKUP AND LOADED ENTRY
