@@ -57,36 +57,24 @@ module rud_tracking_loop (
         input_weighted <= half_weighted;
     end
 
-    // CENTRE SUM (E0 + 9)
-    logic signed [26:0] plain_real;
-    logic signed [26:0] plain_imaginary;
-    logic signed [30:0] weighted_real;
-    logic signed [30:0] weighted_imaginary;
-
-    always_ff @(posedge clk) begin
-        plain_real <= 27'(signed'(input_plain[25:0])) + 27'(signed'(input_plain[77:52]));
-        plain_imaginary <= 27'(signed'(input_plain[51:26])) + 27'(signed'(input_plain[103:78]));
-        weighted_real <= 31'(signed'(input_weighted[29:0])) + 31'(signed'(input_weighted[89:60]));
-        weighted_imaginary <= 31'(signed'(input_weighted[59:30])) + 31'(signed'(input_weighted[119:90]));
-    end
-
-    // HOLD TEST (E0 + 10)
-    logic [26:0] plain_real_magnitude;
-    logic [26:0] plain_imaginary_magnitude;
-
-    assign plain_real_magnitude = plain_real[26] ? 27'(-plain_real) : 27'(plain_real);
-    assign plain_imaginary_magnitude = plain_imaginary[26] ? 27'(-plain_imaginary) : 27'(plain_imaginary);
-    assign below_floor = plain_real_magnitude < hold_floor && plain_imaginary_magnitude < hold_floor;
-
-    // NORMALIZATION (E0 + 10)
+    // CENTRE SUM AND NORMALIZATION (E0 + 9)
     // Bit k of the excess is set where bit 17 + k of S0 differs from its sign, so the shift s that
     // brings S0 within 18 signed bits is the bit length of the excess.
+    logic signed [26:0] plain_real_sum;
+    logic signed [26:0] plain_imaginary_sum;
+    logic signed [30:0] weighted_real_sum;
+    logic signed [30:0] weighted_imaginary_sum;
     logic [8:0] excess;
     logic [3:0] shift;
     logic signed [30:0] weighted_real_shifted;
     logic signed [30:0] weighted_imaginary_shifted;
 
-    assign excess = (plain_real[25:17] ^ {9{plain_real[26]}}) | (plain_imaginary[25:17] ^ {9{plain_imaginary[26]}});
+    assign plain_real_sum = 27'(signed'(input_plain[25:0])) + 27'(signed'(input_plain[77:52]));
+    assign plain_imaginary_sum = 27'(signed'(input_plain[51:26])) + 27'(signed'(input_plain[103:78]));
+    assign weighted_real_sum = 31'(signed'(input_weighted[29:0])) + 31'(signed'(input_weighted[89:60]));
+    assign weighted_imaginary_sum = 31'(signed'(input_weighted[59:30])) + 31'(signed'(input_weighted[119:90]));
+    assign excess = (plain_real_sum[25:17] ^ {9{plain_real_sum[26]}})
+        | (plain_imaginary_sum[25:17] ^ {9{plain_imaginary_sum[26]}});
 
     always_comb begin
         shift = '0;
@@ -97,8 +85,8 @@ module rud_tracking_loop (
         end
     end
 
-    assign weighted_real_shifted = weighted_real >>> shift;
-    assign weighted_imaginary_shifted = weighted_imaginary >>> shift;
+    assign weighted_real_shifted = weighted_real_sum >>> shift;
+    assign weighted_imaginary_shifted = weighted_imaginary_sum >>> shift;
 
     function automatic logic signed [23:0] saturate_24(input logic signed [30:0] value);
         if (value[30:23] == '0 || value[30:23] == '1) begin
@@ -107,23 +95,38 @@ module rud_tracking_loop (
         return value[30] ? 24'sh800000 : 24'sh7fffff;
     endfunction
 
+    logic signed [26:0] plain_real;
+    logic signed [26:0] plain_imaginary;
     logic signed [17:0] x0_real;
     logic signed [17:0] x0_imaginary;
     logic signed [23:0] x1_real;
     logic signed [23:0] x1_imaginary;
 
+    always_ff @(posedge clk) begin
+        plain_real <= plain_real_sum;
+        plain_imaginary <= plain_imaginary_sum;
+    end
+
     // X0 and X1 are held until the next update, since C takes the multipliers in two cycles and the
     // magnitude estimate and RT[u] that follow X0 are read until E0 + 14.
     always_ff @(posedge clk) begin
-        if (update_valid[9]) begin
-            x0_real <= 18'(plain_real >>> shift);
-            x0_imaginary <= 18'(plain_imaginary >>> shift);
+        if (update_valid[8]) begin
+            x0_real <= 18'(plain_real_sum >>> shift);
+            x0_imaginary <= 18'(plain_imaginary_sum >>> shift);
             x1_real <= saturate_24(weighted_real_shifted);
             x1_imaginary <= saturate_24(weighted_imaginary_shifted);
         end
     end
 
-    // PHASE AT THE CENTROID (E0 + 11 TO E0 + 13, ANGLE AT E0 + 14)
+    // HOLD TEST (E0 + 10)
+    logic [26:0] plain_real_magnitude;
+    logic [26:0] plain_imaginary_magnitude;
+
+    assign plain_real_magnitude = plain_real[26] ? 27'(-plain_real) : 27'(plain_real);
+    assign plain_imaginary_magnitude = plain_imaginary[26] ? 27'(-plain_imaginary) : 27'(plain_imaginary);
+    assign below_floor = plain_real_magnitude < hold_floor && plain_imaginary_magnitude < hold_floor;
+
+    // PHASE AT THE CENTROID (E0 + 10 TO E0 + 14, ANGLE AT E0 + 15)
     logic [15:0] angle;
 
     rud_cordic_vectoring u_cordic (
@@ -199,7 +202,7 @@ module rud_tracking_loop (
         cross_product <= (cross_sum_high <<< 9) + cross_sum_low;
     end
 
-    // SLOPE ERROR (E0 + 14) AND CENTROID (E0 + 15)
+    // SLOPE ERROR (E0 + 14), CENTROID AND PHASE ERROR (E0 + 15)
     // C * RT[u] = p0 * 2^32 + p1 * 2^23 + p2 * 2^9 + p3, with C split at bit 23 and RT[u] at bit 9.
     // e_s = sat16(P >>> (2L - 4)) and kc = sat12(P >>> (2L + 5)); a result fits where the bits of P
     // above it all equal the sign, which is tested on P itself while the shifter picks the result.
@@ -231,9 +234,9 @@ module rud_tracking_loop (
             end else begin
                 slope_error <= scaled[57] ? 16'sh8000 : 16'sh7fff;
             end
-            phase_error <= angle;
         end
         if (update_valid[14]) begin
+            phase_error <= angle;
             if ((scaled_excess & centroid_mask) == '0) begin
                 centroid <= centroid_shifted;
             end else begin
