@@ -95,26 +95,31 @@ module rud_tracking_loop (
         return value[30] ? 24'sh800000 : 24'sh7fffff;
     endfunction
 
+    logic signed [17:0] x0_real_next;
+    logic signed [17:0] x0_imaginary_next;
+    logic signed [23:0] x1_real;
+    logic signed [23:0] x1_imaginary;
     logic signed [26:0] plain_real;
     logic signed [26:0] plain_imaginary;
     logic signed [17:0] x0_real;
     logic signed [17:0] x0_imaginary;
-    logic signed [23:0] x1_real;
-    logic signed [23:0] x1_imaginary;
+
+    assign x0_real_next = 18'(plain_real_sum >>> shift);
+    assign x0_imaginary_next = 18'(plain_imaginary_sum >>> shift);
+    assign x1_real = saturate_24(weighted_real_shifted);
+    assign x1_imaginary = saturate_24(weighted_imaginary_shifted);
 
     always_ff @(posedge clk) begin
         plain_real <= plain_real_sum;
         plain_imaginary <= plain_imaginary_sum;
     end
 
-    // X0 and X1 are held until the next update, since C takes the multipliers in two cycles and the
-    // magnitude estimate and RT[u] that follow X0 are read until E0 + 14.
+    // X0 is held until the next update, since the magnitude estimate and the bit length that follow it
+    // are read until E0 + 14. X1 goes straight into the bank's operand registers.
     always_ff @(posedge clk) begin
         if (update_valid[8]) begin
-            x0_real <= 18'(plain_real_sum >>> shift);
-            x0_imaginary <= 18'(plain_imaginary_sum >>> shift);
-            x1_real <= saturate_24(weighted_real_shifted);
-            x1_imaginary <= saturate_24(weighted_imaginary_shifted);
+            x0_real <= x0_real_next;
+            x0_imaginary <= x0_imaginary_next;
         end
     end
 
@@ -138,19 +143,25 @@ module rud_tracking_loop (
 
     // MULTIPLIER BANK
     // One update is in flight at a time, so C, C * RT[u], the filters' products and the centroid term
-    // take turns on four 24 x 10 multipliers, one use a cycle:
+    // take turns on four 24 x 10 multipliers, one use a cycle, with the products registered at:
     //   E0 + 11  C.Q            E0 + 15  slope filter
     //   E0 + 12  C.I            E0 + 16  phase filter
     //   E0 + 13  C.Q * RT[u]    E0 + 17  kc times the new and the old slope
     //   E0 + 14  C.I * RT[u]
-    // Each product is split over two stages: the bank registers the products of the operands' high and
-    // low parts, and the user adds them in the next cycle.
+    // The operands of each use are selected and registered a cycle ahead, so that the multipliers have
+    // their stage to themselves, and those of C.Q are loaded with X0 and X1 at E0 + 9 and held. Each
+    // product is split over two stages: the bank registers the products of the operands' high and low
+    // parts, and the user adds them in the next cycle.
     logic signed [23:0] factor_a [4];
     logic signed [9:0] factor_b [4];
+    logic signed [23:0] factor_a_next [4];
+    logic signed [9:0] factor_b_next [4];
     logic signed [33:0] product [4];
 
     always_ff @(posedge clk) begin
         for (int unit = 0; unit < 4; unit++) begin
+            factor_a[unit] <= factor_a_next[unit];
+            factor_b[unit] <= factor_b_next[unit];
             product[unit] <= factor_a[unit] * factor_b[unit];
         end
     end
@@ -172,35 +183,31 @@ module rud_tracking_loop (
     end
 
     // RECIPROCAL SQUARE (E0 + 12)
+    // RT[u] is registered only as the bank's operands.
     logic [4:0] table_length;
-    logic [14:0] table_reciprocal;
-    logic [4:0] length;
     logic [14:0] reciprocal;
+    logic [4:0] length;
 
     rud_reciprocal_table u_reciprocal (
         .magnitude(magnitude),
         .length(table_length),
-        .reciprocal(table_reciprocal)
+        .reciprocal(reciprocal)
     );
 
     always_ff @(posedge clk) begin
         length <= table_length;
-        reciprocal <= table_reciprocal;
     end
 
     // CROSS PRODUCT C = X1 * conj(X0) (C.Q AT E0 + 12, C.I AT E0 + 13)
     // With X0 split at bit 9, C.Q comes first as (p0 - p1) * 2^9 + p2 - p3, then C.I as
-    // (p0 + p1) * 2^9 + p2 + p3.
+    // (p0 + p1) * 2^9 + p2 + p3. C is registered only as the bank's operands.
     logic signed [42:0] cross_sum_high;
     logic signed [42:0] cross_sum_low;
     logic signed [42:0] cross_product;
 
     assign cross_sum_high = update_valid[12] ? 43'(product[0]) + 43'(product[1]) : 43'(product[0]) - 43'(product[1]);
     assign cross_sum_low = update_valid[12] ? 43'(product[2]) + 43'(product[3]) : 43'(product[2]) - 43'(product[3]);
-
-    always_ff @(posedge clk) begin
-        cross_product <= (cross_sum_high <<< 9) + cross_sum_low;
-    end
+    assign cross_product = (cross_sum_high <<< 9) + cross_sum_low;
 
     // SLOPE ERROR (E0 + 14), CENTROID AND PHASE ERROR (E0 + 15)
     // C * RT[u] = p0 * 2^32 + p1 * 2^23 + p2 * 2^9 + p3, with C split at bit 23 and RT[u] at bit 9.
@@ -226,15 +233,18 @@ module rud_tracking_loop (
     logic signed [11:0] centroid;
     logic signed [15:0] phase_error;
 
-    // The detector outputs are loaded once per update and held, since later stages read them.
-    always_ff @(posedge clk) begin
-        if (update_valid[13]) begin
-            if ((scaled_excess & slope_mask) == '0) begin
-                slope_error <= slope_shifted;
-            end else begin
-                slope_error <= scaled[57] ? 16'sh8000 : 16'sh7fff;
-            end
+    // e_s is registered only as the bank's operands.
+    always_comb begin
+        if ((scaled_excess & slope_mask) == '0) begin
+            slope_error = slope_shifted;
+        end else begin
+            slope_error = scaled[57] ? 16'sh8000 : 16'sh7fff;
         end
+    end
+
+    // e_p and kc are loaded once per update and held, since later stages read them. The bank takes e_p
+    // from the CORDIC in the cycle that it is loaded.
+    always_ff @(posedge clk) begin
         if (update_valid[14]) begin
             phase_error <= angle;
             if ((scaled_excess & centroid_mask) == '0) begin
@@ -289,18 +299,23 @@ module rud_tracking_loop (
     // The first update of a packet moves only the phase, by e_p itself.
     logic signed [16:0] slope_delta;
     logic signed [17:0] slope_sum;
+    logic signed [15:0] slope_saturated;
     logic signed [15:0] slope_next;
 
     assign slope_delta = (slope_enable && !first_symbol) ? filter_delta : '0;
     assign slope_sum = 18'(signed'(corr_slope)) + 18'(slope_delta);
 
+    always_comb begin
+        if (slope_sum[17:15] == 3'b000 || slope_sum[17:15] == 3'b111) begin
+            slope_saturated = slope_sum[15:0];
+        end else begin
+            slope_saturated = slope_sum[17] ? 16'sh8000 : 16'sh7fff;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (update_valid[15]) begin
-            if (slope_sum[17:15] == 3'b000 || slope_sum[17:15] == 3'b111) begin
-                slope_next <= slope_sum[15:0];
-            end else begin
-                slope_next <= slope_sum[17] ? 16'sh8000 : 16'sh7fff;
-            end
+            slope_next <= slope_saturated;
         end
     end
 
@@ -354,10 +369,10 @@ module rud_tracking_loop (
     logic signed [9:0] slope_next_high;
     logic signed [9:0] slope_next_low;
 
-    assign x0_real_high = 10'(signed'(x0_real[17:9]));
-    assign x0_imaginary_high = 10'(signed'(x0_imaginary[17:9]));
-    assign x0_real_low = {1'b0, x0_real[8:0]};
-    assign x0_imaginary_low = {1'b0, x0_imaginary[8:0]};
+    assign x0_real_high = 10'(signed'(x0_real_next[17:9]));
+    assign x0_imaginary_high = 10'(signed'(x0_imaginary_next[17:9]));
+    assign x0_real_low = {1'b0, x0_real_next[8:0]};
+    assign x0_imaginary_low = {1'b0, x0_imaginary_next[8:0]};
     assign cross_operand_high = 24'(signed'(cross_product[42:23]));
     assign cross_operand_low = {1'b0, cross_product[22:0]};
     assign reciprocal_high = {4'd0, reciprocal[14:9]};
@@ -368,89 +383,103 @@ module rud_tracking_loop (
     assign phase_ki_signed = {8'd0, phase_ki};
     assign slope_error_high = 10'(signed'(slope_error[15:8]));
     assign slope_error_low = {2'b00, slope_error[7:0]};
-    assign phase_error_high = 10'(signed'(phase_error[15:8]));
-    assign phase_error_low = {2'b00, phase_error[7:0]};
+    assign phase_error_high = 10'(signed'(angle[15:8]));
+    assign phase_error_low = {2'b00, angle[7:0]};
     assign centroid_signed = 24'(centroid);
     assign slope_high = 10'(signed'(corr_slope[15:8]));
     assign slope_low = {2'b00, corr_slope[7:0]};
-    assign slope_next_high = 10'(signed'(slope_next[15:8]));
-    assign slope_next_low = {2'b00, slope_next[7:0]};
+    assign slope_next_high = 10'(signed'(slope_saturated[15:8]));
+    assign slope_next_low = {2'b00, slope_saturated[7:0]};
 
-    // The operands are 0 while the bank is idle.
+    // Bit k of update_valid loads the operands of the products registered at E0 + k + 2, and those of
+    // C.Q, loaded by bit 8, are held by bit 9. The selects are one-hot, so the operands are ORed rather
+    // than chained by priority, which leaves the late ones (X0 and X1, C, e_s, e_p and the new slope) an
+    // AND and an OR away from their registers. The operands are 0 while the bank is idle.
     always_comb begin
         for (int unit = 0; unit < 4; unit++) begin
-            factor_a[unit] = '0;
-            factor_b[unit] = '0;
+            factor_a_next[unit] = '0;
+            factor_b_next[unit] = '0;
         end
 
         // C.Q = X1.Q * X0.I - X1.I * X0.Q
-        if (update_valid[10]) begin
-            factor_a[0] = x1_imaginary;
-            factor_b[0] = x0_real_high;
-            factor_a[1] = x1_real;
-            factor_b[1] = x0_imaginary_high;
-            factor_a[2] = x1_imaginary;
-            factor_b[2] = x0_real_low;
-            factor_a[3] = x1_real;
-            factor_b[3] = x0_imaginary_low;
+        if (update_valid[8]) begin
+            factor_a_next[0] |= x1_imaginary;
+            factor_b_next[0] |= x0_real_high;
+            factor_a_next[1] |= x1_real;
+            factor_b_next[1] |= x0_imaginary_high;
+            factor_a_next[2] |= x1_imaginary;
+            factor_b_next[2] |= x0_real_low;
+            factor_a_next[3] |= x1_real;
+            factor_b_next[3] |= x0_imaginary_low;
+        end
+        if (update_valid[9]) begin
+            factor_a_next[0] |= factor_a[0];
+            factor_b_next[0] |= factor_b[0];
+            factor_a_next[1] |= factor_a[1];
+            factor_b_next[1] |= factor_b[1];
+            factor_a_next[2] |= factor_a[2];
+            factor_b_next[2] |= factor_b[2];
+            factor_a_next[3] |= factor_a[3];
+            factor_b_next[3] |= factor_b[3];
         end
 
-        // C.I = X1.I * X0.I + X1.Q * X0.Q
-        if (update_valid[11]) begin
-            factor_a[0] = x1_real;
-            factor_b[0] = x0_real_high;
-            factor_a[1] = x1_imaginary;
-            factor_b[1] = x0_imaginary_high;
-            factor_a[2] = x1_real;
-            factor_b[2] = x0_real_low;
-            factor_a[3] = x1_imaginary;
-            factor_b[3] = x0_imaginary_low;
+        // C.I = X1.I * X0.I + X1.Q * X0.Q, with the parts of X1 swapped in pairs
+        if (update_valid[10]) begin
+            factor_a_next[0] |= factor_a[1];
+            factor_b_next[0] |= factor_b[0];
+            factor_a_next[1] |= factor_a[0];
+            factor_b_next[1] |= factor_b[1];
+            factor_a_next[2] |= factor_a[3];
+            factor_b_next[2] |= factor_b[2];
+            factor_a_next[3] |= factor_a[2];
+            factor_b_next[3] |= factor_b[3];
         end
 
         // C.Q * RT[u], then C.I * RT[u]
-        if (update_valid[12] || update_valid[13]) begin
-            factor_a[0] = cross_operand_high;
-            factor_b[0] = reciprocal_high;
-            factor_a[1] = cross_operand_high;
-            factor_b[1] = reciprocal_low;
-            factor_a[2] = cross_operand_low;
-            factor_b[2] = reciprocal_high;
-            factor_a[3] = cross_operand_low;
-            factor_b[3] = reciprocal_low;
+        if (update_valid[11] || update_valid[12]) begin
+            factor_a_next[0] |= cross_operand_high;
+            factor_b_next[0] |= reciprocal_high;
+            factor_a_next[1] |= cross_operand_high;
+            factor_b_next[1] |= reciprocal_low;
+            factor_a_next[2] |= cross_operand_low;
+            factor_b_next[2] |= reciprocal_high;
+            factor_a_next[3] |= cross_operand_low;
+            factor_b_next[3] |= reciprocal_low;
         end
 
         // Slope filter, then phase filter: KI * e_high, KI * e_low, KP * e_high, KP * e_low
-        if (update_valid[14]) begin
-            factor_a[0] = slope_ki_signed;
-            factor_b[0] = slope_error_high;
-            factor_a[1] = slope_ki_signed;
-            factor_b[1] = slope_error_low;
-            factor_a[2] = slope_kp_signed;
-            factor_b[2] = slope_error_high;
-            factor_a[3] = slope_kp_signed;
-            factor_b[3] = slope_error_low;
+        if (update_valid[13]) begin
+            factor_a_next[0] |= slope_ki_signed;
+            factor_b_next[0] |= slope_error_high;
+            factor_a_next[1] |= slope_ki_signed;
+            factor_b_next[1] |= slope_error_low;
+            factor_a_next[2] |= slope_kp_signed;
+            factor_b_next[2] |= slope_error_high;
+            factor_a_next[3] |= slope_kp_signed;
+            factor_b_next[3] |= slope_error_low;
         end
-        if (update_valid[15]) begin
-            factor_a[0] = phase_ki_signed;
-            factor_b[0] = phase_error_high;
-            factor_a[1] = phase_ki_signed;
-            factor_b[1] = phase_error_low;
-            factor_a[2] = phase_kp_signed;
-            factor_b[2] = phase_error_high;
-            factor_a[3] = phase_kp_signed;
-            factor_b[3] = phase_error_low;
+        if (update_valid[14]) begin
+            factor_a_next[0] |= phase_ki_signed;
+            factor_b_next[0] |= phase_error_high;
+            factor_a_next[1] |= phase_ki_signed;
+            factor_b_next[1] |= phase_error_low;
+            factor_a_next[2] |= phase_kp_signed;
+            factor_b_next[2] |= phase_error_high;
+            factor_a_next[3] |= phase_kp_signed;
+            factor_b_next[3] |= phase_error_low;
         end
 
-        // kc times the new slope and the old one
-        if (update_valid[16]) begin
-            factor_a[0] = centroid_signed;
-            factor_b[0] = slope_next_high;
-            factor_a[1] = centroid_signed;
-            factor_b[1] = slope_next_low;
-            factor_a[2] = centroid_signed;
-            factor_b[2] = slope_high;
-            factor_a[3] = centroid_signed;
-            factor_b[3] = slope_low;
+        // kc times the new slope and the old one. A packet start that clears the old slope after it is read
+        // also makes the update stale.
+        if (update_valid[15]) begin
+            factor_a_next[0] |= centroid_signed;
+            factor_b_next[0] |= slope_next_high;
+            factor_a_next[1] |= centroid_signed;
+            factor_b_next[1] |= slope_next_low;
+            factor_a_next[2] |= centroid_signed;
+            factor_b_next[2] |= slope_high;
+            factor_a_next[3] |= centroid_signed;
+            factor_b_next[3] |= slope_low;
         end
     end
 
