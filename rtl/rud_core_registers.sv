@@ -170,7 +170,7 @@ module rud_core_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loop_control <= 2'b11;
-      phase_gain <= 32'h1000_8000;
+      phase_gain <= 32'h0000_8000;
       slope_gain <= 32'h0000_0000;
       hold_floor <= 27'h100;
     end else if (register_write) begin

@@ -146,7 +146,7 @@ module rud_tracking_loop (
     // take turns on four 24 x 10 multipliers, one use a cycle, with the products registered at:
     //   E0 + 11  C.Q            E0 + 15  slope filter
     //   E0 + 12  C.I            E0 + 16  phase filter
-    //   E0 + 13  C.Q * RT[u]    E0 + 17  kc times the new and the old slope
+    //   E0 + 13  C.Q * RT[u]    E0 + 17  kc times the new and the predicted slope
     //   E0 + 14  C.I * RT[u]
     // The operands of each use are selected and registered a cycle ahead, so that the multipliers have
     // their stage to themselves, and those of C.Q are loaded with X0 and X1 at E0 + 9 and held. Each
@@ -211,8 +211,8 @@ module rud_tracking_loop (
 
     // SLOPE ERROR (E0 + 14), CENTROID AND PHASE ERROR (E0 + 15)
     // C * RT[u] = p0 * 2^32 + p1 * 2^23 + p2 * 2^9 + p3, with C split at bit 23 and RT[u] at bit 9.
-    // e_s = sat16(P >>> (2L - 4)) and kc = sat12(P >>> (2L + 5)); a result fits where the bits of P
-    // above it all equal the sign, which is tested on P itself while the shifter picks the result.
+    // e_s = sat16(R >>> (2L - 1)) and kc = sat12(R >>> (2L + 5)) of this product R; a result fits where
+    // the bits of R above it all equal the sign, which is tested on R itself while the shifter picks it.
     logic signed [57:0] scaled;
     logic [57:0] scaled_excess;
     logic [57:0] slope_mask;
@@ -224,9 +224,9 @@ module rud_tracking_loop (
     assign scaled = (58'(product[0]) <<< 32) + (58'(product[1]) <<< 23) + (58'(product[2]) <<< 9) + 58'(product[3]);
     assign scaled_excess = scaled ^ {58{scaled[57]}};
     assign double_length = {length, 1'b0};
-    assign slope_mask = {58{1'b1}} << (double_length + 6'd11);
+    assign slope_mask = {58{1'b1}} << (double_length + 6'd14);
     assign centroid_mask = {58{1'b1}} << (double_length + 6'd16);
-    assign slope_shifted = 16'({scaled, 4'd0} >>> double_length);
+    assign slope_shifted = 16'({scaled, 1'd0} >>> double_length);
     assign centroid_shifted = 12'((scaled >>> 5) >>> double_length);
 
     logic signed [15:0] slope_error;
@@ -254,6 +254,13 @@ module rud_tracking_loop (
             end
         end
     end
+
+    // LOOP STATE
+    // Q and P, beside the outputs C and the previous phase.
+    logic [15:0] older_phase;
+    logic [15:0] older_slope;
+    logic [15:0] predicted_phase;
+    logic [15:0] predicted_slope;
 
     // LOOP FILTERS (SLOPE AT E0 + 16, PHASE AT E0 + 17)
     // Both filters share one datapath, a cycle apart. A held or stale update, the first update of a
@@ -303,7 +310,7 @@ module rud_tracking_loop (
     logic signed [15:0] slope_next;
 
     assign slope_delta = (slope_enable && !first_symbol) ? filter_delta : '0;
-    assign slope_sum = 18'(signed'(corr_slope)) + 18'(slope_delta);
+    assign slope_sum = 18'(signed'(predicted_slope)) + 18'(slope_delta);
 
     always_comb begin
         if (slope_sum[17:15] == 3'b000 || slope_sum[17:15] == 3'b111) begin
@@ -334,11 +341,11 @@ module rud_tracking_loop (
     end
 
     always_ff @(posedge clk) begin
-        phase_base <= corr_phase + phase_delta;
+        phase_base <= predicted_phase + phase_delta;
     end
 
     // CENTROID TERM (E0 + 18)
-    // (kc * delta_s') >>> 6 is formed as kc times the new slope less kc times the old one, so that no
+    // (kc * delta_s') >>> 6 is formed as kc times the new slope less kc times the predicted one, so that no
     // subtraction stands between the slope update and the products.
     logic [21:0] centroid_change;
     logic [15:0] phase_next;
@@ -386,8 +393,8 @@ module rud_tracking_loop (
     assign phase_error_high = 10'(signed'(angle[15:8]));
     assign phase_error_low = {2'b00, angle[7:0]};
     assign centroid_signed = 24'(centroid);
-    assign slope_high = 10'(signed'(corr_slope[15:8]));
-    assign slope_low = {2'b00, corr_slope[7:0]};
+    assign slope_high = 10'(signed'(predicted_slope[15:8]));
+    assign slope_low = {2'b00, predicted_slope[7:0]};
     assign slope_next_high = 10'(signed'(slope_saturated[15:8]));
     assign slope_next_low = {2'b00, slope_saturated[7:0]};
 
@@ -469,8 +476,8 @@ module rud_tracking_loop (
             factor_b_next[3] |= phase_error_low;
         end
 
-        // kc times the new slope and the old one. A packet start that clears the old slope after it is read
-        // also makes the update stale.
+        // kc times the new slope and the predicted one. A packet start that clears the prediction after it
+        // is read also makes the update stale.
         if (update_valid[15]) begin
             factor_a_next[0] |= centroid_signed;
             factor_b_next[0] |= slope_next_high;
@@ -483,9 +490,13 @@ module rud_tracking_loop (
         end
     end
 
-    // CORRECTIONS (E0 + 18)
-    // A packet start clears the loops, and wins over an update that ends in the same cycle.
+    // CORRECTIONS C AND Q (E0 + 18)
+    // A packet start clears the loops, and wins over an update that ends in the same cycle. A held
+    // update sends the prediction. Q takes the old C, and at the packet's first correction the
+    // prediction takes C in place of Q, which keeps a select off this stage.
     logic commit;
+    logic correction_first;
+    logic older_current;                    // Q stands for the new C
 
     assign commit = update_valid[17] && !update_stale[17] && !packet_start;
 
@@ -493,14 +504,59 @@ module rud_tracking_loop (
         if (!rst_n || packet_start) begin
             corr_phase <= '0;
             corr_slope <= '0;
+            older_phase <= '0;
+            older_slope <= '0;
             previous_phase <= '0;
             first_symbol <= 1'b1;
+            correction_first <= 1'b1;
+            older_current <= 1'b0;
         end else if (commit) begin
+            older_phase <= corr_phase;
+            older_slope <= corr_slope;
             previous_phase <= corr_phase;
-            if (!update_hold[17]) begin
+            correction_first <= 1'b0;
+            older_current <= correction_first;
+            if (update_hold[17]) begin
+                corr_phase <= predicted_phase;
+                corr_slope <= predicted_slope;
+            end else begin
                 corr_phase <= phase_next;
                 corr_slope <= slope_next;
                 first_symbol <= 1'b0;
+            end
+        end
+    end
+
+    // PREDICTION P = 2C - Q (E0 + 19)
+    // P is formed in the cycle after the correction, off the loop path, since the next update reads
+    // it no earlier than its slope stage.
+    logic prediction_load;
+    logic [15:0] base_phase;
+    logic [15:0] base_slope;
+    logic signed [17:0] slope_extrapolated;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prediction_load <= 1'b0;
+        end else begin
+            prediction_load <= commit;
+        end
+    end
+
+    assign base_phase = older_current ? corr_phase : older_phase;
+    assign base_slope = older_current ? corr_slope : older_slope;
+    assign slope_extrapolated = {corr_slope[15], corr_slope, 1'b0} - 18'(signed'(base_slope));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || packet_start) begin
+            predicted_phase <= '0;
+            predicted_slope <= '0;
+        end else if (prediction_load) begin
+            predicted_phase <= {corr_phase[14:0], 1'b0} - base_phase;
+            if (slope_extrapolated[17:15] == 3'b000 || slope_extrapolated[17:15] == 3'b111) begin
+                predicted_slope <= slope_extrapolated[15:0];
+            end else begin
+                predicted_slope <= slope_extrapolated[17] ? 16'sh8000 : 16'sh7fff;
             end
         end
     end
