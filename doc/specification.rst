@@ -678,16 +678,17 @@ symbol is registered at the partition's output pins.
      - input register, sum of four
    * - E0 + 9
      - centre
-     - input register, sum of two
+     - input register, sum of two, normalization
    * - E0 + 10
      - centre
-     - hold test and normalization
-   * - E0 + 13
+     - hold test and the first CORDIC stage
+   * - E0 + 14
      - centre
-     - CORDIC, four iterations a stage; in parallel ``C`` and ``RT[u]``
+     - CORDIC, two iterations a stage; in parallel ``C`` and ``RT[u]``
    * - E0 + 15
      - centre
-     - ``e_s`` at E0 + 14 and ``kc`` at E0 + 15, on shared multipliers
+     - ``e_p`` loaded; ``e_s`` at E0 + 14 and ``kc`` at E0 + 15, on shared
+       multipliers whose operands are registered a cycle ahead
    * - E0 + 17
      - centre
      - slope filter at E0 + 15 and 16 (``corr_slope`` updated), phase
