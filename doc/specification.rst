@@ -459,17 +459,18 @@ first correction of a packet both sides set ``Q`` equal to the new ``C``.
    otherwise the signs flip. ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163,
    81, 41, 20, 10, 5. The angle, modulo 2^16 and read as signed, is the
    phase error ``e_p`` at the pilot centroid, against the prediction.
-4. Slope and centroid. ``C = X1 * conj(X0)``. The magnitude estimate is
+4. Slope and centroid. ``G = X1 * conj(X0)``. The magnitude estimate is
    ``M = max + (min >>> 2) + (min >>> 3)`` of ``|X0.I|`` and ``|X0.Q|``. With
    ``L`` the bit length of ``M`` and ``u = floor(M * 32 / 2^L)`` (16 to 31),
-   ``RT[u] = round(2^22 / u^2)``. The centroid is ``kc = sat12((C.I * RT[u])
-   >>> (2L + 5))`` in tones and the slope error ``e_s = sat16((C.Q * RT[u])
+   ``RT[u] = round(2^22 / u^2)``. The centroid is ``kc = sat12((G.I * RT[u])
+   >>> (2L + 5))`` in tones and the slope error ``e_s = sat16((G.Q * RT[u])
    >>> (2L - 1))``, a left shift when ``2L - 1`` is negative. With ``M = 0``,
-   ``C`` is 0 and so are both results. ``kc`` is the amplitude-weighted mean
+   ``G`` is 0 and so are both results. ``kc`` is the amplitude-weighted mean
    tone index of the pilots, and ``e_s`` is about ``64 * sigma * Var`` for a
    residual slope of ``sigma`` radians per tone over pilots whose tone
    indices have the weighted variance ``Var``. The scale leaves room for a
-   residual of 300 slope units on a 4x996 RU before ``e_s`` saturates.
+   residual of about 230 slope units on a 4x996 RU before ``e_s``
+   saturates, twice the step of a 20 ppm drift.
 5. Filters. Each loop keeps an integrator ``f`` of 24 bits (8 fractional).
    For error ``e`` and gains ``KP``, ``KI`` (16-bit unsigned registers):
    ``f = sat24(f + ((KI * e) >>> 8))`` and ``delta = ((KP * e) >>> 16) + (f
@@ -500,7 +501,16 @@ clears the loops, and that update still sends ``corr_valid`` with the
 cleared values.
 
 ``sig_done`` clears both loops: ``C``, ``Q``, ``P``, the integrators and the
-previous phase, and sets the first-symbol flag. ``corr_valid`` goes to all
+previous phase, and sets the first-symbol flag.
+
+Two limits follow from the partitions seeing only the corrections. If the
+packet's first update holds, ``Q`` is still set there, so the next good
+update predicts from a step that was never measured; a 40 degree error then
+leaves the next two symbols about 20 degrees off, dying away over about six
+symbols. A packet start during an update sends zero corrections that the
+partitions count as a correction; this is harmless because the references
+are written again for every packet (interface specification, "Pilot
+references"). ``corr_valid`` goes to all
 partitions at one depth, for every started symbol, held or not.
 
 For a slope loop with unity proportional gain over pilots with tone-index
