@@ -78,7 +78,8 @@ if {[llength $clock_gates]} {
 }
 
 # BUILD
-synthesize -effort high
+# The inner stages guide the equivalence check of the placed netlist and leave the netlist unchanged.
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
 # REPORTS
