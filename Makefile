@@ -331,3 +331,5 @@ signoff: all $(PARTITION_SOURCES_TOML)
 	exit $$status
 
 project-checks: $(PROJECT_CHECKS)
+
+include ci.mk

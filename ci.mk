@@ -1,0 +1,91 @@
+include tools/equivalence.mk
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, so that the closing count covers them all.
+CI_DIR := $(BUILD)/ci
+CI_THREADS := 3
+CI_STEPS := cases model function lock-partition place-partition equivalence-partition early-partition place-top \
+  early-top check-targets
+
+.PHONY: ci equivalence-partition $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/steps.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$step; then \
+	    verdict=passed; passed=$$((passed + 1)); \
+	  else \
+	    verdict=failed; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-22s %5d s  %s\n' $$step $$(( $$(date +%s) - start )) $$verdict >> $(CI_DIR)/steps.txt; \
+	done; \
+	echo; \
+	cat $(CI_DIR)/steps.txt; \
+	echo; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# FUNCTION
+# The bench reads its vectors from build/cases, wherever BUILD points.
+ci-cases:
+	python3 tests/cases/generate.py build/cases
+
+# pytest exits 5 when it finds no test, which counts as a failure here.
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+ci-function:
+	signoff run signoff/ternion_rud.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/ternion_rud
+
+ci-lock-partition:
+	signoff run signoff/rud_partition.toml --only lock --out $(CI_DIR)/signoff/rud_partition
+
+# PARTITION
+ci-place-partition: place-partition
+
+EQUIVALENCE_DIR := $(CI_DIR)/equivalence/rud_partition
+EQUIVALENCE_BUDGET := 1800
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(KIT_LIB_DIR)/fakeram_256x64.lib
+PARTITION_RTL := $(filter-out %.svh %.vh,$(PARTITION_SOURCES))
+PARTITION_INCLUDES := $(sort $(dir $(filter %.svh %.vh,$(PARTITION_SOURCES))))
+
+# The placed netlist has scan flops and stitched chains that the RTL lacks: scan_en is held low, and
+# scan_out, which the RTL ties low, is compared on neither side.
+equivalence-partition: $(PARTITION_DIR)/place/place.def
+	@rm -rf $(EQUIVALENCE_DIR)
+	@mkdir -p $(EQUIVALENCE_DIR)/inputs
+	@echo "netlist of the placed rud_partition"
+	@NETLIST=$(EQUIVALENCE_DIR)/placed.v $(call lay_out,flow/scripts/write_netlist.tcl,$(PARTITION_DIR),\
+	  $(EQUIVALENCE_DIR)/netlist.log) || $(call show_log,$(EQUIVALENCE_DIR)/netlist.log)
+	@echo "reference of rud_partition"
+	@$(call write_reference,rud_partition,$(PARTITION_RTL),$(PARTITION_INCLUDES),$(EQUIVALENCE_LIBS),scan_out,\
+	  $(EQUIVALENCE_DIR)) || $(call show_log,$(EQUIVALENCE_DIR)/reference.log)
+	@$(call write_job,$(EQUIVALENCE_DIR),--top rud_partition --netlist $(EQUIVALENCE_DIR)/placed.v \
+	  --findings $(EQUIVALENCE_DIR)/findings.txt --hints $(PARTITION_DIR)/synth/stages \
+	  $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --clock clk \
+	  --reset rst_n=0 --reset-cycles 2 --hold scan_en=0 --remove-port scan_out --budget $(EQUIVALENCE_BUDGET) \
+	  --threads $(THREADS))
+	@echo "equivalence of rud_partition"
+	@$(call timed,$(call prove,$(EQUIVALENCE_DIR)),$(EQUIVALENCE_DIR)/check.log)
+
+ci-equivalence-partition: equivalence-partition
+
+ci-early-partition: $(PARTITION_DIR)/place/place.def
+	signoff run signoff/rud_partition.toml --early $< -j $(THREADS) --out $(CI_DIR)/signoff/rud_partition.early
+
+# TOP
+ci-place-top: place-top
+
+ci-early-top: $(TOP_DIR)/place/place.def
+	signoff run signoff/ternion_rud.toml --early $< -j $(THREADS) --out $(CI_DIR)/signoff/ternion_rud.early
+
+# TARGET FIGURES
+ci-check-targets: check-targets

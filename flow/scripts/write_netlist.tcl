@@ -1,0 +1,20 @@
+set build $::env(BUILD_DIR)
+read_db $build/place/place.odb
+
+# Cells without signal pins, such as taps and fill, have no function for a netlist reader.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    if {!$signal_pins} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical_only $::env(NETLIST)
