@@ -307,8 +307,8 @@ doc/layout.png: $(TOP_DIR)/final/layout.png
 
 # SIGN-OFF
 # One whole run at a time, the partition first, since the top's levels check reads its verdict.
-# Both run however the first ends, and the project's own checks follow; PROJECT_CHECKS names their
-# targets.
+# Both run however the first ends, each recording its figures in runs/signoff.csv, and the
+# project's own checks follow, whose targets PROJECT_CHECKS names.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 PROJECT_CHECKS ?=
@@ -319,9 +319,9 @@ $(PARTITION_SOURCES_TOML): $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan
 	  --instance u_chain0_sub0 --output $@
 
 signoff-partition: gds-partition views-partition $(PARTITION_SOURCES_TOML)
-	signoff run signoff/rud_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition
+	signoff run signoff/rud_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition --record
 signoff-top: gds-top
-	signoff run signoff/ternion_rud.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud
+	signoff run signoff/ternion_rud.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud --record
 
 signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \

@@ -158,7 +158,10 @@ proc save_stage {name} {
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
 # registers that talk to them. Their clock pins are taken off the clock before the tree, and each
-# is then put on the leaf net whose driver stands nearest, so that it shares the registers' latency.
+# is then put on the nearest leaf net that its own clock net reaches through buffers alone, never
+# through a clock gate, so that it shares the registers' latency and keeps its function. A buffer
+# beside the pin keeps the SRAM's load and wire off the registers on that net, whose clock slew
+# would otherwise pass sign-off's limit.
 proc detach_macro_clocks {master pin} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -170,7 +173,18 @@ proc detach_macro_clocks {master pin} {
   return $detached
 }
 
-proc attach_macro_clocks {detached} {
+# The net at the head of the chain of buffers that drives a net.
+proc buffered_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc attach_macro_clocks {detached buffer} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
@@ -178,11 +192,9 @@ proc attach_macro_clocks {detached} {
     if {![string match DFF* $name] && ![string match SDF* $name]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        dict set leaves [$net getName] [[$term getInst] getLocation]
-      }
-    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set leaves [$net getName] [list [buffered_root $net] {*}[[$driver getInst] getLocation]]
   }
   foreach item $detached {
     lassign $item term root
@@ -191,8 +203,9 @@ proc attach_macro_clocks {detached} {
     set y [$box yCenter]
     set best ""
     set best_distance 0
-    dict for {name location} $leaves {
-      lassign $location leaf_x leaf_y
+    dict for {name leaf} $leaves {
+      lassign $leaf leaf_root leaf_x leaf_y
+      if {$leaf_root ne $root} continue
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $name
@@ -203,6 +216,9 @@ proc attach_macro_clocks {detached} {
       error "no leaf net of the $root tree for [[$term getInst] getName]"
     }
     $term connect [$block findNet $best]
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name macro_clock -net_name macro_clock
     puts [format "%s on %s, %.1f um from its driver" [[$term getInst] getName] $best [expr {$best_distance / 1000.0}]]
   }
 }
@@ -224,7 +240,8 @@ proc register_latencies {clock corner {macros 0}} {
   set times {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] != $macros || [string match ICG* [get_property $cell ref_name]]} continue
+    set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+    if {[$master isBlock] != $macros || [string match ICG* [$master getName]]} continue
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     set at [string first $head $text]
     if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {

@@ -10,7 +10,7 @@ set_cell_rules
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M1 -top_routing_layer M6
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
 set markers [finish_route]
 set faults [check_wiring]

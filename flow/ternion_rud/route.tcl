@@ -11,7 +11,7 @@ set_cell_rules
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
 set markers [finish_route]
 set faults [check_wiring]

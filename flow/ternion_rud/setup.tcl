@@ -40,9 +40,13 @@ set place_density 0.50
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 60
+# Sign-off holds register clock pins to 60 ps of slew at TT, which is about 80 ps at SS, where the
+# tree is built; the aim keeps a quarter of that in hand.
+set clock_max_slew 60
 set clock_buffer_distance 300
 set trunk_layers M6-M7
 set hold_margin 15
+set limit_margin 10
 
 # The top's registers are delayed to the partitions' mean register latency, which the partition's
 # final clock report gives.
