@@ -1,3 +1,2 @@
-run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
-P1,0ae5d27,rud_partition,placement,0.0,0.0,,,,6078.1,ideal clocks; worst +32.0 ps in rotator B multiply; 42062 cells after synthesis
-P1,0ae5d27,ternion_rud,placement,0.0,0.0,,,,3083.6,ideal clocks; -119.0 ps before repair in the CORDIC; worst +28.5 ps after; 20428 own cells after synthesis
+run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slack_ps,overflow,drc_markers,cell_area_um2,die_area_um2,verdict
+001,rud_partition,79e58f7,signoff,26.2,0,16.0,0,1,7056,19904,FAIL
