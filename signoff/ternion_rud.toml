@@ -1,5 +1,6 @@
 include = "signoff/ternion_rud.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/ternion_rud/synth/synth.v"
@@ -22,6 +23,12 @@ name = "rud_partition"
 lef = "build/rud_partition/views/rud_partition.lef"
 gds = "build/rud_partition/final/final.gds"
 lib = { slow = "build/rud_partition/views/rud_partition_slow.lib", fast = "build/rud_partition/views/rud_partition_fast.lib", typical = "build/rud_partition/views/rud_partition_typical.lib" }
+
+# POWER
+# The chip's M8 grid feeds every M7 strap, which are the top's supply pins, so the grid is fed
+# over its pins as by default. Each SRAM counts 3 mW.
+[power]
+macro_mw.fakeram_256x64 = 3.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
