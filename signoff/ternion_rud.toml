@@ -36,6 +36,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.rst_n", "u_core_reset_sync.stage_one"]
+reason = "the core reset pin is asynchronous and enters its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.rst_n", "u_apb_reset_sync.stage_one"]
+reason = "the APB reset pin is asynchronous and enters its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.rst_n"]
+reason = "the APB side learns that the core is out of reset through a two-flop synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_registers.core_reset_acknowledge", "u_control.u_apb_registers.request", "u_control.u_core_registers.acknowledge", "u_control.u_core_registers.core_reset_flag"]
+reason = "the register handshake's request and acknowledge, the core reset flag and its acknowledge each enter a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_registers.request_write", "u_control.u_apb_registers.request_address", "u_control.u_apb_registers.request_data"]
+to = ["u_control.u_core_registers.captured_write", "u_control.u_core_registers.captured_address", "u_control.u_core_registers.captured_data"]
+reason = "the APB side holds the access from its request until the acknowledge, and the core captures it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core_registers.acknowledge_data", "u_control.u_core_registers.acknowledge_error"]
+to = ["u_control.u_apb_registers.apb_prdata", "u_control.u_apb_registers.apb_pslverr"]
+reason = "the core holds the read data and error from its acknowledge until the next request, and the APB side reads them only after the synchronized acknowledge"
+
 # PORT BUDGETS IN SHIFT MODE
 # The functional budgets are the specification's (signoff/ternion_rud.limits.toml);
 # shift mode keeps the same budgets on the functional ports.
