@@ -19,9 +19,11 @@ name = "fakeram_256x64"
 
 # POWER
 # The partition's grid is fed where the top's M7 straps cross its M6 supply pins, the points in
-# signoff/rud_partition.sources.toml. Each SRAM counts 3 mW.
+# signoff/rud_partition.sources.toml.
+# Each SRAM counts 3 mW in all. Its Liberty view gives 2.61 mW in the workload (2.43 internal,
+# 0.05 switching, 0.13 leakage at TT), so 0.39 mW is added to each.
 [power]
-macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x64 = 0.39
 
 [[allow]]
 what = "unread_input"
