@@ -57,8 +57,8 @@ EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc
 PARTITION_RTL := $(filter-out %.svh %.vh,$(PARTITION_SOURCES))
 PARTITION_INCLUDES := $(sort $(dir $(filter %.svh %.vh,$(PARTITION_SOURCES))))
 
-# The placed netlist has scan flops and stitched chains that the RTL lacks: scan_en is held low, and
-# scan_out, which the RTL ties low, is compared on neither side.
+# The placed netlist has scan flops and stitched chains that the RTL lacks. The check holds scan_en
+# low and compares scan_out, which the RTL ties low, on neither side.
 equivalence-partition: $(PARTITION_DIR)/place/place.def
 	@rm -rf $(EQUIVALENCE_DIR)
 	@mkdir -p $(EQUIVALENCE_DIR)/inputs

@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 read_db $build/place/place.odb
 
-# Cells without signal pins, such as taps and fill, have no function for a netlist reader.
+# Cells without signal pins, such as taps and fill, are left out, since no Liberty gives them a function.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
