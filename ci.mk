@@ -4,6 +4,8 @@ include tools/equivalence.mk
 # Each step runs even when an earlier one failed, so that the closing count covers them all.
 CI_DIR := $(BUILD)/ci
 CI_THREADS := 3
+# CI has the machine to itself, and the mutants' bench runs are most of its time.
+CI_FUNCTION_THREADS := 12
 CI_STEPS := cases model function lock-partition place-partition equivalence-partition early-partition place-top \
   early-top check-targets
 
@@ -39,7 +41,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 ci-function:
-	signoff run signoff/ternion_rud.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/ternion_rud.toml --only lock,design,bench,mutants -j $(CI_FUNCTION_THREADS) \
 	  --out $(CI_DIR)/signoff/ternion_rud
 
 ci-lock-partition:

@@ -32,6 +32,11 @@ lib = { slow = "build/rud_partition/views/rud_partition_slow.lib", fast = "build
 [power]
 macro_mw.fakeram_256x64 = 0.39
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every APB register is a whole 32-bit word, so the byte offset of the address is not read"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -76,6 +81,26 @@ reason = "the core holds the read data and error from its acknowledge until the 
 # PORT BUDGETS IN SHIFT MODE
 # The functional budgets are the specification's (signoff/ternion_rud.limits.toml);
 # shift mode keeps the same budgets on the functional ports.
+[[timing.port]]
+name = "scan_in[35]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[35]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
 [[timing.port]]
 name = "fft_*"
 modes = ["shift"]
