@@ -6,7 +6,10 @@ CHECK_THREADS := 3
 .PHONY: check-own check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift \
   check-reset-outputs check-faults-own
 
-check-own: check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift check-reset-outputs
+# All six run to the end in one pass over the same layouts, whichever of them fails.
+OWN_CHECKS := check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift check-reset-outputs
+check-own:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # LAYOUTS
 # Each level is read at its latest stage, the final layout once it exists. The checks never build a
@@ -141,12 +144,17 @@ check-reset-outputs: $(CHECK_CELL_MODELS)
 	  ( $(call reset_outputs,netlist,$(CHECK_SYNTH_FILES),$(CHECKS)/reset) ) || status=1; exit $$status
 
 # BAD INPUTS
-# Each check is run once on an input with a known fault and must fail on it.
+# Each check is run on an input with a known fault and must fail on the item that the pattern names,
+# one that the flow's own layouts pass.
 FAULTS := $(CHECKS)/faults
 FAULTS_FLAT := $(call flat_inputs,$(CHECK_PARTITION_NETLIST),$(FAULTS)/heavy.spef,$(CHECK_TOP_NETLIST),\
   $(CHECK_TOP_SPEF))
-expect_failure = if ( $(1) ) > $(FAULTS)/$(2).log 2>&1; then echo "missed: $(2) passed its bad input"; missed=1; \
-  else echo "caught: $(2)"; grep -E "(^|: )FAIL" $(FAULTS)/$(2).log | head -n 4 | sed 's/^/  /'; fi
+
+# $(call expect_failure,command,name,pattern)
+expect_failure = ( $(1) ) > $(FAULTS)/$(2).log 2>&1; status=$$?; pattern="$(strip $(3))"; \
+  if [ $$status = 0 ]; then echo "missed: $(2) passed its bad input"; missed=1; \
+  elif ! grep -q "$$pattern" $(FAULTS)/$(2).log; then echo "missed: $(2) failed, but not on $$pattern"; missed=1; \
+  else echo "caught: $(2)"; grep "$$pattern" $(FAULTS)/$(2).log | head -n 3 | sed 's/^/  /'; fi
 
 check-faults-own: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_CELL_MODELS)
 	@mkdir -p $(FAULTS)
@@ -156,13 +164,15 @@ check-faults-own: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_CELL_M
 	@missed=0; \
 	$(call expect_failure,openroad -python -exit checks/floorplan_targets.py \
 	  --partition-def $(FAULTS)/flipped_sram.def --top-def $(CHECK_TOP_LAYOUT) --partition-lef $(CHECK_PARTITION_LEF) \
-	  --partition-flow flow/rud_partition --top-flow flow/ternion_rud,targets); \
+	  --partition-flow flow/rud_partition --top-flow flow/ternion_rud,targets,^FAIL SRAM 1:); \
 	$(call expect_failure,python3 checks/threshold_mix.py --partition-def $(FAULTS)/all_slvt.def \
-	  --top-def $(CHECK_TOP_LAYOUT),vt-mix); \
-	$(call expect_failure,$(call clock_latency,$(FAULTS_FLAT),$(FAULTS)/latency/latency.log),clock-latency); \
-	$(call expect_failure,$(call flat_timing,$(FAULTS_FLAT),$(FAULTS)/timing),flat-timing); \
-	$(call expect_failure,$(call scan_shift,$(FAULTS)/broken_chain.v,$(CHECK_TOP_NETLIST),$(FAULTS)/scan),scan-shift); \
+	  --top-def $(CHECK_TOP_LAYOUT),vt-mix,^FAIL both levels); \
+	$(call expect_failure,$(call clock_latency,$(FAULTS_FLAT),$(FAULTS)/latency/latency.log),clock-latency,\
+	  ^FAIL partition insertion); \
+	$(call expect_failure,$(call flat_timing,$(FAULTS_FLAT),$(FAULTS)/timing),flat-timing,^FAIL setup func SS); \
+	$(call expect_failure,$(call scan_shift,$(FAULTS)/broken_chain.v,$(CHECK_TOP_NETLIST),$(FAULTS)/scan),scan-shift,\
+	  ^FAIL chain); \
 	$(call expect_failure,$(call reset_outputs,netlist,$(FAULTS)/floating_reset.v $(CHECK_PARTITION_SYNTH) \
-	  $(CHECK_CELL_MODELS),$(FAULTS)/reset),reset-outputs); \
+	  $(CHECK_CELL_MODELS),$(FAULTS)/reset),reset-outputs,FAIL reset outputs); \
 	[ $$missed = 0 ] && echo "check-faults-own: PASS, every check failed on its bad input" \
 	|| { echo "check-faults-own: FAIL"; exit 1; }
