@@ -70,15 +70,31 @@ module rud_config_arbiter (
     end
   end
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !rst_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // ASSERTIONS
-  // The checks stay off while reset is low or still unknown, so a four-state
-  // simulation does not fail on the edges before reset reaches them.
   // A held window write waits at most two cycles.
   logic window_waiting;
 
   assign window_waiting = window_write_valid & ~window_write_ready;
 
-  a_window_wait: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_window_wait: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !(window_waiting && $past(window_waiting) && $past(window_waiting, 2)));
 
 endmodule

@@ -362,6 +362,24 @@ module rud_gather (
     .head_eop     (pair_eop)
   );
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !rst_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // ASSERTIONS
   logic draining;
 
@@ -373,16 +391,16 @@ module rud_gather (
     end
   end
 
-  a_accept: assert property (@(posedge clk) disable iff (!rst_n) start_accept == (sym_start && !busy));
+  a_accept: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) start_accept == (sym_start && !busy));
 
-  a_read_slot: assert property (@(posedge clk) disable iff (!rst_n) !start_accept || read_slot == sym_slot);
+  a_read_slot: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) !start_accept || read_slot == sym_slot);
 
-  a_first_pilot_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_first_pilot_read: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !start_accept || (read_enable == 2'b11 && read_address0 == {PILOT_ROW, 2'b00} && read_address1 == {PILOT_ROW, 2'b00}));
 
-  a_pilot_reads: assert property (@(posedge clk) disable iff (!rst_n) pilot_read_last == $past(start_accept, 7));
+  a_pilot_reads: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) pilot_read_last == $past(start_accept, 7));
 
-  a_full_rate: assert property (@(posedge clk) disable iff (!rst_n)
+  a_full_rate: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !(draining && parameter_active && parameter_data_tones == 10'd980) || pair_valid);
 
 endmodule

@@ -64,18 +64,34 @@ module rud_output_stage (
   assign eq_eop = port_stage[2];
   assign eq_data = port_stage[WIDTH-1:3];
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !rst_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // ASSERTIONS
-  // The checks stay off while reset is low or still unknown, so a four-state
-  // simulation does not fail on the edges before reset reaches them.
-  a_lane_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lane_valid: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     chain0_valid == chain1_valid);
-  a_lane_sop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lane_sop: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !chain0_valid || chain0_sop == chain1_sop);
-  a_lane_eop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lane_eop: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !chain0_valid || chain0_eop == chain1_eop);
-  a_lane_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lane_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     eq_valid == $past(chain0_valid, 3));
-  a_lane_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lane_data: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !eq_valid || eq_data == $past({chain1_data, chain0_data}, 3));
 
 endmodule

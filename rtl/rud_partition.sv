@@ -360,8 +360,26 @@ module rud_partition #(
     .out_data    (out_data)
   );
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !reset_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // ASSERTIONS
   // The last pilot read is sampled at E0, so its flag is seen at E0 and the sums register at E0 + 5.
-  a_pilot_sums: assert property (@(posedge clk) disable iff (!reset_n) pilot_sum_valid == $past(pilot_read_last, 6));
+  a_pilot_sums: assert property (@(posedge clk) disable iff (!assertions_armed || !reset_n) pilot_sum_valid == $past(pilot_read_last, 6));
 
 endmodule

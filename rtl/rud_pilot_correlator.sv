@@ -266,13 +266,6 @@ module rud_pilot_correlator #(
         end
     end
 
-    // The gather's read r must meet the reference operands of pilots r and 8 + r.
-    always_ff @(posedge clk) begin
-        if (rst_n && pilot_sample_valid) begin
-            assert (operand_valid && operand_index == pilot_sample_index);
-        end
-    end
-
     // PLAIN AND WEIGHTED PRODUCTS x * conj(f) AND x * conj(w)
     // Lane 0's plain multiplier also rotates the references, since the rotation runs in the
     // data phase while the pilot multipliers idle.
@@ -326,13 +319,6 @@ module rud_pilot_correlator #(
         .real_part(weighted_real[1]),
         .imaginary_part(weighted_imaginary[1])
     );
-
-    // The pilot reads and the reference rotation never share a cycle.
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(pilot_sample_valid && rotation_valid[2]));
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -594,5 +580,32 @@ module rud_pilot_correlator #(
     // REFERENCE ROTATION, STAGES 4 AND 5: ROTATE BY exp(+j*angle) INTO THE ROTATED FILE
     // The shared multiplier adds half an output step; its sum is rounded here.
     assign rotation_result = {saturate(plain_imaginary[0][32:15]), saturate(plain_real[0][32:15])};
+
+    // ASSERTION ARMING
+    // The checks start once reset has been low at three edges in a row, the shortest
+    // reset that the synchronizer passes. A random start can leave the registered
+    // resets low for up to two edges before the real reset, and checks armed by that
+    // would judge random state.
+    /* verilator lint_off PROCASSINIT */
+    bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+    /* verilator lint_on PROCASSINIT */
+    logic     assertions_armed;
+
+    always_ff @(posedge clk) begin
+        if (!assertions_armed) begin
+            reset_history <= {reset_history[1:0], !rst_n};
+        end
+    end
+
+    assign assertions_armed = &reset_history;
+
+    // ASSERTIONS
+    // The gather's read r must meet the reference operands of pilots r and 8 + r.
+    a_operands_ready: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+        !pilot_sample_valid || (operand_valid && operand_index == pilot_sample_index));
+
+    // The pilot reads and the reference rotation never share a cycle.
+    a_rotation_apart: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+        !(pilot_sample_valid && rotation_valid[2]));
 
 endmodule

@@ -106,12 +106,6 @@ module rud_rotator #(
         held_slope <= corr_slope;
     end
 
-    always_ff @(posedge clk) begin
-        if (rst_n && corr_valid) begin
-            assert (!stage_valid[2]);
-        end
-    end
-
     // The first pair is taken in the cycle of corr_valid, before the slope is held.
     logic [15:0] slope;
     logic signed [7:0] slope_high;
@@ -207,5 +201,28 @@ module rud_rotator #(
             out_data <= stage5_data;
         end
     end
+
+    // ASSERTION ARMING
+    // The checks start once reset has been low at three edges in a row, the shortest
+    // reset that the synchronizer passes. A random start can leave the registered
+    // resets low for up to two edges before the real reset, and checks armed by that
+    // would judge random state.
+    /* verilator lint_off PROCASSINIT */
+    bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+    /* verilator lint_on PROCASSINIT */
+    logic     assertions_armed;
+
+    always_ff @(posedge clk) begin
+        if (!assertions_armed) begin
+            reset_history <= {reset_history[1:0], !rst_n};
+        end
+    end
+
+    assign assertions_armed = &reset_history;
+
+    // ASSERTIONS
+    // A's lookup borrows tone 0's table in the cycle of corr_valid, so no pair is in stage 2 then.
+    a_table_free: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+        !corr_valid || !stage_valid[2]);
 
 endmodule

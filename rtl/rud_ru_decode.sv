@@ -500,9 +500,27 @@ module rud_ru_decode (
         end
     end
 
+    // ASSERTION ARMING
+    // The checks start once reset has been low at three edges in a row, the shortest
+    // reset that the synchronizer passes. A random start can leave the registered
+    // resets low for up to two edges before the real reset, and checks armed by that
+    // would judge random state.
+    /* verilator lint_off PROCASSINIT */
+    bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+    /* verilator lint_on PROCASSINIT */
+    logic     assertions_armed;
+
+    always_ff @(posedge clk) begin
+        if (!assertions_armed) begin
+            reset_history <= {reset_history[1:0], !rst_n};
+        end
+    end
+
+    assign assertions_armed = &reset_history;
+
     // CHECKS
     // A word that waits for ready stays as it is.
-    a_write_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_write_held: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
         !$past(decode_write_valid && !decode_write_ready)
         || (decode_write_valid
             && decode_write_data == $past(decode_write_data)

@@ -225,22 +225,37 @@ module rud_sequencer (
     end
   end
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !rst_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // ASSERTIONS
-  // The checks stay off while reset is low or still unknown, so a four-state
-  // simulation does not fail on the edges before reset reaches them.
   // A symbol starts one cycle behind the tone that completes it.
-  a_start_behind_tone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_behind_tone: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !sym_start || $past(|(continues & stream_busy & stream_last)));
-  a_one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_command: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !(sym_start && sym_drop));
 
-  // The skew check steps from a settled count, which every reset leaves, so
-  // that a random start state before the first reset cannot fire it.
+  // The skew count stays within its bound, with the expiry flag in agreement.
   logic skew_settled;
 
   assign skew_settled = (skew_count <= SKEW_LIMIT + 9'd1) && (skew_expired == (skew_count == SKEW_LIMIT + 9'd1));
 
-  a_no_skew_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !$past(skew_settled) || skew_settled);
+  a_no_skew_overrun: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    skew_settled);
 
 endmodule

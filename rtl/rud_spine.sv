@@ -45,6 +45,24 @@ module rud_spine (
   output logic [127:0] partition_corr_slope
 );
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !rst_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // TONES
   // Each stream has its own two stages, so every partition sees the tones at
   // the same depth wherever its column lies.
@@ -77,7 +95,7 @@ module rud_spine (
     assign partition_fft_slot[p] = stage_two[2];
     assign partition_fft_data[32*p +: 32] = stage_two[34:3];
 
-    a_tone_data: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_tone_data: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
       !stage_two[0] || stage_two[34:3] == $past(tone_data[32*p +: 32], 2));
   end
 
@@ -156,22 +174,20 @@ module rud_spine (
   end
 
   // ASSERTIONS
-  // The checks stay off while reset is low or still unknown, so a four-state
-  // simulation does not fail on the edges before reset reaches them.
   // Tones and references are two stages from the west input stage, and the
   // symbol commands two from the sequencer's register. The partition's own
   // input register adds the third.
-  a_tone_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tone_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     partition_fft_valid == $past(tone_valid, 2));
-  a_reference_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_reference_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     partition_pilot_ref_valid == $past(reference_targets, 2));
-  a_start_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     partition_sym_start == {8{$past(sym_start, 2)}});
-  a_drop_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_drop_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     partition_sym_drop == {8{$past(sym_drop, 2)}});
-  a_cfg_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_cfg_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     partition_cfg_valid == $past(cfg_valid));
-  a_corr_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_corr_depth: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     partition_corr_valid == {8{$past(corr_valid)}});
 
 endmodule

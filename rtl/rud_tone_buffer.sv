@@ -22,6 +22,24 @@ module rud_tone_buffer (
   logic [3:0] write_hit;
   logic [3:0] read_hit;
 
+  // ASSERTION ARMING
+  // The checks start once reset has been low at three edges in a row, the shortest
+  // reset that the synchronizer passes. A random start can leave the registered
+  // resets low for up to two edges before the real reset, and checks armed by that
+  // would judge random state.
+  /* verilator lint_off PROCASSINIT */
+  bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+  /* verilator lint_on PROCASSINIT */
+  logic     assertions_armed;
+
+  always_ff @(posedge clk) begin
+    if (!assertions_armed) begin
+      reset_history <= {reset_history[1:0], !rst_n};
+    end
+  end
+
+  assign assertions_armed = &reset_history;
+
   // PORT MUXING
   // On a flagged slot collision the write takes the port, since the write goes ahead.
   for (genvar n = 0; n < 4; n++) begin : g_sram
@@ -44,7 +62,7 @@ module rud_tone_buffer (
     );
 
     // ASSERTIONS
-    a_single_access: assert property (@(posedge clk) disable iff (!rst_n) collision || !(write_hit[n] && read_hit[n]));
+    a_single_access: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) collision || !(write_hit[n] && read_hit[n]));
   end
 
 endmodule

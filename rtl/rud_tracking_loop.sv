@@ -571,10 +571,28 @@ module rud_tracking_loop (
         end
     end
 
+    // ASSERTION ARMING
+    // The checks start once reset has been low at three edges in a row, the shortest
+    // reset that the synchronizer passes. A random start can leave the registered
+    // resets low for up to two edges before the real reset, and checks armed by that
+    // would judge random state.
+    /* verilator lint_off PROCASSINIT */
+    bit [2:0] reset_history = 3'b000;   // random starts keep a declared value
+    /* verilator lint_on PROCASSINIT */
+    logic     assertions_armed;
+
+    always_ff @(posedge clk) begin
+        if (!assertions_armed) begin
+            reset_history <= {reset_history[1:0], !rst_n};
+        end
+    end
+
+    assign assertions_armed = &reset_history;
+
     // CHECKS
     // Both halves are started together, and symbols are far enough apart that one update is in flight
     // at a time, which lets the later stages read the loop state without a bypass.
-    a_halves_together: assert property (@(posedge clk) disable iff (!rst_n) half_valid[0] == half_valid[1]);
-    a_one_update: assert property (@(posedge clk) disable iff (!rst_n) !half_valid[0] || update_valid[17:8] == '0);
+    a_halves_together: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) half_valid[0] == half_valid[1]);
+    a_one_update: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) !half_valid[0] || update_valid[17:8] == '0);
 
 endmodule
