@@ -41,7 +41,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 ci-function:
-	signoff run signoff/ternion_rud.toml --only lock,design,bench,mutants -j $(CI_FUNCTION_THREADS) \
+	signoff run signoff/ternion_rud.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) \
 	  --out $(CI_DIR)/signoff/ternion_rud
 
 ci-lock-partition:

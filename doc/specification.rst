@@ -1118,5 +1118,19 @@ Clocks and modes
 Size
 ====
 
-The first synthesis sets ``SINE_DEPTH``. Figures are added with the run that
-made them.
+``SINE_DEPTH`` is 256, the planned value. The partition synthesized to
+42,062 cells at 256 and about 42,800 at 128 (run P1), so the smallest
+accepted depth brings it no nearer the plan's 27,000: its 16 complex
+multipliers and its per-slot descriptor and breakpoint state dominate. The
+top synthesized to 20,428 own cells against the plan's 18,000 (run P1) and
+to 21,714 at RTL freeze. Both levels stay under their ceilings (54,000 and
+36,000 cells). The design was neither padded nor cut to reach a size, and
+the floorplan was sized from the synthesized area: the partition is 194 x
+102.33 um and the die 826.16 x 272.66 um.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit d1a9dbf. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.
