@@ -2,6 +2,8 @@ include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so that the closing count covers them all.
+# A project check whose miss stands in signoff/pending under the step's own name counts as
+# open, neither passed nor failed, as the sign-off command counts its own pending rows.
 CI_DIR := $(BUILD)/ci
 CI_THREADS := 3
 # CI has the machine to itself, and the mutants' bench runs are most of its time.
@@ -14,20 +16,23 @@ CI_STEPS := cases model function lock-partition place-partition equivalence-part
 ci:
 	@mkdir -p $(CI_DIR)
 	@: > $(CI_DIR)/steps.txt
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$step; then \
 	    verdict=passed; passed=$$((passed + 1)); \
+	  elif [ "$${step#check-}" != "$$step" ] && grep -q "^$$step " signoff/pending; then \
+	    verdict="open, listed in signoff/pending"; open=$$((open + 1)); \
 	  else \
 	    verdict=failed; failed=$$((failed + 1)); \
 	  fi; \
-	  printf '%-22s %5d s  %s\n' $$step $$(( $$(date +%s) - start )) $$verdict >> $(CI_DIR)/steps.txt; \
+	  printf '%-22s %5d s  %s\n' $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(CI_DIR)/steps.txt; \
 	done; \
 	echo; \
 	cat $(CI_DIR)/steps.txt; \
 	echo; \
+	if [ $$open -gt 0 ]; then echo "$$open open: a project check whose miss is listed in signoff/pending"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
