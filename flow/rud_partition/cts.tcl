@@ -13,7 +13,8 @@ set_wire_rc -clock -layer M5
 
 # CLOCK TREE
 set detached [detach_macro_clocks $sram_master clk]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
 attach_macro_clocks $detached $sram_clock_buffer
 detailed_placement
 connect_supplies

@@ -12,8 +12,8 @@ set_wire_rc -clock -layer M5
 # Nets of the tree that reach no register or macro clock pin are priced and routed on the trunk
 # layers from the start.
 set_routing_layers -signal M2-M7 -clock $trunk_layers
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -max_slew $clock_max_slew \
-  -distance_between_buffers $clock_buffer_distance
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
 connect_supplies
 set clock_tree_built 1
 read_constraints $sdc
