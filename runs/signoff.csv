@@ -13,3 +13,17 @@ rud_partition,setup_slack_ns,0.035794
 rud_partition,synth_cells,42019
 rud_partition,timed_endpoints,27952
 rud_partition,wire_length_um,296370
+ternion_rud,bench_pilot_loop_cycles,26
+ternion_rud,bench_symbol_cycles,530
+ternion_rud,cell_area_um2,5746.66
+ternion_rud,core_area_um2,225172
+ternion_rud,die_area_um2,226153
+ternion_rud,excepted_endpoints,340
+ternion_rud,exceptions,12
+ternion_rud,hold_slack_ns,0.016995
+ternion_rud,max_delays_ns,11.111
+ternion_rud,period_ns,1.111
+ternion_rud,setup_slack_ns,0.059698
+ternion_rud,synth_cells,21714
+ternion_rud,timed_endpoints,26124
+ternion_rud,wire_length_um,737170

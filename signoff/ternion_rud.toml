@@ -26,11 +26,8 @@ lib = { slow = "build/rud_partition/views/rud_partition_slow.lib", fast = "build
 
 # POWER
 # The chip's M8 grid feeds every M7 strap, which are the top's supply pins, so the grid is fed
-# over its pins as by default.
-# Each SRAM counts 3 mW in all. Its Liberty view gives 2.61 mW in the workload (2.43 internal,
-# 0.05 switching, 0.13 leakage at TT), so 0.39 mW is added to each.
-[power]
-macro_mw.fakeram_256x64 = 0.39
+# over its pins as by default. The SRAMs lie inside the partitions, whose own runs count each at
+# 3 mW, and each partition copy counts with its run's power.
 
 [[allow]]
 what = "unread_input"
