@@ -85,8 +85,10 @@ foreach inst $srams {
 }
 
 # SRAM KEEP-OUTS
-# Rows stop 2 um short of every SRAM edge. The 6 um on the pin side is kept from global placement
-# by a soft blockage, so that repair can still put hold buffers beside the pins.
+# Rows stop 2 um short of the SRAMs' top and bottom edges and 6 um short of their pin sides, so
+# that the pin zone is a hard blockage: with rows there, legalization after repair had moved logic
+# and flops through a soft blockage into it. Each SRAM's other side lies on the core edge. A soft
+# blockage still marks the pin zone as reserved.
 foreach inst $srams {
   set box [$inst getBBox]
   set left [expr {[$box xMin] / 1000.0}]
@@ -96,15 +98,16 @@ foreach inst $srams {
   set bottom [expr {max($core_bottom, $bottom - $sram_keepout)}]
   set top [expr {min($core_top, $top + $sram_keepout)}]
   if {[$inst getOrient] eq "MY"} {
-    create_blockage -soft -region [list $right $bottom [expr {$right + $sram_pin_keepout}] $top]
+    set pin_zone [list $right $bottom [expr {$right + $sram_pin_keepout}] $top]
   } else {
-    create_blockage -soft -region [list [expr {$left - $sram_pin_keepout}] $bottom $left $top]
+    set pin_zone [list [expr {$left - $sram_pin_keepout}] $bottom $left $top]
   }
+  create_blockage -soft -region $pin_zone
 }
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $sram_keepout -halo_width_y $sram_keepout
+  -halo_width_x $sram_pin_keepout -halo_width_y $sram_keepout
 
 # PINS
 source flow/rud_partition/pins.tcl
