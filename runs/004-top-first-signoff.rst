@@ -61,6 +61,17 @@ flow's reports at SS, the partitions' clock pins lie at 199 to 203 ps and
 their registers 187 to 202 ps behind them, so every register of the block
 lies between 386 and 411 ps: 25 ps of skew over the block.
 
+Flat timing
+-----------
+
+Sign-off times the top against the partition's Liberty views. Both levels
+were also timed flat in OpenSTA, from each run's final netlist and extracted
+SPEF, the partitions' by instance, under the top's functional constraints:
+35.8 ps of setup slack at SS, inside a partition as in its own run, and 15.5
+ps of hold slack at FF, on a scan path inside a partition, against 14.7 ps
+in the partition's own run. The hold margin of the partition's repair thus
+keeps its slack at the top.
+
 Failing lines and diagnosis
 ---------------------------
 
