@@ -1,5 +1,7 @@
 run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slack_ps,overflow,drc_markers,cell_area_um2,die_area_um2,verdict
-001,rud_partition,79e58f7,signoff,26.2,0,16.0,0,1,7056,19904,FAIL
-002,ternion_rud,c681270,route,52.0,0,17.9,0,0,5747,226153,not run
-003,rud_partition,b54c9b9,signoff,35.8,0,14.7,0,0,7114,19957,FAIL
-004,ternion_rud,b54c9b9,signoff,59.7,0,17.0,0,0,5747,226153,FAIL
+001,rud_partition,0ae5d27,place,32.0,0,,,,6078.1,19852,not run
+001,ternion_rud,0ae5d27,place,28.5,0,,,,3083.6,,not run
+002,rud_partition,79e58f7,signoff,26.2,0,16.0,0,1,7056,19904,FAIL
+003,ternion_rud,c681270,route,52.0,0,17.9,0,0,5747,226153,not run
+004,rud_partition,b54c9b9,signoff,35.8,0,14.7,0,0,7114,19957,FAIL
+005,ternion_rud,b54c9b9,signoff,59.7,0,17.0,0,0,5747,226153,FAIL

@@ -3,7 +3,7 @@ Partition, second whole sign-off
 
 The partition was synthesized again from the RTL of the working tree and
 laid out by the flow of commit c681270, which answers the first run (see
-001-partition-first-signoff): SRAM clocks only on leaf nets of their own
+002-partition-first-signoff): SRAM clocks only on leaf nets of their own
 ungated clock, behind a buffer of their own, a tree that aims at 60 ps of
 clock slew, 10% of the slew and load limits kept in hand, and routing from
 M2 up. The run used the configuration of commit b54c9b9.

@@ -2,8 +2,8 @@ Top, first whole sign-off
 =========================
 
 The routed top (flow of commit c681270, trunk and balance as in
-002-top-clock-trunk) went through the whole sign-off in both modes, on the
-configuration of commit b54c9b9 and with the partition's second run (003)
+003-top-clock-trunk) went through the whole sign-off in both modes, on the
+configuration of commit b54c9b9 and with the partition's second run (004)
 beside it. All 356,316 cells of both levels were read; the run took 71
 minutes on eight threads.
 
@@ -93,7 +93,7 @@ the APB ports.
 
 ``fail rud_partition: build/signoff/rud_partition/report.json says FAIL``
 (levels). The partition's run fails on its RTL, gate-level and mutant
-checks (003), none of them in the layout.
+checks (004), none of them in the layout.
 
 ``fail all: 73.333 % (at least 85), 22 of 30 caught`` (mutants). Survivors
 lie in the tracking loop's slope prediction, the tone writer, the slot state
