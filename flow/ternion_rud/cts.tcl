@@ -14,7 +14,22 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock $trunk_layers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
+
+# PARTITION CLOCK PINS
+# Each partition clock pin gets a buffer of its own beside it. Where one leaf net fed two pins, the
+# far pin of the mirrored south row saw the slow edge of the long wire, and that partition's
+# registers came about 47 ps later than its twin's.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set box [[$inst findITerm clk] getBBox]
+  set location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yCenter] / 1000.0}]]
+  insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins [$inst getName]/clk] -location $location \
+    -buffer_name partition_clock -net_name partition_clock
+}
+detailed_placement
 connect_supplies
+
 set clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]

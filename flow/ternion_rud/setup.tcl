@@ -22,8 +22,10 @@ set partition_halo 1.0
 # PINS
 set side_pin_layers {M4 M6}
 set side_pin_pitches {0.096 0.128}
-set north_pin_layers {M5 M7}
-set north_pin_pitches {0.144 0.192}
+# The north ports take three layers at two tracks each, which keeps them within the 10 um span
+# of the centre channel.
+set north_pin_layers {M3 M5 M7}
+set north_pin_pitches {0.072 0.096 0.128}
 
 # POWER GRID
 set m5_pitch [expr {$strap_pitch / 4}]
@@ -45,6 +47,7 @@ set clock_max_skew 60
 set clock_max_slew 60
 set clock_buffer_distance 300
 set trunk_layers M6-M7
+set partition_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 15
 set limit_margin 10
 
