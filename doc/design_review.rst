@@ -30,7 +30,7 @@ First review
      - References are rotated by each symbol's total correction in its data
        phase, so the loops see only the residual.
      - bench run ``drift`` (200 symbols, bit for bit against the model; the
-       model's convergence test gives the error bound)
+       model's convergence test gives the error bound, 0.42 degrees)
    * - 2
      - RU996 in subblock 0 only, centroid at tone -1,536, 20 ppm: every tone
        is left 13.8 degrees further off each symbol.
@@ -66,8 +66,8 @@ First review
      - serious
      - Half nodes beside subblocks 1 and 2; about 720 bits at the worst cut;
        48 um spine sized at 70% or less.
-     - specification's cut table; the top's global-route congestion map
-       (*open* until the top is routed)
+     - specification's cut table; the top routed with no global-route
+       overflow and no router violation (run 005)
    * - 7
      - Pilots 3 and 11 are read in the same cycle into one accumulator, so
        one enable drops both; per-lane zeroing costs 176 cells.
@@ -113,13 +113,15 @@ First review
        100 um leaves the 240 ps top share short with RVT trunk cells.
      - minor
      - LVT trunk on M6 and M7, 220 ps planned at the top and 340 ps inside.
-     - the project's insertion-delay script at both levels (*open*)
+     - run 003 (partition pins at 199 to 203 ps after routing) and the
+       project's flat clock-latency check
    * - 14
      - 1.45 mA per M6 strap over 80 um between M7 crossings adds about 1.4%.
      - minor
      - A fixed M7 pitch shared by every placement; the partition's IR run is
        fed at those crossings.
-     - the partition's ir check with those sources (*open*)
+     - the partition's ir check with those sources: 0.75% against 1.0%
+       (run 004)
    * - 15
      - A 20 x 12 weighting multiply and a slope scale add four cycles (29).
      - minor
@@ -131,7 +133,8 @@ First review
      - minor
      - Utilization over the core less SRAMs and keep-outs; a 170 x 90 um
        partition.
-     - the project's utilization script on the routed partition (*open*)
+     - the project's target check on the routed partition: 45.8%
+       (run 004)
 
 Second review
 =============
@@ -198,7 +201,11 @@ Changes after review
 ====================
 
 The fixes for the second review changed the partition's ports (``fft_slot``,
-``sym_slot`` and ``sym_first`` added) and the loop budget. The plan's
+``sym_slot`` and ``sym_first`` added) and the loop budget. The reference
+model then showed that rotating the references by the correction already
+applied leaves a floor of about 19 degrees on a 4x996 RU at 20 ppm, so the
+loops now predict the next symbol's correction from the last two and the
+references are rotated by the prediction. The plan's
 ``chain`` input was dropped, since nothing in the partition depends on the
 chain. The signaling port carries this station's resolved RU rather than the
 RU allocation subfields and the user-field position, so the search for the
