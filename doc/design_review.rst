@@ -37,7 +37,7 @@ First review
      - serious
      - The phase is measured at the pilot centroid and moved to tone 0 with
        the centroid from the two sums (see also second review, case 2).
-     - bench run ``single_subblock_drift`` with unequal gains
+     - bench run ``drift_single`` with unequal gains
    * - 3
      - Without DCM, LDPC positions 2m and 2m+1 are 20 data tones apart, so
        groups of ten put all 490 pairs in one bank: about 1,022 cycles.
@@ -52,14 +52,14 @@ First review
      - serious
      - A symbol count and the pilot-sequence offset give the pilot sign
        inside the multiply.
-     - bench run ``long_packet``
+     - bench run ``polarity``
    * - 5
      - Partition 0 gets symbols back to back while partition 7 ends symbol n
        600 cycles later; a missing ``fft_sop`` stalls the sequencer.
      - serious
      - 1,024-tone symbols, a 256-cycle skew bound, drops in every partition
        with a sticky bit, slots cleared at packet start.
-     - bench run ``stream_faults``
+     - bench run ``faults``
    * - 6
      - At a cut west of the loops 1,026 bits cross against about 1,094
        usable tracks (94%).
@@ -73,7 +73,7 @@ First review
        one enable drops both; per-lane zeroing costs 176 cells.
      - serious
      - One accumulate enable per pilot lane, summed in the output cycle.
-     - bench run ``pilot_pair`` (a zero reference on one pilot of a pair);
+     - bench run ``pilots`` (a zero reference on one pilot of a pair);
        the gating itself comes with the first late change
    * - 8
      - Every pilot gated or faded: CORDIC vectoring of (0, 0) returns about
@@ -81,14 +81,14 @@ First review
      - serious
      - Both loops hold while the combined plain sum is below
        ``HOLD_FLOOR``.
-     - bench run ``zero_references``
+     - bench run ``pilots`` (zero references for one symbol)
    * - 9
      - ``rst_n`` pulses while an APB write's request is up: the core writes
        after reset while APB reports an error; settings are lost unseen.
      - serious
      - Error acknowledge for a request pending at reset; sticky
        ``STATUS.CORE_RESET``.
-     - bench run ``core_reset``
+     - bench run ``resets``
    * - 10
      - The symbol table undercounted the sequencer round trip (535 to 537
        against 540).
@@ -101,7 +101,7 @@ First review
        write past 8 cycles.
      - minor
      - The arbiter alternates.
-     - bench run ``window_burst`` and the arbiter's wait assertion
+     - bench run ``registers`` and the arbiter's wait assertion
    * - 12
      - The loss-of-tracking check fires at packet start (previous packet at
        60 degrees, next near 0).
@@ -155,7 +155,8 @@ Second review
      - serious
      - A descriptor takes effect at the next ``fft_sop`` and is kept with the
        slot; the read side uses the state of the slot that it reads.
-     - bench ``ru_sweep`` (packets of different kinds back to back)
+     - bench runs ``sweep_small`` and ``sweep_large`` (packets of different kinds
+       back to back)
    * - 2
      - A 26-tone RU near tone 1,900 with pilots 14 tones apart: noise of
        +-0.5 degrees gives a slope that, referred to tone 0 before the
@@ -164,7 +165,7 @@ Second review
      - The phase is filtered at the pilot centroid, and only then moved to
        tone 0 by the centroid times the slope change actually applied. The
        pilot loop grows to 26 cycles, the symbol to 530.
-     - model tests of the loop; bench ``ru_sweep`` with noise on RU26
+     - model tests of the loop; bench run ``pilots``
    * - 3
      - Stream 7 ends symbol n 300 cycles late; partitions 0 to 6 drop n but
        partition 7 keeps it, and lane 3 mixes symbols from then on.
@@ -172,7 +173,7 @@ Second review
      - The sequencer names the slot of every symbol (``fft_slot``,
        ``sym_slot``); a partition drops the named slot even if incomplete
        and ignores its remaining tones. Two partition inputs were added.
-     - bench ``stream_faults`` (past the skew bound, then aligned symbols)
+     - bench run ``faults`` (past the skew bound, then aligned symbols)
    * - 4
      - The first data symbol is dropped, so the symbol count starts one late
        and the pilot sign is wrong whenever two polarities differ.
@@ -180,7 +181,7 @@ Second review
      - ``sym_first`` marks the packet's first data symbol, started or
        dropped, and every drop advances the count as a start does. One
        partition input was added.
-     - bench ``stream_faults`` with the first symbol dropped
+     - bench run ``faults`` with the first symbol dropped
    * - 5
      - Rotating the one reference file by the total correction each symbol
        counts the correction again: a constant 30 degree error ends
@@ -188,14 +189,14 @@ Second review
      - serious
      - The loaded references stay as written; each data phase writes the
        rotated copy, which the correlator reads.
-     - bench ``drift`` and the model's convergence test
+     - bench run ``drift`` and the model's convergence test
    * - 6
      - A 5 ns ``rst_n`` pulse between two ``pclk`` edges clears the core but
        the ``pclk`` synchronizer never sees it, so ``CORE_RESET`` stays 0.
      - serious
      - A core flag with reset value 1, held until the APB side has recorded
        it and acknowledged through synchronizers.
-     - bench ``core_reset`` with a pulse shorter than one ``pclk`` period
+     - bench run ``resets`` with a pulse shorter than one ``pclk`` period
 
 Changes after review
 ====================
