@@ -26,8 +26,10 @@ lib = { slow = "build/rud_partition/views/rud_partition_slow.lib", fast = "build
 
 # POWER
 # The chip's M8 grid feeds every M7 strap, which are the top's supply pins, so the grid is fed
-# over its pins as by default. The SRAMs lie inside the partitions, whose own runs count each at
-# 3 mW, and each partition copy counts with its run's power.
+# over its pins as by default. The partition's view carries no power, so each copy counts 20.6 mW:
+# its own run's 31.0 mW less the 22.4 mW that it gave its SRAMs, plus 3 mW for each of the four.
+[power]
+macro_mw.rud_partition = 20.6
 
 [[allow]]
 what = "unread_input"
