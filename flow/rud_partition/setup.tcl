@@ -47,7 +47,7 @@ set clock_max_skew 50
 # Sign-off holds register clock pins to 60 ps of slew at TT, which is about 80 ps at SS, where the
 # tree is built; the aim keeps a quarter of that in hand.
 set clock_max_slew 60
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 15
 set limit_margin 10
 
