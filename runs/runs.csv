@@ -5,4 +5,4 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 003,ternion_rud,c681270,route,52.0,0,17.9,0,0,5747,226153,not run
 004,rud_partition,b54c9b9,signoff,35.8,0,14.7,0,0,7114,19957,FAIL
 005,ternion_rud,b54c9b9,signoff,59.7,0,17.0,0,0,5747,226153,FAIL
-005,ternion_rud,36044a2,signoff (power ir sdc),,,,,,,226153,PARTIAL
+006,ternion_rud,36044a2,signoff (power ir sdc),,,,,,,226153,PARTIAL

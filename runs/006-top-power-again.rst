@@ -1,7 +1,7 @@
 Top power, drop and constraints again
 =====================================
 
-The configuration's fixes after the first top run (004) were checked on the
+The configuration's fixes after the first top run (005) were checked on the
 same layout with ``--only power,ir,sdc``, on commit 36044a2: no SRAM entry at
 the top, and budgets for the scan ports in functional mode.
 
