@@ -159,9 +159,9 @@ proc save_stage {name} {
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
 # registers that talk to them. Their clock pins are taken off the clock before the tree, and each
 # is then put on the nearest leaf net that its own clock net reaches through buffers alone, never
-# through a clock gate, so that it shares the registers' latency and keeps its function. A buffer
-# beside the pin keeps the SRAM's load and wire off the registers on that net, whose clock slew
-# would otherwise pass sign-off's limit.
+# through a clock gate, so that it shares the registers' latency and keeps its function. Its own
+# buffer beside the pin hangs from the net above that leaf, as a sibling of the leaf's driver, so
+# that the SRAM is clocked with the registers and its load stays off their net.
 proc detach_macro_clocks {master pin} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -215,7 +215,8 @@ proc attach_macro_clocks {detached buffer} {
     if {$best eq ""} {
       error "no leaf net of the $root tree for [[$term getInst] getName]"
     }
-    $term connect [$block findNet $best]
+    set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
+    $term connect [[$leaf_driver findITerm A] getNet]
     set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
     insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name macro_clock -net_name macro_clock
