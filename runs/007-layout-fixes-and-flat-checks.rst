@@ -29,9 +29,9 @@ Fixes
      - none, from 409.3 to 416.9 um
      - Three layers (M3, M5 and M7) at two tracks each, in place of M5 and
        M7 at three.
-   * - Spread of the eight partition clock pins, flat at SS
-     - 99.5 to 111.0 ps
-     - 114.5 to 117.0 ps
+   * - Partition clock pins at SS, from the top's final report
+     - 213.7 to 224.7 ps
+     - 214.2 to 227.3 ps
      - A BUFx12f of its own beside each partition clock pin.
    * - SRAM clock pins behind the registers, partition at SS
      - 78 ps (means), 91 ps of skew with the SRAM pins
@@ -39,8 +39,10 @@ Fixes
      - A BUFx12f in place of the BUFx4 that drives each SRAM's clock pin,
        which alone took 78 ps.
 
-check-targets passed all 29 items on the first rebuild, where it had failed
-the four pin zones and the north pins.
+check-targets passed all 29 items on both rebuilds, where it had failed the
+four pin zones and the north pins. The pin buffers gained nothing
+measurable: the commit that added them quoted the flat check's 114.5 to
+117.0 ps, which, as shown below, were timed without the top's wires.
 
 Flat clock latency and flat timing
 ----------------------------------
@@ -95,6 +97,12 @@ after the partition's registers. That part of the flat figure is real, and
 it is what the SRAM clock fix above removes. From the final reports of both
 levels of the rebuilt layouts, the block's skew over registers and SRAM
 clock pins is given in the partition's run record (008).
+
+On the second rebuild, with the SRAM clock fix, check-clock-latency gave
+57.0 ps of skew in the worst partition, the last one read, against 80, and
+passed it. The block skew still read 124.6 ps, between the top's registers
+at 216 to 271 ps, timed without wires, and the last partition's at 284 to
+341 ps.
 
 Neither flat check can pass until it reads every placement's parasitics;
 their rows in signoff/pending say so. No hold margin was added to the
