@@ -6,3 +6,6 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 004,rud_partition,b54c9b9,signoff,35.8,0,14.7,0,0,7114,19957,FAIL
 005,ternion_rud,b54c9b9,signoff,59.7,0,17.0,0,0,5747,226153,FAIL
 006,ternion_rud,36044a2,signoff (power ir sdc),,,,,,,226153,PARTIAL
+007,rud_partition,163b5ab,route,17.2,0,16.9,0,0,,,not run
+007,ternion_rud,163b5ab,route,62.9,0,18.1,0,0,,226153,not run
+008,rud_partition,163b5ab,signoff,,,,,,,,not finished
