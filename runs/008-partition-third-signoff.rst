@@ -5,36 +5,38 @@ The partition was synthesized from the frozen RTL and laid out by the flow
 of commit 163b5ab: rows clear of the SRAMs' pin zones and a BUFx12f on each
 SRAM clock pin (see 007-layout-fixes-and-flat-checks). Commit 6b35c9b has
 since moved each SRAM's clock buffer up to the net above its leaf, so this
-layout is not the one that the current flow builds. The run used five
-threads and was started at 20:54.
+layout is not the one that the current flow builds.
 
 Verdict
 -------
 
-The run had not ended when this record was written, 27 minutes in. By then
-19 checks had passed and none had failed: lock, placement, size, structure,
-grid, design, lvs, crossings, macros, equiv, coverage, electrical,
-parasitics, slack (36 of 36 items), corners, exceptions, constrained, clocks
-and sdc, with antenna, rebuilt and frozen not applicable. The bench,
-mutants, gatesim, rtl, routing, power, ir and drc were still running, so
-the rows for the RTL and mutant checks in signoff/pending stay until their
-result is read.
+``SIGNOFF OPEN rud_partition (not signed off): 25 passed; open: mutants,
+rtl``
+
+Every check of the layout passed, as did the bench, coverage and the
+gate-level runs (20 of 20). The run took 40 minutes on five threads.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Flow, final
-     - Sign-off so far
+     - Sign-off
    * - Setup slack at SS
      - 17.2 ps
-     - met in every mode and corner
+     - 28.4 ps
    * - Hold slack at FF
      - 16.9 ps
-     - met in every mode and corner
-   * - Router markers
+     - 14.6 ps
+   * - Register skew, clock slew
+     - 14.8 ps
+     - 14.7 ps, 52 ps
+   * - Router markers, DRC markers judged
      - 0
-     - not yet judged
+     - 0, 0
+   * - Power, IR drop
+     -
+     - 20.6 mW, 0.43% (3.0 mV)
    * - Utilization by the specification's measure
      - 45.6%
      - 45.6% (check-targets)
@@ -71,3 +73,18 @@ The top was rebuilt on this partition's views (setup 62.9 ps at SS, hold
 whole run takes over an hour at the top, and none could end before this
 record. Its last run (005) and the power run (006) were on the earlier
 layout.
+
+Open lines
+----------
+
+``fail registers: 112 of 6529 registers' next states differ from the RTL:
+u_correlator.plain_exact[0][0], ... u_correlator.weighted_exact[0][0] and
+107 more`` (rtl), with 200 registers of the RTL, the top bits of
+``u_correlator.plain_accumulator``, that have no partner in the netlist.
+The netlist was synthesized from the frozen RTL, and equiv, which compares
+the layout with it, passed, so the layout adds nothing to this. Its cause
+is not yet found.
+
+``fail all: 83.333 % (at least 85), 25 of 30 caught`` (mutants). The
+survivors lie in the gather walker, the configuration's reset, the
+breakpoint lookup and the tone writer, for the bench to catch.

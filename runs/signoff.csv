@@ -1,18 +1,18 @@
 name,figure,value
 rud_partition,bench_pilot_loop_cycles,26
 rud_partition,bench_symbol_cycles,530
-rud_partition,cell_area_um2,7113.73
+rud_partition,cell_area_um2,7080.12
 rud_partition,core_area_um2,19647.8
 rud_partition,die_area_um2,19956.8
 rud_partition,excepted_endpoints,0
 rud_partition,exceptions,4
-rud_partition,hold_slack_ns,0.014704
+rud_partition,hold_slack_ns,0.014577
 rud_partition,period_ns,1.111
-rud_partition,power_mw,31.016
-rud_partition,setup_slack_ns,0.035794
+rud_partition,power_mw,20.5566
+rud_partition,setup_slack_ns,0.028356
 rud_partition,synth_cells,42019
 rud_partition,timed_endpoints,27952
-rud_partition,wire_length_um,296370
+rud_partition,wire_length_um,288929
 ternion_rud,bench_pilot_loop_cycles,26
 ternion_rud,bench_symbol_cycles,530
 ternion_rud,cell_area_um2,5746.66
