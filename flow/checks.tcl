@@ -99,6 +99,14 @@ proc utilization {macro_master pin_keepout keepout} {
   expr {100.0 * $cell_area / ($core_area - $taken)}
 }
 
+# The outline is fixed, so a netlist whose cells no longer come to the target stops the floorplan.
+proc check_outline_fit {expected target tolerance} {
+  if {abs($expected - $target) > $tolerance} {
+    error [format "the cells come to %.1f%% of the fixed outline, outside %.0f +/- %.0f%%" $expected $target \
+      $tolerance]
+  }
+}
+
 proc report_timing_summary {file} {
   report_tns > $file
   report_wns >> $file

@@ -8,36 +8,21 @@ read_constraints $sdc
 set_cell_rules
 
 # DIE AND ROWS
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-set sram_cell [[ord::get_db] findMaster $sram_master]
-set sram_width [expr {[$sram_cell getWidth] / 1000.0}]
-set sram_height [expr {[$sram_cell getHeight] / 1000.0}]
-set keepout_area [expr {4 * ($sram_width + $sram_pin_keepout + $sram_keepout) * ($sram_height + 2 * $sram_keepout)}]
-set core_area [expr {$cell_area * $placement_growth / ($target_utilization / 100) + $keepout_area}]
-set die_width [expr {sqrt($core_area * $aspect) + 2 * $core_margin_x}]
-set die_width [expr {ceil(($die_width + $channel_width) / $strap_pitch) * $strap_pitch - $channel_width}]
-set core_height [expr {$core_area / ($die_width - 2 * $core_margin_x)}]
-set core_height [expr {max($core_height, 2 * ($sram_height + $sram_keepout) + $row_height)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set die_height [format %.3f [expr {$core_margin_bottom + $rows * $row_height + $core_margin_top}]]
+set rows [expr {int(floor(($die_height - $core_margin_bottom - $core_margin_top) / $row_height + 1e-6))}]
 set sites [expr {int(($die_width - 2 * $core_margin_x) / $site_width)}]
 set core_left $core_margin_x
 set core_bottom $core_margin_bottom
 set core_right [format %.3f [expr {$core_left + $sites * $site_width}]]
 set core_top [format %.3f [expr {$core_bottom + $rows * $row_height}]]
-puts [format "cells %.0f um2, die %.3f x %.3f um" $cell_area $die_width $die_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMS
+set sram_cell [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$sram_cell getWidth] / 1000.0}]
+set sram_height [expr {[$sram_cell getHeight] / 1000.0}]
 # SRAM n holds bank n mod 2 of slot n / 2. Bank 0 goes west (MY, pins facing east) and bank 1
 # east (R0, pins facing west); slot 0 takes the north row and slot 1 the south row. Both stacks
 # sit flush with the core edge.
@@ -104,6 +89,12 @@ foreach inst $srams {
   }
   create_blockage -soft -region $pin_zone
 }
+
+# FIT
+# Growth at placement and from the tree is counted ahead, as when the outline was fixed.
+set expected [expr {[utilization $sram_master $sram_pin_keepout $sram_keepout] * $placement_growth}]
+puts [format "die %.3f x %.3f um, expected utilization %.1f%%" $die_width $die_height $expected]
+check_outline_fit $expected $target_utilization $utilization_tolerance
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

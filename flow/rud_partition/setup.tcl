@@ -5,15 +5,16 @@ set build $::env(BUILD_DIR)
 set sdc constraints/rud_partition_func.sdc
 
 # FLOORPLAN
-# The core is sized from the synthesized cell area so that the routed utilization comes to the
-# target. Scan flops, taps, port buffers and repair added 8% to the cell area at placement, and
-# the clock tree and hold buffers are taken to add 3% more. The core keeps the plan's 170 x 90 um
-# aspect, which holds the top near 3:1, and a width that leaves the partitions a whole number of
-# strap pitches apart across 10 um channels.
+# The outline was fixed at RTL freeze, from that synthesis's cell area: 45% utilization with 8%
+# growth from scan, taps, port buffers and repair at placement and 3% from the clock tree and hold
+# buffers, the plan's 170 x 90 um aspect, and a width that leaves the partitions a whole number of
+# strap pitches apart across 10 um channels. The floorplan stops if a later netlist no longer
+# comes to the target within the tolerance.
+set die_width 194.000
+set die_height 102.870
 set target_utilization 45.0
+set utilization_tolerance 3.0
 set placement_growth 1.11
-set aspect [expr {170.0 / 90.0}]
-set channel_width 10.0
 set core_margin_x 0.216
 set core_margin_bottom 1.08
 set core_margin_top 0.27

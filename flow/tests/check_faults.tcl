@@ -39,6 +39,12 @@ write_file $missing [join {
 } "\n"]
 expect_failure "constraint naming a missing port" {read_constraints $missing}
 
+# CELLS THAT NO LONGER FIT THE OUTLINE
+set placed [utilization $sram_master $sram_pin_keepout $sram_keepout]
+expect_failure "cells at 1.2 times the placed area" {
+  check_outline_fit [expr {1.2 * $placed}] $target_utilization $utilization_tolerance
+}
+
 # ILLEGAL MACROS
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
