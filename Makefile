@@ -32,14 +32,16 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_SCRIPT := flow/scripts/stream_gds.py
 PICTURE_SCRIPT := flow/scripts/picture.tcl
+UNIT_PICTURE_SCRIPT := flow/scripts/unit_picture.py
+SPINE_SCRIPT := flow/scripts/spine_usage.py
 
 .PHONY: check-flow all synth-partition floorplan-partition global-partition place-partition cts-partition \
   route-partition final-partition gds-partition views-partition picture-partition synth-top floorplan-top global-top \
-  place-top cts-top route-top final-top gds-top picture-top picture signoff signoff-partition signoff-top \
+  place-top cts-top route-top final-top gds-top picture-top picture spine-usage signoff signoff-partition signoff-top \
   project-checks clean clean-partition clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: gds-partition views-partition gds-top picture
+all: gds-partition views-partition gds-top picture spine-usage
 
 synth-partition: $(PARTITION_DIR)/synth/synth.v
 floorplan-partition: $(PARTITION_DIR)/floorplan/floorplan.def
@@ -60,7 +62,7 @@ route-top: $(TOP_DIR)/route/route.def
 final-top: $(TOP_DIR)/final/final.def
 gds-top: $(TOP_DIR)/final/final.gds
 picture-top: $(TOP_DIR)/final/layout.png
-picture: doc/layout.png picture-partition
+picture: doc/layout.png doc/partition_layout.png picture-partition
 
 # Each of the flow's own checks is fed a bad input and must stop on it.
 CHECK_LOG := $(PARTITION_DIR)/check_faults.log
@@ -304,6 +306,19 @@ $(TOP_DIR)/final/layout.png: $(TOP_DIR)/final/final.def $(PICTURE_SCRIPT)
 
 doc/layout.png: $(TOP_DIR)/final/layout.png
 	cp $< $@
+
+# The partition's picture colours each unit's registers and marks the pins.
+doc/partition_layout.png: $(PARTITION_GDS) $(PARTITION_DIR)/final/final.def $(UNIT_PICTURE_SCRIPT)
+	$(KLAYOUT_PYTHON) $(UNIT_PICTURE_SCRIPT) $(PARTITION_GDS) $(PARTITION_DIR)/final/final.def $@ \
+	  --lef $(CELL_LEFS) --units u_writer u_gather u_correlator u_rotator > $(PARTITION_DIR)/final/units.log 2>&1 \
+	  || $(call show_log,$(PARTITION_DIR)/final/units.log)
+
+# Tracks that the top's wires take across each cut of the spine, on its two east-west layers.
+spine-usage: $(TOP_DIR)/final/spine.rpt
+$(TOP_DIR)/final/spine.rpt: $(TOP_DIR)/final/final.def $(SPINE_SCRIPT)
+	@PYTHONPATH=flow/scripts $(TOP_ENV) $(call run_database_script,$(SPINE_SCRIPT) $< --report $@,$(@D)/spine.log) \
+	  || $(call show_log,$(@D)/spine.log)
+	@cat $@
 
 # SIGN-OFF
 # One whole run at a time, the partition first, since the top's levels check reads its verdict.

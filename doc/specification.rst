@@ -29,17 +29,17 @@ Levels and names
    * - Level
      - Module
      - Copies
-     - Planned cells
+     - Cells at RTL freeze
      - Routing layers
    * - Partition
      - ``rud_partition``
      - 8 placements of one master
-     - 27,000
+     - 42,019 (27,000 planned)
      - M1 to M6
    * - Top
      - ``ternion_rud``
      - 1
-     - 18,000 own cells
+     - 21,714 own cells (18,000 planned)
      - M1 to M7
 
 The partition instances are ``u_chain0_sub0`` to ``u_chain0_sub3`` in the
@@ -890,8 +890,10 @@ Floorplan
 Partition
 ---------
 
-The partition is about 170 x 90 um. Its size follows from the cell count
-and the utilization target:
+The partition is 194.00 x 102.87 um. The plan sized it for 27,000 cells at
+170 x 90 um; the outline was derived again from the cell area synthesized at
+RTL freeze and then fixed, so the floorplan no longer follows each synthesis
+but stops if a netlist no longer fits it.
 
 .. list-table::
    :header-rows: 1
@@ -900,19 +902,28 @@ and the utilization target:
      - Figure
      - Basis
    * - Standard cells
-     - 4,860 um2
-     - 27,000 cells at about 0.15 um2, plus 20% for scan, the clock tree and
-       repair
+     - 6,780 um2
+     - 6,108 um2 for the 42,019 cells synthesized at RTL freeze, plus 8% for
+       scan, taps, port buffers and repair at placement and 3% for the clock
+       tree and hold buffers
    * - Area for cells
-     - 10,800 um2
-     - 4,860 um2 at 45% utilization
+     - 15,067 um2
+     - 6,780 um2 at 45% utilization
    * - SRAMs with keep-outs
-     - 4,549 um2
+     - 4,548 um2
      - four of 16.72 x 42 um, each with 6 um on its pin side and 2 um on the
        other sides: 24.72 x 46 um
-   * - Partition
-     - 15,300 um2
-     - 170 x 90 um
+   * - Core
+     - 19,615 um2
+     - at the plan's 170 : 90 aspect, 192.5 um wide
+   * - Width
+     - 194.00 um
+     - the core's width plus its 0.22 um margins, raised so that a partition
+       and a 10 um channel make 17 strap pitches of 12 um
+   * - Height
+     - 102.87 um
+     - 376 rows of 0.27 um for the remaining core area, plus the 1.08 um and
+       0.27 um margins
 
 Utilization is standard-cell area (taps, buffers and tie cells in, fill and
 decap out) over the core area less the SRAMs and their keep-outs. The core is
@@ -936,15 +947,16 @@ Top
    * - Item
      - Figure
      - Basis
-   * - Row width
-     - 730 um
-     - four partitions of 170 um, three channels of 10 um between them and
-       one of 10 um to each die edge
+   * - Die width
+     - 826.16 um
+     - four partitions of 194.00 um, three channels of 10 um between them and
+       10.08 um to each die edge, which puts every partition pin on a
+       top-level track
    * - Die height
-     - 248 um
-     - two rows of 90 um, a spine of 48 um, 10 um to each die edge
+     - 273.74 um
+     - two rows of 102.87 um, a spine of 48 um, 10 um to each die edge
    * - Aspect ratio
-     - 2.9 : 1
+     - 3.02 : 1
      - about 3 : 1, as required
    * - Channels
      - 10 um
@@ -1125,8 +1137,9 @@ multipliers and its per-slot descriptor and breakpoint state dominate. The
 top synthesized to 20,428 own cells against the plan's 18,000 (run P1) and
 to 21,714 at RTL freeze. Both levels stay under their ceilings (54,000 and
 36,000 cells). The design was neither padded nor cut to reach a size, and
-the floorplan was sized from the synthesized area: the partition is 194 x
-102.33 um and the die 826.16 x 272.66 um.
+the floorplan was sized from the area synthesized at RTL freeze: the
+partition is 194.00 x 102.87 um and the die 826.16 x 273.74 um (see
+`Floorplan`_). Both outlines are fixed from there on.
 
 RTL freeze
 ==========
