@@ -1,40 +1,57 @@
 include tools/equivalence.mk
 
 # CONTINUOUS INTEGRATION
+CI_DIR := $(BUILD)/ci
+# The function lane's simulations and the layout lane's runs share the machine: ten threads and four.
+CI_FUNCTION_THREADS := 10
+CI_LAYOUT_THREADS := 4
+CI_FUNCTION_STEPS := cases model function lock-partition
+CI_LAYOUT_STEPS := place-partition equivalence-partition early-partition place-top early-top check-targets
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
+
+.PHONY: ci ci-lane equivalence-partition $(addprefix ci-,$(CI_STEPS))
+
+# The two lanes share no result, so they run side by side, each logging to its own file, which is
+# shown once both have ended.
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.function.txt $(CI_DIR)/steps.layout.txt
+	@$(MAKE) --no-print-directory ci-lane LANE=function LANE_THREADS=$(CI_FUNCTION_THREADS) \
+	  LANE_STEPS="$(CI_FUNCTION_STEPS)" > $(CI_DIR)/function.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane LANE=layout LANE_THREADS=$(CI_LAYOUT_THREADS) \
+	  LANE_STEPS="$(CI_LAYOUT_STEPS)" > $(CI_DIR)/layout.log 2>&1; \
+	wait
+	@for lane in function layout; do echo "==== $$lane lane"; cat $(CI_DIR)/$$lane.log; echo; done
+	@cat $(CI_DIR)/steps.function.txt $(CI_DIR)/steps.layout.txt > $(CI_DIR)/steps.txt 2>/dev/null; true
+	@echo
+	@cat $(CI_DIR)/steps.txt
+	@echo
+	@for step in $(CI_STEPS); do \
+	  grep -q "^$$step " $(CI_DIR)/steps.txt || echo "$$step   did not run  failed" >> $(CI_DIR)/steps.txt; \
+	done
+	@passed=$$(grep -c " passed$$" $(CI_DIR)/steps.txt); \
+	failed=$$(grep -c " failed$$" $(CI_DIR)/steps.txt); \
+	open=$$(grep -c "open, listed" $(CI_DIR)/steps.txt); \
+	if [ $$open -gt 0 ]; then echo "$$open open: a project check whose miss is listed in signoff/pending"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$((passed + open)) -eq $(words $(CI_STEPS)) ]
+
 # Each step runs even when an earlier one failed, so that the closing count covers them all.
 # A project check whose miss stands in signoff/pending under the step's own name counts as
 # open, neither passed nor failed, as the sign-off command counts its own pending rows.
-CI_DIR := $(BUILD)/ci
-CI_THREADS := 3
-# CI has the machine to itself, and the mutants' bench runs are most of its time.
-CI_FUNCTION_THREADS := 12
-CI_STEPS := cases model function lock-partition place-partition equivalence-partition early-partition place-top \
-  early-top check-targets
-
-.PHONY: ci equivalence-partition $(addprefix ci-,$(CI_STEPS))
-
-ci:
-	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/steps.txt
-	@passed=0; failed=0; open=0; \
-	for step in $(CI_STEPS); do \
+ci-lane:
+	@for step in $(LANE_STEPS); do \
 	  echo "== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$step; then \
-	    verdict=passed; passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory THREADS=$(LANE_THREADS) ci-$$step; then \
+	    verdict=passed; \
 	  elif [ "$${step#check-}" != "$$step" ] && grep -q "^$$step " signoff/pending; then \
-	    verdict="open, listed in signoff/pending"; open=$$((open + 1)); \
+	    verdict="open, listed in signoff/pending"; \
 	  else \
-	    verdict=failed; failed=$$((failed + 1)); \
+	    verdict=failed; \
 	  fi; \
-	  printf '%-22s %5d s  %s\n' $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(CI_DIR)/steps.txt; \
-	done; \
-	echo; \
-	cat $(CI_DIR)/steps.txt; \
-	echo; \
-	if [ $$open -gt 0 ]; then echo "$$open open: a project check whose miss is listed in signoff/pending"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	  printf '%-22s %5d s  %s\n' $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(CI_DIR)/steps.$(LANE).txt; \
+	done
 
 # FUNCTION
 # The bench reads its vectors from build/cases, wherever BUILD points.
@@ -46,7 +63,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 ci-function:
-	signoff run signoff/ternion_rud.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) \
+	signoff run signoff/ternion_rud.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/ternion_rud
 
 ci-lock-partition:
