@@ -64,8 +64,10 @@ module rud_gather (
 
   assign busy_next = start_accept || (busy && !busy_end);
   assign accept_next = next_sym_start && !busy_next;
-  assign drop_accept = sym_drop && !sym_start && !(busy && sym_slot == read_slot);
-  assign overrun_event = (sym_start && busy) || (sym_drop && !sym_start && busy && sym_slot == read_slot);
+  // Every drop counts in the symbol sequence. One that names the slot being read leaves that slot
+  // alone, which the tone writer sees from the read slot.
+  assign drop_accept = sym_drop && !sym_start;
+  assign overrun_event = sym_start && busy;
   assign reading = busy || start_accept;
 
   always_ff @(posedge clk) begin

@@ -37,8 +37,17 @@ module rud_sequencer (
   logic [1:0]       stream_position [STREAMS];
   logic [9:0]       stream_count [STREAMS];
 
-  logic             collect_slot;
   logic             collect_first;
+  logic             current_named;              // an active stream's fft_sop has given the symbol its slot
+  logic             current_slot;
+  logic             next_named;
+  logic             next_slot;
+  logic             last_slot;                  // slot named most recently
+  logic [1:0]       slot_pending;               // named, and its start or drop not yet sent
+  logic             reading_valid;              // a started slot that may still be read
+  logic             reading_slot;
+  logic             flush_next;                 // drop of the symbol after the collected one, at packet start
+  logic             flush_slot;
   logic             current_dropped;            // the collected symbol's sym_drop has been sent
   logic             doomed_current;             // a fault was seen in this symbol before it was collected
   logic             doomed_next;
@@ -75,7 +84,7 @@ module rud_sequencer (
       delivered[p] = stream_position[p][1] | ((stream_position[p] == CURRENT) & (~stream_busy[p] | (continues[p] & stream_last[p])));
       fault_current[p] = (cut_short[p] & (stream_position[p] == CURRENT)) | (missing_sop[p] & (stream_position[p] == BEHIND));
       fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & (stream_position[p] == CURRENT));
-      fault_after_next[p] = (cut_short[p] & (stream_position[p] == AFTER_NEXT)) | (missing_sop[p] & stream_position[p][1]);
+      fault_after_next[p] = (stream_active[p] & begins[p] & stream_position[p][1]) | (missing_sop[p] & stream_position[p][1]);
     end
   end
 
@@ -83,26 +92,97 @@ module rud_sequencer (
   // A symbol is dropped as soon as a fault is seen, but it stays the
   // collected one until every active stream has moved past it or the skew
   // bound runs out. Streams that begin it late are then still counted in
-  // step with the others.
+  // step with the others. At packet start the collected symbol is dropped
+  // if a stream has begun it, and the one after it in the next cycle.
   logic all_delivered;
+  logic fault_drop;
+  logic flush_current;
   logic drop;
   logic complete;
   logic advance;
   logic any_delivered;
+  logic current_begun;
+  logic next_begun;
+  logic drop_slot;
 
   assign all_delivered = (|stream_active) & (&(delivered | ~stream_active));
-  assign drop = ~current_dropped & ((|fault_current) | doomed_current | skew_expired);
-  assign complete = all_delivered & ~current_dropped & ~drop;
+  assign fault_drop = ~current_dropped & ~flush_next & ((|fault_current) | doomed_current | skew_expired);
+  assign complete = all_delivered & ~current_dropped & ~fault_drop & ~flush_next;
+  logic [7:0] past_behind;
+  logic [7:0] past_current;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      past_behind[p] = stream_position[p] != BEHIND;
+      past_current[p] = stream_position[p][1];
+    end
+  end
+
+  assign current_begun = |(stream_active & past_behind);
+  assign next_begun = |(stream_active & past_current);
+  assign flush_current = start_pending & ~current_dropped & current_begun & ~complete & ~fault_drop;
+  assign drop = fault_drop | flush_current | flush_next;
   assign advance = all_delivered | skew_expired;
   assign any_delivered = |(delivered & stream_active);
 
-  // FORWARDED TONES
-  // Tones of a stream that lacks its fft_sop stop here. The slot of a new
-  // symbol follows from how far the stream runs ahead of the collected one.
+  // A drop of a symbol without a slot names one that no other symbol holds.
+  assign drop_slot = flush_next ? flush_slot : (current_named | ~next_named) ? current_slot : ~next_slot;
+
+  // SLOT NAMING
+  // A symbol takes its slot at the first fft_sop of an active stream: a slot
+  // that holds no other symbol and is not being read, the one not named last
+  // if both are free. A drop frees its slot in its own cycle. A started slot
+  // counts as read until an active stream ends a later symbol, which cannot
+  // happen before the longest read is over.
+  logic [1:0] slot_free;
+  logic       candidate;
+  logic       none_free;
+  logic [7:0] enters_current;
+  logic [7:0] enters_next;
+  logic [7:0] suppress;
+  logic       name_current;
+  logic       name_next;
+  logic       any_last;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_free[s] = ~(reading_valid & (reading_slot == 1'(s))) & (~slot_pending[s] | (drop & (drop_slot == 1'(s))));
+    end
+  end
+
+  assign candidate = slot_free[~last_slot] ? ~last_slot : last_slot;
+  assign none_free = ~|slot_free;
+  assign any_last = |(stream_active & continues & stream_busy & stream_last);
+
+  // A symbol that is dropped by the cycle of a stream's fft_sop is not
+  // forwarded on that stream, so that a partition never starts writing a
+  // symbol whose drop follows one cycle behind. A drop one cycle after an
+  // fft_sop of the same slot is then always the previous symbol's.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      forward_valid[p] = tone_valid[p] & (tone_sop[p] | (stream_busy[p] & ~stream_orphan[p]));
-      forward_slot[p] = ~start_pending & (collect_slot ^ (new_position[p] == NEXT));
+      enters_current[p] = begins[p] & (start_pending | (new_position[p] == CURRENT));
+      enters_next[p] = begins[p] & ~start_pending & (new_position[p] == NEXT);
+      suppress[p] = ~start_pending & begins[p]
+                  & ((enters_current[p] & (current_dropped | drop))
+                   | (enters_next[p] & (doomed_next | (|fault_next) | (~next_named & none_free)))
+                   | (new_position[p] == AFTER_NEXT));
+    end
+  end
+
+  assign name_current = ~current_named & (|(stream_active & enters_current & ~suppress));
+  assign name_next = ~next_named & (|(stream_active & enters_next & ~suppress));
+
+  // FORWARDED TONES
+  // Tones of a stream that lacks its fft_sop stop here, and so do those of a
+  // symbol that was dropped before the stream began it.
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      forward_valid[p] = tone_valid[p] & ((tone_sop[p] & ~suppress[p]) | (~tone_sop[p] & stream_busy[p] & ~stream_orphan[p]));
+      if (enters_next[p]) begin
+        forward_slot[p] = next_named ? next_slot : candidate;
+      end else begin
+        forward_slot[p] = (current_named & ~start_pending) ? current_slot : candidate;
+      end
     end
   end
 
@@ -139,14 +219,16 @@ module rud_sequencer (
         end
         if (begins[p]) begin
           stream_busy[p] <= 1'b1;
-          stream_orphan[p] <= 1'b0;
+          stream_orphan[p] <= suppress[p];
           stream_last[p] <= 1'b0;
           stream_count[p] <= 10'd1;
         end else if (continues[p] && stream_busy[p]) begin
           stream_busy[p] <= ~stream_last[p];
-          stream_orphan[p] <= stream_orphan[p] & ~stream_last[p];
+          stream_orphan[p] <= (stream_orphan[p] | start_pending) & ~stream_last[p];
           stream_last[p] <= (stream_count[p] == LAST_BUT_ONE);
           stream_count[p] <= stream_count[p] + 10'd1;
+        end else if (start_pending) begin
+          stream_orphan[p] <= stream_busy[p];
         end else if (continues[p]) begin
           stream_busy[p] <= 1'b1;
           stream_orphan[p] <= 1'b1;
@@ -163,31 +245,100 @@ module rud_sequencer (
   // before it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      collect_slot <= 1'b0;
       collect_first <= 1'b1;
       current_dropped <= 1'b0;
       doomed_current <= 1'b0;
       doomed_next <= 1'b0;
       doomed_after_next <= 1'b0;
+      flush_next <= 1'b0;
+      flush_slot <= 1'b0;
     end else if (start_pending) begin
-      collect_slot <= 1'b0;
       collect_first <= 1'b1;
       current_dropped <= 1'b0;
       doomed_current <= 1'b0;
       doomed_next <= 1'b0;
       doomed_after_next <= 1'b0;
-    end else if (advance) begin
-      collect_slot <= ~collect_slot;
+      flush_next <= next_begun;
+      flush_slot <= next_named ? next_slot : ~drop_slot;
+    end else if (advance && !flush_next) begin
       collect_first <= 1'b0;
       current_dropped <= 1'b0;
       doomed_current <= doomed_next | (|fault_next);
       doomed_next <= doomed_after_next | (|fault_after_next);
       doomed_after_next <= 1'b0;
+      flush_next <= 1'b0;
     end else begin
-      current_dropped <= current_dropped | drop;
-      doomed_current <= 1'b0;
+      current_dropped <= current_dropped | fault_drop;
+      doomed_current <= flush_next & (doomed_current | (|fault_current));
       doomed_next <= doomed_next | (|fault_next);
       doomed_after_next <= doomed_after_next | (|fault_after_next);
+      flush_next <= 1'b0;
+    end
+  end
+
+  // SLOT STATE
+  logic       next_current_named;
+  logic       next_current_slot;
+  logic [1:0] pending_cleared;
+
+  always_comb begin
+    pending_cleared = slot_pending;
+    if (complete) begin
+      pending_cleared[current_slot] = 1'b0;
+    end
+    if (drop) begin
+      pending_cleared[drop_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_named <= 1'b0;
+      current_slot <= 1'b0;
+      next_named <= 1'b0;
+      next_slot <= 1'b1;
+      last_slot <= 1'b1;
+      slot_pending <= '0;
+      reading_valid <= 1'b0;
+      reading_slot <= 1'b0;
+    end else begin
+      slot_pending <= pending_cleared;
+      if (name_current || name_next) begin
+        slot_pending[candidate] <= 1'b1;
+        last_slot <= candidate;
+      end
+
+      if (start_pending) begin
+        current_named <= name_current;
+        current_slot <= candidate;
+        next_named <= 1'b0;
+      end else if (advance && !flush_next) begin
+        current_named <= next_named | name_next;
+        if (name_next) begin
+          current_slot <= candidate;
+        end else if (next_named) begin
+          current_slot <= next_slot;
+        end else begin
+          current_slot <= (current_dropped | drop) ? current_slot : ~current_slot;
+        end
+        next_named <= 1'b0;
+      end else begin
+        if (name_current) begin
+          current_named <= 1'b1;
+          current_slot <= candidate;
+        end
+        if (name_next) begin
+          next_named <= 1'b1;
+          next_slot <= candidate;
+        end
+      end
+
+      if (complete) begin
+        reading_valid <= 1'b1;
+        reading_slot <= current_slot;
+      end else if (any_last) begin
+        reading_valid <= 1'b0;
+      end
     end
   end
 
@@ -199,7 +350,7 @@ module rud_sequencer (
       skew_running <= 1'b0;
       skew_count <= '0;
       skew_expired <= 1'b0;
-    end else if (advance || start_pending) begin
+    end else if (advance || start_pending || flush_next) begin
       skew_running <= 1'b0;
       skew_count <= '0;
       skew_expired <= 1'b0;
@@ -220,8 +371,8 @@ module rud_sequencer (
     end else begin
       sym_start <= complete;
       sym_drop <= drop;
-      sym_slot <= collect_slot;
-      sym_first <= collect_first;
+      sym_slot <= complete ? current_slot : drop_slot;
+      sym_first <= collect_first & ~flush_next & ~flush_current;
     end
   end
 
@@ -249,6 +400,12 @@ module rud_sequencer (
     !sym_start || $past(|(continues & stream_busy & stream_last)));
   a_one_command: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !(sym_start && sym_drop));
+
+  // At most one symbol is named in a cycle, and a started slot is one that was named.
+  a_one_naming: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    !(name_current && name_next));
+  a_start_named: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    !complete || (current_named && slot_pending[current_slot]));
 
   // The skew count stays within its bound, with the expiry flag in agreement.
   logic skew_settled;

@@ -69,24 +69,38 @@ module rud_tone_writer (
   logic       drop_write;
   logic [9:0] tone_position;
 
-  assign drop_write = drop_accept && command_slot == symbol_slot && symbol_active;
-  assign sop_accept = fft_valid && fft_sop;
-  assign tone_accept = fft_valid && (fft_sop || (symbol_active && !drop_write));
+  logic       sop_refused;
+  logic       sop_previous;               // the write of symbol_slot began in the cycle before
+  logic       drop_here;
+
+  // A drop in the cycle after an fft_sop of its slot belongs to the symbol before, which the
+  // sequencer dropped in the cycle that it named the slot again, so it leaves the new write alone.
+  // A drop that names the slot being read leaves that slot alone too.
+  assign drop_here = drop_accept && !(reading && command_slot == read_slot);
+  assign drop_write = drop_here && command_slot == symbol_slot && symbol_active && !sop_previous;
+
+  // An fft_sop that names the slot being read is refused: that symbol is not written here, and
+  // the slot keeps the state of the symbol being read.
+  assign sop_refused = fft_valid && fft_sop && reading && fft_slot == read_slot;
+  assign sop_accept = fft_valid && fft_sop && !sop_refused;
+  assign tone_accept = fft_valid && (sop_accept || (!fft_sop && symbol_active && !drop_write));
   assign tone_position = fft_sop ? 10'd0 : tone_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol_active <= 1'b0;
       symbol_slot <= 1'b0;
+      sop_previous <= 1'b0;
       tone_count <= '0;
     end else begin
+      sop_previous <= sop_accept;
       if (sop_accept) begin
         symbol_slot <= fft_slot;
       end
       if (tone_accept) begin
         symbol_active <= tone_position != 10'(LAST_TONE);
         tone_count <= tone_position + 10'd1;
-      end else if (drop_write) begin
+      end else if (drop_write || sop_refused) begin
         symbol_active <= 1'b0;
       end
     end
@@ -334,7 +348,7 @@ module rud_tone_writer (
 
   // Only an active write descriptor can collide. The stream of an inactive partition is outside the
   // sequencer's checks, so its symbols may start, stop or be skewed at any time.
-  assign sop_collision = sop_accept && staged_active && reading && fft_slot == read_slot;
+  assign sop_collision = sop_refused && staged_active;
   assign start_collision = start_accept && symbol_active && descriptor_active && command_slot == symbol_slot;
   assign collision_event = sop_collision || start_collision;
   assign collision = collision_flag || collision_event;
