@@ -411,8 +411,41 @@ module rud_tone_writer (
     );
   end
 
+  // WRITTEN FLAGS
+  // A slot is written from the fft_sop that names it until the start or drop that uses it. A slot
+  // that no fft_sop has named since reads as inactive, so that a silent stream reads nothing stale.
+  // The read keeps the flag that its slot had at the start.
+  logic [1:0] written;
+  logic       read_written;
+
+  for (genvar s = 0; s < 2; s++) begin : g_written
+    logic named;
+    logic used;
+
+    assign named = sop_accept && fft_slot == 1'(s);
+    assign used = (start_accept || (drop_here && !(sop_previous && symbol_slot == 1'(s)))) && command_slot == 1'(s);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        written[s] <= 1'b0;
+      end else if (named) begin
+        written[s] <= 1'b1;
+      end else if (used) begin
+        written[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_written <= 1'b0;
+    end else if (start_accept) begin
+      read_written <= written[read_slot];
+    end
+  end
+
   // READ SLOT SELECT
-  assign read_active = state_active[read_slot];
+  assign read_active = state_active[read_slot] && (start_accept ? written[read_slot] : read_written);
   assign read_dcm = state_dcm[read_slot];
   assign read_pilot_offset = state_pilot_offset[read_slot];
   assign read_data_tones = state_data_tones[read_slot];
