@@ -166,14 +166,19 @@ FFT streams
   delivered on the equalizer port.
 - Streams of partitions with no RU tones in the packet are ignored: their
   faults drop nothing, and their partitions write nothing and set no
-  status.
+  status. Such a stream may also stay silent for the whole packet; its
+  partitions then read nothing (specification, "Configuration and
+  descriptors").
 - After ``sig_done`` the first data symbol's ``fft_sop`` may come no
   earlier than 512 cycles later, so that the RU decode has written every
   descriptor. A symbol that starts earlier uses the descriptor that the
   partition held at its ``fft_sop``.
 - ``sig_done`` of a packet comes no earlier than 540 cycles after the last
   tone of the previous packet, so that the previous packet's last symbol
-  has been read. Between packets on air there are many thousand cycles.
+  has been read. Between packets on air there are many thousand cycles. A
+  symbol still in collection at ``sig_done`` belongs to the old packet and
+  is dropped, and ``EVENTS.SYMBOL_DROPPED`` is set (specification, "Packet
+  start").
 
 Pilot references
 ----------------
@@ -325,7 +330,7 @@ bits read 0.
      - ``STATUS``
      - W1C
      - APB
-     - bit 0 ``CORE_RESET`` (0): the core was reset
+     - bit 0 ``CORE_RESET`` (1): the core was reset
    * - 0x008
      - ``EVENTS``
      - W1C
@@ -370,6 +375,10 @@ bits read 0.
        ``paddr[10:8]`` to ``pwdata[15:0]``; reads return 0 (an error while
        the core is in reset, as for every core-side address)
 
+``STATUS.CORE_RESET`` reads 1 at the first read after power-on, since the
+power-on reset of the core is recorded like any other. Firmware clears it
+by writing 1 before it relies on the bit.
+
 ``EVENTS`` bits are set in the core by their event (a dropped symbol, a
 partition status bit that rises, an unsupported allocation, a loop hold) and
 cleared by writing 1. ``PARTITION_ERROR`` follows the partitions' sticky
@@ -391,11 +400,11 @@ Requests that meet
        partition address
      - Free. The later write wins, and either order can occur.
    * - The write slot and the read slot
-     - They are always different: symbol ``m`` is written to slot
-       ``m mod 2`` and read only after it is complete, and symbol ``m+2``
-       cannot start before symbol ``m`` has been read. A ``fft_slot`` that
-       names the slot being read sets partition status bit 1 and the write
-       goes ahead.
+     - They are always different: the sequencer names only a slot that
+       holds no other symbol and is not being read (specification, "Symbols
+       and slots"). An ``fft_slot`` that names the slot being read is
+       refused: that symbol is not written in the partition, and status bit
+       1 is set.
    * - A configuration write and ``fft_sop`` in the same cycle
      - The write lands in the staging registers after the copy, so it
        applies from the next symbol.
@@ -403,14 +412,19 @@ Requests that meet
      - It applies from the next ``fft_sop``. The symbol being written and
        every symbol already buffered keep the descriptor that they were
        written with.
-   * - ``sym_start`` while the gather is still reading, or ``sym_drop`` for
-       the slot being read
+   * - ``sym_start`` while the gather is still reading
      - Partition status bit 0 is set. The new command is ignored, and the
        symbol count does not move.
+   * - ``sym_drop`` for the slot being read
+     - The symbol count moves on, and the slot and its read are left alone.
+       The sequencer sends it only for a symbol that found no free slot.
    * - ``sym_drop`` for the other slot while the gather is reading
      - Normal: the writer stops writing that slot and the symbol count
        moves on. A drop can come at any time while the next symbol is being
        collected.
+   * - ``sym_drop`` in the cycle after an ``fft_sop`` of the same slot
+     - The drop is the previous symbol's: the symbol count moves on, and
+       the new symbol is written.
    * - ``sym_start`` and ``sym_drop`` in the same cycle
      - Never sent. If they come, the start wins.
    * - ``sig_valid`` and ``sig_done`` in the same cycle
@@ -512,8 +526,9 @@ register. All pins are on the south edge of the master.
    * - ``status``
      - out
      - 4
-     - sticky flags: 0 read overrun, 1 slot collision, 2 descriptor error,
-       3 correction without a symbol
+     - sticky flags: 0 read overrun, 1 slot collision (a write refused or
+       a start of a slot being written), 2 descriptor error, 3 correction
+       without a symbol
 
 The plan's ``chain`` input is left out: nothing in the partition depends on
 the chain.
@@ -522,7 +537,7 @@ Partition configuration map
 ---------------------------
 
 Writes go to staging registers, which the partition copies at each
-``fft_sop``. Addresses not listed are ignored. Tone indices are 0 to 1023.
+accepted ``fft_sop``. Addresses not listed are ignored. Tone indices are 0 to 1023.
 
 .. list-table::
    :header-rows: 1
@@ -591,5 +606,6 @@ Partition timing
   corrected pair leaves six cycles after ``corr_valid`` reaches the input
   register, if the read-ahead buffer holds it, and one pair leaves every
   cycle after that, except where a pair needs two reads.
-- A partition whose slot is inactive sends ``pilot_sum_valid`` with zero
-  sums and no output pairs.
+- A partition whose slot is inactive, or was not written since its last
+  start or drop, sends ``pilot_sum_valid`` with zero sums and no output
+  pairs.

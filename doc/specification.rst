@@ -234,14 +234,20 @@ packet, whether it was read or dropped.
 Symbols and slots
 =================
 
-Every stream delivers symbols of exactly 1,024 tones in ascending tone
-order, at most one tone a cycle, with gaps allowed and no back-pressure.
-The top's sequencer sits at the west input stage, where it sees all eight
-streams, and names the slot of each symbol.
+Every stream delivers symbols of exactly 1,024 tones in ascending tone order,
+at most one tone a cycle, with gaps allowed and no back-pressure. The top's
+sequencer sits at the west input stage, where it sees all eight streams, and
+names the slot of each symbol. Each partition has two slots.
 
-- Symbol ``m`` of a packet goes to slot ``m mod 2`` in every partition. The
+- A symbol takes its slot at the first ``fft_sop`` of an active stream. The
   slot travels with ``fft_sop`` as ``fft_slot`` and with ``sym_start`` and
   ``sym_drop`` as ``sym_slot``.
+- The slot is one that holds no other symbol and is not being read. When
+  both are free the symbol takes the one not named last, so symbols
+  alternate between the slots in normal operation. A drop frees its slot in
+  the cycle in which it is decided, and a symbol named in that cycle or later
+  takes it. A started slot counts as being read until an active stream ends
+  a later symbol, which cannot happen before the longest read is over.
 - A symbol is complete when every active stream has delivered all 1,024
   tones after its ``fft_sop``. The sequencer then sends ``sym_start`` with
   the slot, one cycle behind the last tone, down the same pipeline as the
@@ -252,25 +258,55 @@ streams, and names the slot of each symbol.
   that is between symbols), or when the last active stream's last tone comes
   more than 256 cycles after the first active stream's last tone.
   ``sym_drop`` is sent one cycle after the fault is seen, like
-  ``sym_start``. A partition that is
-  still writing the dropped slot ignores the symbol's remaining tones. Tones
-  of a stream that lacks its ``fft_sop`` are not forwarded.
-- Symbols are started or dropped exactly once each, in order. ``sym_first``
-  marks the first data symbol of a packet, started or dropped.
+  ``sym_start``. A partition that is still writing the dropped slot ignores
+  the symbol's remaining tones. Tones of a stream that lacks its ``fft_sop``
+  are not forwarded, and neither are those of a symbol that was already
+  dropped when the stream began it.
+- A symbol that begins on a stream while the two symbols before it are
+  still being collected finds no free slot and is dropped. With single
+  faults this does not happen.
+- Symbols are started or dropped exactly once each, in order, and every
+  start and every drop advances the symbol count of the pilot polarity by
+  one. ``sym_first`` marks the first data symbol of a packet, started or
+  dropped.
 - The active streams are those of the subblocks that the RU decode made
   active. The sequencer judges only those. It still forwards the tones of
   the other streams, since firmware can make a partition active through
   the configuration window, and a partition whose descriptor is inactive
-  writes nothing and flags nothing.
-- ``sig_done`` starts a packet: the next symbol to be started or dropped is
-  the packet's first. The streams' tone counts are kept, so a symbol that is
-  being collected when ``sig_done`` comes completes or drops as usual and
-  counts as the new packet's first. ``sig_done`` is expected between
-  packets, with no symbol in collection.
-- If every stream cuts two symbols short in a row within a few cycles, a
-  ``sym_drop`` can name the slot still being read. The partition then flags
-  a read overrun and ignores the drop. This is a known limit of the
-  sequencer.
+  writes nothing and flags nothing. A stream of an inactive subblock may
+  also stay silent.
+
+Packet start
+------------
+
+``sig_done`` starts a packet. A symbol that is in collection when it comes,
+that is, one that an active stream has begun and that is not yet started or
+dropped, belongs to the old packet, since its descriptor was latched at its
+``fft_sop``. The sequencer drops it at the packet start like any other drop:
+``sym_drop`` without ``sym_first``, the sticky drop status, its slot freed,
+and the remaining tones of its streams ignored until their next ``fft_sop``.
+A second symbol in collection is dropped in the next cycle. Such a symbol
+counts in neither packet's symbol count, since the old packet has no later
+symbol and the new count starts at the new packet's first symbol. That
+first symbol is the first whose ``fft_sop`` is sampled two or more cycles
+after ``sig_done``. The interface asks for ``sig_done`` between packets, so
+in normal operation nothing is in collection.
+
+Slot safety in the partition
+----------------------------
+
+The partition protects its slots on its own as well:
+
+- An ``fft_sop`` that names the slot being read is refused. The symbol is
+  not written in that partition, status bit 1 is set, and the slot keeps
+  the state of the symbol being read.
+- A ``sym_drop`` that names the slot being read counts in the symbol
+  sequence and leaves that slot alone.
+- A ``sym_drop`` in the cycle after an ``fft_sop`` of the same slot belongs
+  to the symbol before it, which the sequencer dropped in the cycle that it
+  named the slot again. It counts, and leaves the new write alone.
+- A ``sym_start`` while the gather is still reading sets status bit 0 and
+  is ignored, and the symbol count does not move.
 
 Partition
 =========
@@ -279,7 +315,7 @@ Configuration and descriptors
 -----------------------------
 
 The configuration bus writes the staging registers of the RU descriptor
-(interface specification, partition configuration map). At every
+(interface specification, partition configuration map). At every accepted
 ``fft_sop`` the partition copies the staging registers into its write
 descriptor, so a descriptor written before a symbol's first tone applies to
 the whole of that symbol, writing and reading. While it writes a symbol the
@@ -288,6 +324,13 @@ active and DCM bits, ``N_SD``, ``D_TM``, ``R``, ``z``, the number of
 correlated pilots, their tone indices, and the breakpoint table described
 below. The gather, correlator and rotators use the state of the slot that
 they read.
+
+Each slot also holds a written flag. The ``fft_sop`` that names the slot
+sets it, and the ``sym_start`` or ``sym_drop`` that uses the slot clears it.
+A read takes the flag as it stands at its ``sym_start``, and a slot that no
+``fft_sop`` has named since its last start or drop reads as inactive: zero
+pilot sums and no pairs. A partition whose stream stays silent for a packet
+therefore reads nothing of the packet before, whatever its slots held.
 
 Write side
 ----------
