@@ -34,12 +34,12 @@ STREAM_SCRIPT := flow/scripts/stream_gds.py
 PICTURE_SCRIPT := flow/scripts/picture.tcl
 
 .PHONY: check-flow all synth-partition floorplan-partition global-partition place-partition cts-partition \
-  route-partition final-partition gds-partition views-partition picture-partition synth-top floorplan-top global-top \
+  route-partition final-partition gds-partition picture-partition synth-top floorplan-top global-top \
   place-top cts-top route-top final-top gds-top picture-top picture signoff signoff-partition signoff-top \
   project-checks clean clean-partition clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: gds-partition views-partition gds-top picture
+all: gds-partition gds-top views picture
 
 synth-partition: $(PARTITION_DIR)/synth/synth.v
 floorplan-partition: $(PARTITION_DIR)/floorplan/floorplan.def
@@ -49,7 +49,6 @@ cts-partition: $(PARTITION_DIR)/cts/cts.def
 route-partition: $(PARTITION_DIR)/route/route.def
 final-partition: $(PARTITION_DIR)/final/final.def
 gds-partition: $(PARTITION_GDS)
-views-partition: $(PARTITION_LEF)
 picture-partition: $(PARTITION_DIR)/final/layout.png
 synth-top: $(TOP_DIR)/synth/synth.v
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.def
@@ -194,15 +193,6 @@ $(PARTITION_GDS): $(PARTITION_DIR)/final/final.def $(STREAM_SCRIPT)
 	$(call stage,GDS of rud_partition)
 	@$(call timed,$(call stream,$<,$@,$(CELL_LEFS),$(KIT_GDS),^fakeram_256x64$$),$(@D)/gds.log)
 
-$(PARTITION_DIR)/views/inputs.sha256: $(PARTITION_DIR)/final/final.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/views.tcl FORCE
-	$(fingerprint)
-$(PARTITION_LEF) $(PARTITION_LIBS) &: $(PARTITION_DIR)/views/inputs.sha256
-	$(call stage,views of rud_partition for the top)
-	@for corner in $(VIEW_CORNERS); do \
-	  $(call timed,VIEW_CORNER=$$corner $(call lay_out,flow/rud_partition/views.tcl,$(PARTITION_DIR),$(@D)/views_$$corner.log),$(@D)/views_$$corner.log); \
-	done
-
 $(PARTITION_DIR)/final/layout.png: $(PARTITION_DIR)/final/final.def $(PICTURE_SCRIPT)
 	@$(call draw,$<,$@,800)
 
@@ -304,6 +294,68 @@ $(TOP_DIR)/final/layout.png: $(TOP_DIR)/final/final.def $(PICTURE_SCRIPT)
 
 doc/layout.png: $(TOP_DIR)/final/layout.png
 	cp $< $@
+
+# VIEWS
+# Each level's hand-off views are written from its final database, in a session of its own for each
+# corner and each mode, and then read back and checked. $(call views_rules,level,database folder,
+# views folder,block models,clocks,environment) gives one revision's rules, so that another revision
+# of a level gets the same views from its own database. A block model is a path without its ending,
+# to which the views add .lef and _CORNER.lib.
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/common.tcl flow/views.tcl flow/scripts/check_views.tcl
+PARTITION_FINAL := $(PARTITION_DIR)/final
+TOP_FINAL := $(TOP_DIR)/final
+TOP_VIEWS := $(TOP_DIR)/views
+PARTITION_MODEL := $(PARTITION_VIEWS)/rud_partition
+
+.PHONY: views views-partition views-top check-views-faults
+
+define views_rules
+$(3)/inputs.sha256: $(2)/final.def $(2)/final.gds $(VIEW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/views.tcl \
+  constraints/$(1)_views.sdc $(foreach mode,$(VIEW_MODES),constraints/$(1)_$(mode).sdc) \
+  $(foreach model,$(4),$(model).lef $(foreach corner,$(VIEW_CORNERS),$(model)_$(corner).lib)) FORCE
+	$$(fingerprint)
+
+$(3)/$(1).gds $(3)/$(1).lef $(3)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib \
+  $(3)/$(1)_$(corner).spef) $(foreach mode,$(VIEW_MODES),$(3)/$(1)_$(mode).sdc) &: $(3)/inputs.sha256
+	$$(call stage,views of $(1) from $(2))
+	@cp $(2)/final.gds $(3)/$(1).gds
+	@for view in $(VIEW_CORNERS) $(VIEW_MODES); do \
+	  printf '  %-8s' $$$$view; \
+	  $$(call timed,VIEW=$$$$view VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) BLOCK_MODELS="$(4)" $(6) \
+	    $$(call lay_out,flow/$(1)/views.tcl,$(patsubst %/,%,$(dir $(2))),$(3)/views_$$$$view.log),$(3)/views_$$$$view.log); \
+	done
+	@for part in abstract "parasitics slow" "parasitics typical" "parasitics fast"; do \
+	  log=$(3)/check_$$$$(echo $$$$part | tr ' ' _).log; \
+	  CHECK_PART="$$$$part" VIEW_DESIGN=$(1) VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) BLOCK_MODELS="$(4)" \
+	    BLOCK_LEFS="$(addsuffix .lef,$(4))" VIEW_CLOCKS="$(5)" openroad -threads $(THREADS) -no_splash -exit \
+	    flow/scripts/check_views.tcl > $$$$log 2>&1 || $$(call show_log,$$$$log); \
+	  grep -E "^(abstract|model|parasitics|PASS)" $$$$log | sed 's/^/  /'; \
+	done
+endef
+
+$(eval $(call views_rules,rud_partition,$(PARTITION_FINAL),$(PARTITION_VIEWS),,clk,))
+$(eval $(call views_rules,ternion_rud,$(TOP_FINAL),$(TOP_VIEWS),$(PARTITION_MODEL),clk pclk,$(TOP_ENV)))
+
+views-partition: $(PARTITION_LEF)
+views-top: $(TOP_VIEWS)/ternion_rud.lef
+views: views-partition views-top
+
+# Each view check is fed a bad view and must stop on it. The last case writes a timing model from
+# the functional constraints, whose driving cells the views session must refuse.
+VIEW_FAULTS := $(PARTITION_VIEWS)/faults
+check-views-faults: $(PARTITION_LEF)
+	@flow/tests/check_views_faults.sh $(PARTITION_VIEWS) $(PARTITION_FINAL) rud_partition clk; status=$$?; \
+	mkdir -p $(VIEW_FAULTS)/drivers; \
+	if VIEW=slow VIEW_DATABASE=$(PARTITION_FINAL) VIEW_FOLDER=$(VIEW_FAULTS)/drivers \
+	  VIEW_MODEL_SDC=constraints/rud_partition_func.sdc $(call lay_out,flow/rud_partition/views.tcl,$(PARTITION_DIR),\
+	  $(VIEW_FAULTS)/drivers/views_slow.log); then \
+	  echo "missed: timing model from constraints with driving cells"; status=1; \
+	else \
+	  echo "caught: timing model from constraints with driving cells: $$(grep -m 1 -o 'the constraints.*cells' \
+	    $(VIEW_FAULTS)/drivers/views_slow.log)"; \
+	fi; \
+	exit $$status
 
 # SIGN-OFF
 # One whole run at a time, the partition first, since the top's levels check reads its verdict.
