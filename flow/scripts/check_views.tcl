@@ -155,6 +155,8 @@ proc check_abstract {} {
   set_propagated_clock [all_clocks]
 
   set compared 0
+  set arrivals {}
+  set groups {}
   foreach port [all_outputs] {
     set name [get_full_name $port]
     set arrival {}
@@ -170,17 +172,26 @@ proc check_abstract {} {
       fail "output $name arrives at $slow ps at SS, $typical ps at TT and $fast ps at FF"
     }
     incr compared
+    set group [regsub {\[\d+\]$} $name ""]
     foreach corner $corners {
-      dict lappend ::arrivals $corner [dict get $arrival $corner]
+      dict lappend arrivals $corner [dict get $arrival $corner]
+      dict lappend groups $group $corner [dict get $arrival $corner]
     }
   }
   foreach corner $corners {
-    set times [dict get $::arrivals $corner]
+    set times [dict get $arrivals $corner]
     puts [format "model %s %s: clock to output %.1f to %.1f ps over %d outputs" $design $corner \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $compared]
   }
+  dict for {group times} $groups {
+    set line "clock to output of $group:"
+    foreach corner $corners {
+      set values [lmap {key time} $times { if {$key ne $corner} continue; set time }]
+      append line [format " %s %.1f to %.1f ps" $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    puts $line
+  }
 }
-set arrivals {}
 
 proc write_wrapper {path design pins} {
   file mkdir [file dirname $path]
