@@ -330,7 +330,7 @@ $(3)/$(1).gds $(3)/$(1).lef $(3)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(3)/$(
 	  CHECK_PART="$$$$part" VIEW_DESIGN=$(1) VIEW_DATABASE=$(2) VIEW_FOLDER=$(3) BLOCK_MODELS="$(4)" \
 	    BLOCK_LEFS="$(addsuffix .lef,$(4))" VIEW_CLOCKS="$(5)" openroad -threads $(THREADS) -no_splash -exit \
 	    flow/scripts/check_views.tcl > $$$$log 2>&1 || $$(call show_log,$$$$log); \
-	  grep -E "^(abstract|model|parasitics|PASS)" $$$$log | sed 's/^/  /'; \
+	  grep -E "^(abstract|model|constraints|parasitics|PASS)" $$$$log | sed 's/^/  /'; \
 	done
 endef
 
