@@ -1,0 +1,360 @@
+==============================
+Ternion-RUD integration notes
+==============================
+
+``ternion_rud`` is delivered to the modem as one hard block of 826.16 x
+273.74 um in the ASAP7 kit, clocked at 900 MHz. It contains eight placements
+of the hardened partition ``rud_partition`` (194.00 x 102.87 um, four
+256 x 64 SRAMs each), which the block's views already include. These notes
+give what the chip needs to place, connect, clock and time the block. The
+ports and registers themselves are in the interface specification.
+
+The block is not signed off, and the status in the README lists what is
+open. Every figure below names the run that gave it. "The views run" is ``make views`` at commit
+b0f16a7, on the routed layouts of run 007 (the partition of commit 163b5ab
+and the top rebuilt on it).
+
+Views
+=====
+
+``make views`` writes the block's views to ``build/ternion_rud/views/`` and
+the partition's, from which the block's were made, to
+``build/rud_partition/views/``. In the views run, with 4 threads, the
+views took 33 s for the partition and 55 s for the block, and the checks
+below about two and a half minutes for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ternion_rud.gds``
+     - The routed layout with the eight partitions merged in
+   * - ``ternion_rud.lef``
+     - Abstract: outline, pins, M7 supply straps, and every used layer
+       blocked over the die
+   * - ``ternion_rud.v``
+     - Netlist, partitions as instances, without taps and fill
+   * - ``ternion_rud_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing model at SS, TT and FF
+   * - ``ternion_rud_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Parasitics of the block's own nets
+   * - ``ternion_rud_func.sdc``, ``ternion_rud_shift.sdc``
+     - The block's constraints in each mode, as the timer read them
+
+Each timing model was written in a session with only its own corner loaded,
+the partitions timed through their own model of the same corner. With
+several corners loaded, every model takes the slow clock-to-output, which
+would hide hold misses at the chip. The models were written from
+constraints without a driving cell on any port, since the model writer adds
+the driving cell's delay to every arc. They are the functional mode's
+constraints in every other line, which the view check compares.
+
+Note the following about the models:
+
+- They hold the functional mode, so ``scan_en`` and ``test_mode`` have no
+  arcs. Both are static in each mode and must be held by the chip.
+- Clock-to-output and the input checks are measured from the ``clk`` and
+  ``pclk`` pins, so they include the block's clock insertion delay. The
+  models carry that delay as clock tree paths, and a timer adds it only
+  with propagated clocks.
+- The model writer leaves out exceptions with ``-to`` or ``-through``, which
+  here are only the crossings between ``clk`` and ``pclk``. No port path
+  passes through them.
+- The kit's extraction rules hold one RC corner, so the three SPEF files
+  carry the same parasitics. The corners differ in the cells only.
+
+The GDS holds each SRAM as an empty cell of the name ``fakeram_256x64``,
+since the kit's memory comes as a LEF and a typical Liberty view only. The
+chip's GDS merge must supply the memory's layout.
+
+Pins
+====
+
+Signal pins are on the west, east and north edges. The south edge has no
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Span
+   * - ``fft_valid``, ``fft_sop``, ``fft_data``, ``pilot_ref_*``
+     - West
+     - M4, M6
+     - y = 127.0 to 146.8 um
+   * - ``eq_valid``, ``eq_sop``, ``eq_eop``, ``eq_data``
+     - East
+     - M4, M6
+     - y = 120.2 to 153.6 um
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``sig_*``, ``apb_*``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - North
+     - M3, M5, M7
+     - x = 409.4 to 416.9 um, above the centre channel
+   * - ``VDD``, ``VSS``
+     - Over the die
+     - M7
+     - 69 straps each, 0.544 um wide, 12 um pitch, full height
+
+The table is taken from the abstract of the views run. The west and east pins
+face the FFT and the equalizer, within the span of the block's spine. The
+north pins sit in a 7.5 um group, so the chip's signaling decoder, APB
+bridge, clock and reset sources should route to that point.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Drives
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - the partitions and most of the top
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the APB register file
+
+Uncertainty is 33 ps for setup and 10 ps for hold in both modes, with 5% OCV
+early and late. All crossings between the two clocks are synchronized inside
+the block. In functional mode ``scan_en`` and ``test_mode`` must be 0, and in
+shift mode both must be 1.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes a
+two-flop synchronizer in its own clock domain inside the block, so the chip
+needs no reset timing beyond the block's own bound of one core period from
+the pin to the first stage.
+
+The two resets are independent and may be asserted and released in any
+order. At power-up we expect:
+
+1. Both resets asserted, with ``clk`` and ``pclk`` running for at least
+   three cycles of each.
+2. ``presetn`` and ``rst_n`` released, in either order.
+3. Firmware then writes the configuration through APB. For two or three
+   ``pclk`` cycles after ``rst_n`` rises the APB side still sees the core in
+   reset and answers core-side accesses with ``apb_pslverr``.
+
+A core reset alone clears the configuration, which firmware must write again,
+and sets ``STATUS.CORE_RESET``. An APB reset alone leaves the core
+processing symbols. Tones, references and signaling are ignored for four
+cycles after ``rst_n`` rises.
+
+Port budgets
+============
+
+The block assumes the specification's port budgets, held in the top's
+sign-off limits. Each budget is the delay outside the block, from the
+neighbour's clock edge to the pin for an input, or from the pin to the
+neighbour's capturing edge for an output. The minimum is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Outside the block, max
+   * - ``fft_*``
+     - ``clk``
+     - func
+     - 450 ps
+   * - ``pilot_ref_*``
+     - ``clk``
+     - func
+     - 500 ps
+   * - ``sig_*``
+     - ``clk``
+     - func
+     - 600 ps
+   * - ``eq_*``
+     - ``clk``
+     - func
+     - 400 ps
+   * - ``apb_*``
+     - ``pclk``
+     - func
+     - 5.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 34), ``pclk`` (chain 35)
+     - shift
+     - 4.0 ns
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving ``clk`` and ``pclk``, a
+``BUFx2_ASAP7_75t_R`` driving every other input, and a load of 5 fF on each
+output (10 fF on the APB outputs and ``scan_out``).
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the ``clk`` pin. The chip must therefore clock the FFT, channel
+estimator, signaling and equalizer registers that face the block at about the
+block's mean register latency (below), or else time those paths with the
+timing models, which carry the insertion delay. Because the hold budget is
+0 ps, a neighbour clocked at the ``clk`` pin's edge would miss hold by up to
+the block's insertion delay.
+
+Insertion delay and skew
+========================
+
+The clock reaches the block's registers as below, at SS, from the ``clk``
+pin. The figures add the partition's own clock report to the top's, both of
+the run 007 layouts, as run 008 records them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Latency at SS
+   * - The top's registers
+     - 405.0 to 444.5 ps (mean 422.6 ps)
+   * - Partition registers
+     - 414.6 to 442.5 ps
+   * - SRAM clock pins
+     - 463.6 to 487.6 ps
+   * - Partition clock pins
+     - 214.2 to 227.3 ps
+
+The insertion delay is therefore at most 487.6 ps against the specification's
+590 ps ("Clock plan"). The block leaves 39.5 ps of skew over its registers
+and 82.6 ps with the SRAM clock pins, against 100 ps. Inside a partition the
+skew with the SRAM clock pins is 59.9 ps, against 80 ps. At FF the top's
+registers lie at 247.7 to 282.2 ps (mean 263.5 ps), from the top's final
+report of run 007.
+
+The timing models of the views run carry the clock tree as early and late
+paths, with the OCV derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 379.7 to 474.9 ps
+     - 288.1 to 360.7 ps
+     - 235.5 to 299.1 ps
+   * - ``pclk``
+     - 49.3 to 53.9 ps
+     - 38.1 to 41.5 ps
+     - 31.8 to 34.7 ps
+
+Clock-to-output from the clock pin, as the view check reads the models of
+the views run with ideal edges and the pin loads only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - SS
+     - TT
+     - FF
+   * - ``eq_*``
+     - 600.5 to 863.1 ps
+     - 439.5 to 615.2 ps
+     - 348.1 to 479.9 ps
+   * - ``apb_*``
+     - 209.6 to 292.9 ps
+     - 144.8 to 198.9 ps
+     - 108.3 to 146.2 ps
+   * - ``scan_out``
+     - 238.4 to 979.5 ps
+     - 165.7 to 713.2 ps
+     - 124.0 to 560.2 ps
+
+Supplies and IR drop
+====================
+
+``VDD`` and ``VSS`` are the M7 straps of the abstract, 69 of each on a 12 um
+pitch over the whole die. The block expects the chip's M8 grid to feed every
+strap, as its sign-off assumed.
+
+The specification allows 3% of drop per rail inside the block: 2.0% from
+the M7 pins to the top's cells and the partitions' pins, and 1.0% inside each
+partition. The chip must hold the supply at the block's M7 pins within its
+own allowance and leave the block these 3.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Top
+     - 2.0%
+     - 0.31% (2.2 mV), without the partitions' current
+     - 006
+   * - Partition
+     - 1.0%
+     - 0.43% (3.0 mV)
+     - 008
+
+The top's drop with the partitions' current counted (20.6 mW for each copy)
+has not been judged yet.
+
+Estimates
+=========
+
+The SRAM has only a typical Liberty view. The block's timing uses it at
+every corner, with twice the cells' derate on its own arcs. The following
+figures rest on that view and are estimates:
+
+- Every path into or out of an SRAM inside a partition, and the latency and
+  skew of the SRAM clock pins above (their load comes from that view).
+- The power of each partition (20.6 mW, with 3 mW for each SRAM) and the IR
+  drop figures above.
+
+No port of the block or of the partition reaches an SRAM without a register
+between, so the timing models' port arcs do not rest on the SRAM view.
+
+Checks
+======
+
+``make views`` reads every view back and stops if a check fails. In the
+views run all passed at both levels:
+
+- The abstract reads back in OpenROAD as a block of the die's size (826.160 x
+  273.740 um), with a pin for each of the netlist's 1,017 ports and both
+  supplies.
+- Each model loads in the timer as a corner of a one-instance design linked
+  to that abstract. Each of the 594 outputs arrives later at SS than at TT,
+  and at TT than at FF.
+- Each corner's SPEF, read with the netlist, leaves no driver of a loaded
+  net without parasitics (48,871 nets, and 62 drivers whose outputs are
+  unused).
+- The models' constraints are the functional mode's, 2,651 lines, without
+  driving cells.
+
+``make check-views-faults`` gives each check a bad view of the partition (a
+fast model copied from the slow one, an abstract without a pin, a SPEF
+without a net, a changed port budget, and a model written from constraints
+with driving cells) and must see all five fail.
+
+Not checked here:
+
+- The block's own sign-off on these layouts. The top's whole sign-off was
+  last run on the layout before RTL freeze (run 005).
+- Flat timing of the chip with these models, and the block's GDS against its
+  abstract by LVS.
+- The partitions' timing models before the views run had been written
+  without wires: clock-to-output at SS read 206 ps where the routed
+  partition gives 279 ps. The top of run 007 was laid out and timed against
+  those models, so its timing must be run again on the new ones.
+
+Revisions
+=========
+
+A later ECO revision of the block will be built beside this one, and its
+differences from these views will be listed here.
