@@ -248,6 +248,9 @@ $(TOP_DIR)/place/place.def: $(TOP_DIR)/place/inputs.sha256
 
 include checks/checks.mk
 
+# The partition's final stage writes its clock tree report beside its layout.
+$(PARTITION_DIR)/final/clock_tree.rpt: $(PARTITION_DIR)/final/final.def ;
+
 $(TOP_DIR)/cts/inputs.sha256: $(TOP_DIR)/place/place.def $(PARTITION_LIBS) $(PARTITION_DIR)/final/clock_tree.rpt \
   $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl flow/ternion_rud/cts.tcl FORCE
 	$(fingerprint)
