@@ -300,11 +300,9 @@ data tone ``d``.
 
 - Data word ``w = floor(d/2)`` holds tones ``2w`` (bits 31:0) and ``2w+1``
   (bits 63:32). The partition writes a word when its second tone arrives.
-- Without DCM, word ``w`` is in bank ``(floor(w/10) + w mod 10) mod 2`` at
-  address ``floor(w/2)``. With DCM, groups of ten data tones alternate, so
-  word ``w`` is in bank ``floor(w/5) mod 2`` at address ``5*floor(w/10) + w
-  mod 5``. DCM partners (``N_SD/2`` apart) then lie in opposite banks when
-  ``N_SD/2`` is an odd multiple of 10, as for RU996.
+- Data word ``w`` is placed by one of the three bank rules in the table
+  below, chosen by the DCM bit and ``D_TM`` that the slot latched at
+  ``fft_sop``, so that writing and reading a slot use the same rule.
 - Correlated pilot ``c`` is in bank ``floor(c/8)`` at address ``248 +
   floor((c mod 8)/2)``, bits 31:0 for even ``c`` and 63:32 for odd.
 - Slot ``s`` is SRAM ``2s`` (bank 0) and SRAM ``2s+1`` (bank 1).
@@ -314,8 +312,35 @@ data tone ``d``.
   tone's index is ``d + F[e]`` for the last entry with ``D[e] <= d``. It
   holds at most 28 entries (four segments and 24 pilots).
 
+.. list-table:: Bank rules
+   :header-rows: 1
+
+   * - Rule
+     - Used when
+     - Bank of word ``w``
+     - Address of word ``w``
+   * - Groups of ten
+     - no DCM, ``D_TM`` other than 9
+     - ``(floor(w/10) + w mod 10) mod 2``
+     - ``floor(w/2)``
+   * - Alternating five
+     - DCM
+     - ``floor(w/5) mod 2``
+     - ``5*floor(w/10) + w mod 5``
+   * - Chunks of nine
+     - no DCM, ``D_TM`` = 9
+     - ``(a + [j >= 5]) mod 2``
+     - ``9*floor(a/2) + j``
+
+Under chunks of nine, word ``w`` is at position ``j = w mod 9`` of chunk
+``a = floor(w/9)``, and ``[j >= 5]`` is 1 for positions 5 to 8. With
+alternating five, groups of ten data tones alternate between the banks, so
+DCM partners (``N_SD/2`` apart) lie in opposite banks when ``N_SD/2`` is an
+odd multiple of 10, as for RU996.
+
 The largest RU uses 490 data words and four pilot words, 249 of the 256
-words in each bank.
+words in each bank. Under chunks of nine the highest data address is 179
+for MRU484+242, and 246 for any ``N_SD`` up to 980.
 
 Gather
 ------
@@ -340,8 +365,17 @@ at every even column ``j``: its second tone is ``j+1``, whose word was read
 at the top of column ``j``. The gather keeps that half-word in a save
 register when it reads tone ``j``, and takes the straddling pair's second
 tone from there. For RU996 this leaves every one of the 490 pairs in one
-cycle, which the reference model proves for both modes. The cycle counts of
-the other RUs are in `Latency of every RU`_.
+cycle, which the reference model proves for both modes.
+
+Without DCM and with ``D_TM`` = 9 (RU242 and MRU484+242), ``R`` is even and
+pair ``m`` is data tones ``t`` and ``t + 9`` with ``t mod 18`` below 9. Each
+chunk of 18 data tones therefore holds nine whole pairs on its nine words,
+and those pairs join the nine words in one cycle of odd length. No rule over
+two banks can read all nine in one cycle each. Chunks of nine leave one
+pair of every chunk in a single bank, the pair that starts at the chunk's
+first tone, so MRU484+242 takes 39 two-cycle pairs and RU242 13. The
+reference model proves both counts and the odd cycles. The cycle counts of
+every RU are in `Latency of every RU`_.
 
 Each tone carries its 320 MHz tone index ``k``, from the breakpoint table.
 Reads go into a read-ahead buffer of four pairs. Data reads start right
@@ -746,6 +780,8 @@ two-cycle pair. The last column gives the smallest read-ahead buffer, in
 pairs and counting reads in flight, with which the output leaves one pair a
 cycle from the first corrected pair on. "No depth" means that the two-cycle
 pairs outnumber what the reads can gain before the correction arrives.
+Every row must stay within the symbol latency limit of 540 cycles, which the
+model's tests check.
 
 .. list-table::
    :header-rows: 1
@@ -802,10 +838,10 @@ pairs outnumber what the reads can gain before the correction arrives.
    * - RU242
      - no
      - 117
-     - 65
-     - 182
-     - 222
-     - no depth
+     - 13
+     - 130
+     - 170
+     - 8
    * - RU242
      - yes
      - 117
@@ -872,9 +908,9 @@ pairs outnumber what the reads can gain before the correction arrives.
    * - MRU484+242
      - no
      - 351
-     - 195
-     - 546
-     - 586
+     - 39
+     - 390
+     - 430
      - no depth
    * - MRU484+242
      - yes

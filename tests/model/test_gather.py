@@ -3,8 +3,9 @@ from pathlib import Path
 
 import pytest
 
-from model.gather_schedule import prove_ru996, rows_of_table, rst_table, schedule
-from model.partition import read_order
+from model.gather_schedule import (over_limit, prove_chunks_of_nine, prove_ru996, row_name, rows_of_table, rst_table,
+                                   schedule)
+from model.partition import CHUNKS_OF_NINE, GROUPS_OF_TEN, data_location, read_order
 
 
 def alternating_groups(w, dcm):
@@ -45,3 +46,26 @@ def test_specification_table_matches_the_model():
     section = text.split("Latency of every RU\n===================\n", 1)[1]
     section = re.split(r"\n[^\n]+\n=+\n", section, maxsplit=1)[0]
     assert rst_table(rows_of_table()) in section
+
+
+def previous_rule(w, rule):
+    return data_location(w, GROUPS_OF_TEN if rule == CHUNKS_OF_NINE else rule)
+
+
+def test_chunks_of_nine_hold_for_d_tm_9_without_dcm():
+    assert prove_chunks_of_nine()
+
+
+def test_groups_of_ten_fail_the_chunk_proof():
+    with pytest.raises(AssertionError, match=r"RU242: pair 14 \(19, 28\) needs two cycles"):
+        prove_chunks_of_nine(location=previous_rule)
+
+
+def test_previous_rule_is_over_the_symbol_limit():
+    late = [(row_name(row), row["latency"]) for row in over_limit(rows_of_table(previous_rule))]
+    assert late == [("MRU484+242 (no DCM)", 586)]
+
+
+def test_mru484_242_schedule():
+    assert [(row["two_cycle"], row["read_cycles"], row["latency"]) for row in
+            (schedule("MRU484+242", False), schedule("MRU484+242", True))] == [(39, 390, 430), (35, 386, 426)]
