@@ -34,6 +34,11 @@ module rud_gather_walker (
   } tone_t;
 
   typedef struct packed {
+    logic [5:0] chunk;                    // tone t = 18*chunk + position
+    logic [4:0] position;
+  } chunk_tone_t;
+
+  typedef struct packed {
     logic       bank;
     logic [7:0] address;
     logic       half;
@@ -58,14 +63,34 @@ module rud_gather_walker (
     return result;
   endfunction
 
+  // Steps of 9 or 18 carry at most once past 18.
+  function automatic chunk_tone_t advance(chunk_tone_t tone, logic [4:0] increment);
+    chunk_tone_t result;
+    logic [5:0] sum;
+    sum = 6'(tone.position) + 6'(increment);
+    if (sum >= 6'd18) begin
+      result.chunk = tone.chunk + 6'd1;
+      result.position = 5'(sum - 6'd18);
+    end else begin
+      result.chunk = tone.chunk;
+      result.position = 5'(sum);
+    end
+    return result;
+  endfunction
+
   // Bank, address and half of a data tone, as the writer placed it.
-  function automatic location_t locate(tone_t tone, logic dcm_mode);
+  function automatic location_t locate(tone_t tone, chunk_tone_t chunk_tone, logic dcm_mode, logic nine_mode);
     location_t result;
     logic [3:0] pair;
     pair = tone.offset[4:1];
-    result.bank = dcm_mode ? tone.offset >= 5'd10 : tone.group[0] ^ tone.offset[1];
-    result.address = 8'({tone.group, 2'b00}) + 8'(tone.group)
-                   + (dcm_mode ? 8'(pair >= 4'd5 ? 4'(pair - 4'd5) : pair) : 8'(tone.offset[4:2]));
+    if (nine_mode) begin
+      result.bank = chunk_tone.chunk[0] ^ (chunk_tone.position >= 5'd10);
+      result.address = 8'({chunk_tone.chunk[5:1], 3'b000}) + 8'(chunk_tone.chunk[5:1]) + 8'(chunk_tone.position[4:1]);
+    end else begin
+      result.bank = dcm_mode ? tone.offset >= 5'd10 : tone.group[0] ^ tone.offset[1];
+      result.address = 8'({tone.group, 2'b00}) + 8'(tone.group)
+                     + (dcm_mode ? 8'(pair >= 4'd5 ? 4'(pair - 4'd5) : pair) : 8'(tone.offset[4:2]));
+    end
     result.half = tone.offset[0];
     result.index = 10'({tone.group, 4'b0000}) + 10'({tone.group, 2'b00}) + 10'(tone.offset);
     return result;
@@ -80,6 +105,7 @@ module rud_gather_walker (
   logic       last_row;
   logic       next_to_last_row;
   logic [8:0] generated;
+  logic       nine;                       // chunks-of-nine bank rule
 
   // HALF OF N_SD IN GROUPS OF 20
   // floor(x/20) is floor(floor(x/4) * 205 / 1024), exact for x below 512.
@@ -105,6 +131,27 @@ module rud_gather_walker (
   end
 
   assign pair_ready = generated != pair_total;
+
+  // CHUNK FORM OF THE WALK
+  // The chunks-of-nine rule holds only without DCM and with D_TM = 9, so this copy of the walk
+  // steps by 9 and 18 and ignores the DCM partner.
+  chunk_tone_t chunk_tone0;
+  chunk_tone_t chunk_column_next;
+  chunk_tone_t chunk_tone1;
+  chunk_tone_t chunk_tone0_next;
+
+  assign chunk_column_next = '{chunk: 6'd0, position: column + 5'd1};
+  assign chunk_tone1 = last_row ? chunk_column_next : advance(chunk_tone0, 5'd9);
+
+  always_comb begin
+    if (last_row) begin
+      chunk_tone0_next = advance(chunk_column_next, 5'd9);
+    end else if (next_to_last_row) begin
+      chunk_tone0_next = chunk_column_next;
+    end else begin
+      chunk_tone0_next = '{chunk: chunk_tone0.chunk + 6'd1, position: chunk_tone0.position};
+    end
+  end
 
   // NEXT PAIR
   tone_t      tone0_next;
@@ -150,8 +197,11 @@ module rud_gather_walker (
       last_row <= rows == 10'd1;
       next_to_last_row <= rows == 10'd2;
       generated <= '0;
+      chunk_tone0 <= '0;
+      nine <= !dcm && distance == 5'd9;
     end else if (load) begin
       tone0 <= tone0_next;
+      chunk_tone0 <= chunk_tone0_next;
       partner <= partner_next;
       partner_base <= partner_base_next;
       row <= row_next;
@@ -170,8 +220,8 @@ module rud_gather_walker (
   logic      straddle;
   logic      same_word;
 
-  assign location0 = locate(tone0, dcm);
-  assign location1 = locate(tone1, dcm);
+  assign location0 = locate(tone0, chunk_tone0, dcm, nine);
+  assign location1 = locate(tone1, chunk_tone1, dcm, nine);
   assign straddle = !dcm && last_row;
   assign same_word = tone0.group == tone1.group && tone0.offset[4:1] == tone1.offset[4:1];
 

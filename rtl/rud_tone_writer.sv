@@ -95,6 +95,7 @@ module rud_tone_writer (
   // WRITE DESCRIPTOR
   logic             descriptor_active;
   logic             descriptor_dcm;
+  logic             descriptor_nine;     // chunks-of-nine bank rule
   logic [9:0]       descriptor_data_tones;
   logic [2:0]       descriptor_segment_count;
   logic [4:0]       descriptor_pilot_count;
@@ -118,6 +119,7 @@ module rud_tone_writer (
   always_ff @(posedge clk) begin
     if (sop_accept) begin
       descriptor_dcm <= staged_dcm;
+      descriptor_nine <= !staged_dcm && staged_map_distance == 5'd9;
       descriptor_data_tones <= staged_data_tones;
       descriptor_pilot_use <= staged_pilot_use;
       descriptor_segment_first <= staged_segment_first;
@@ -235,11 +237,13 @@ module rud_tone_writer (
   end
 
   // DATA AND PILOT COUNTS
-  // The data index is also kept as group and offset (d = 20*group + offset), from which the bank
-  // and address follow without a divider.
+  // The data index is also kept as group and offset (d = 20*group + offset) and as chunk and
+  // position (d = 18*chunk + position), from which the bank and address follow without a divider.
   logic [10:0] data_count;
   logic [5:0]  data_group;
   logic [4:0]  data_offset;
+  logic [5:0]  data_chunk;
+  logic [4:0]  data_position;
   logic [4:0]  pilot_number;
   logic [4:0]  break_count;
   logic        previous_data;
@@ -249,6 +253,8 @@ module rud_tone_writer (
       data_count <= '0;
       data_group <= '0;
       data_offset <= '0;
+      data_chunk <= '0;
+      data_position <= '0;
       pilot_number <= '0;
       break_count <= '0;
       previous_data <= 1'b0;
@@ -256,6 +262,8 @@ module rud_tone_writer (
       data_count <= '0;
       data_group <= '0;
       data_offset <= '0;
+      data_chunk <= '0;
+      data_position <= '0;
       pilot_number <= '0;
       break_count <= '0;
       previous_data <= 1'b0;
@@ -268,6 +276,12 @@ module rud_tone_writer (
           data_group <= data_group + 6'd1;
         end else begin
           data_offset <= data_offset + 5'd1;
+        end
+        if (data_position == 5'd17) begin
+          data_position <= '0;
+          data_chunk <= data_chunk + 6'd1;
+        end else begin
+          data_position <= data_position + 5'd1;
         end
       end
       if (correlated) begin
@@ -287,12 +301,18 @@ module rud_tone_writer (
   logic        data_bank;
   logic [7:0]  data_address;
   logic [3:0]  data_pair;
+  logic        chunk_bank;
+  logic [7:0]  chunk_address;
 
   assign data_word = data_tone && data_count[0] && data_group < 6'(MAX_DATA_TONES / 20);
   assign pilot_word = correlated && pilot_number[0] && pilot_number < 5'(MAX_PILOTS);
   assign data_pair = data_offset[4:1];
-  assign data_bank = descriptor_dcm ? data_offset >= 5'd10 : data_group[0] ^ data_offset[1];
-  assign data_address = 8'({data_group, 2'b00}) + 8'(data_group)
+  assign chunk_bank = data_chunk[0] ^ (data_position >= 5'd10);
+  assign chunk_address = 8'({data_chunk[5:1], 3'b000}) + 8'(data_chunk[5:1]) + 8'(data_position[4:1]);
+  assign data_bank = descriptor_dcm ? data_offset >= 5'd10
+                   : descriptor_nine ? chunk_bank : data_group[0] ^ data_offset[1];
+  assign data_address = descriptor_nine ? chunk_address
+                      : 8'({data_group, 2'b00}) + 8'(data_group)
                       + (descriptor_dcm ? 8'(data_pair >= 4'd5 ? 4'(data_pair - 4'd5) : data_pair) : 8'(data_offset[4:2]));
 
   always_ff @(posedge clk) begin
