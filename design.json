@@ -92,7 +92,9 @@
       "+test=drift",
       "+test=drift_single",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=slots",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

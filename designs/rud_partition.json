@@ -80,7 +80,9 @@
       "+test=drift",
       "+test=drift_single",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=slots",
+      "+test=limits"
     ],
     "instance": "dut.u_chain0_sub0"
   },
