@@ -361,7 +361,7 @@ bits read 0.
      - ``LOOP_STATE``
      - RO
      - core
-     - 15:0 ``corr_phase``, 31:16 ``corr_slope`` of the last update
+     - 15:0 ``corr_phase``, 31:16 ``corr_slope[15:0]`` of the last update
    * - 0x800 to 0xFFC
      - ``CONFIG_WINDOW``
      - WO
@@ -503,7 +503,7 @@ register. All pins are on the south edge of the master.
      - pilot correlations (I 24 and Q 24; I 28 and Q 28)
    * - ``corr_valid``, ``corr_phase``, ``corr_slope``
      - in
-     - 1, 16, 16
+     - 1, 16, 18
      - total phase and slope for the symbol being read
    * - ``out_valid``, ``out_sop``, ``out_eop``, ``out_data``
      - out

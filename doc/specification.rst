@@ -403,8 +403,8 @@ bits are ``j``. With ``u = S[j]`` and ``v = S[D-1-j]``, (cos, sin) is
 - Reference rotation: ``f = rot(ref, (P.phase + ((k * P.slope) >>> 6)) mod
   2^16, +1)``.
 
-``corr_phase`` is in turns times 2^16 and ``corr_slope`` in turns per tone
-times 2^22, both signed 16-bit.
+``corr_phase`` is signed 16-bit, in turns times 2^16, and ``corr_slope`` is
+signed 18-bit, in turns per tone times 2^22 (see `Slope range`_).
 
 Output
 ------
@@ -439,7 +439,7 @@ detectors and filters follow, all at the centre.
 The loops keep the correction sent for the last symbol, ``C`` (phase and
 slope), the one before it, ``Q``, and from them the prediction for the next
 symbol, ``P``: ``P.phase = (2*C.phase - Q.phase) mod 2^16`` and ``P.slope =
-sat16(2*C.slope - Q.slope)``. Every partition keeps the same two
+sat18(2*C.slope - Q.slope)``. Every partition keeps the same two
 corrections, from the ``corr_*`` values it receives, and rotates its
 references by ``P`` (see `Pilot correlator`_). The pilots of a symbol are
 then measured against the prediction, so a drift ramp leaves no lag. At the
@@ -477,7 +477,7 @@ first correction of a packet both sides set ``Q`` equal to the new ``C``.
    >>> 8)``. The integrator saturates rather than wraps. With the
    prediction above, the integrator is needed only against a bias, and its
    gains reset to 0.
-6. New slope. ``C.slope = sat16(P.slope + delta_s)``, and ``delta_s'`` is the
+6. New slope. ``C.slope = sat18(P.slope + delta_s)``, and ``delta_s'`` is the
    change actually applied, ``C.slope - P.slope``.
 7. Phase at tone 0. ``C.phase = (P.phase + delta_p - ((kc * delta_s') >>>
    6)) mod 2^16``. The phase is filtered where it was measured, at the pilot
@@ -515,15 +515,32 @@ partitions at one depth, for every started symbol, held or not.
 
 For a slope loop with unity proportional gain over pilots with tone-index
 variance ``Var``, firmware sets ``KP = 2^31 / (pi * Var)``; the pilot spread
-of the packet's RU is folded into the gain that way. ``corr_slope`` holds
-about 312 symbols of a 20 ppm drift before it saturates.
+of the packet's RU is folded into the gain that way.
 
-The loops must meet the bounds below at 20 ppm over 200 symbols, with a
+Slope range
+~~~~~~~~~~~
+
+At 20 ppm the slope grows by 2.5e-5 turns per tone for every 16 us symbol,
+about 105 units. The longest PPDU lasts 5.484 ms, so it holds at most 403
+data symbols of 13.6 us, and its drift is that of 428 FFT lengths of
+12.8 us, about 35,900 units. A 16-bit slope would saturate at symbol 312,
+after which tone 2,000 drifts about 18 degrees a symbol. ``C.slope``,
+``Q.slope``, ``P.slope`` and ``corr_slope`` are therefore 18 bits, which hold
+131,071 units, or about 1,250 symbols of 16 us at 20 ppm. That covers the
+longest PPDU 3.6 times over at 20 ppm, and 1.8 times over at 40 ppm, the
+offset between a transmitter and a receiver whose clocks sit at opposite
+20 ppm limits. Seventeen bits would cover 20 ppm only, with a margin of 1.8.
+The rotators keep bits 21:6 of ``k`` times the slope, so the wider slope
+only widens the high partial product of that multiply to 12 x 10 bits.
+
+The loops must meet the bounds below at 20 ppm over 400 symbols, with a
 common phase error of 10 degrees and no noise, the reset phase gains, no
 slope integrator and the slope ``KP`` of the formula above. After the
 settling symbols, every corrected data tone stays within the largest
 error of its ideal phase, and no symbol's RMS error exceeds the RMS bound.
-The reference model checks both cases (``make -C model convergence``).
+The reference model checks both cases (``make -C model convergence``). Its
+tests also run 4x996 at 40 ppm over 400 symbols, which settles within the
+same bounds after 7 symbols.
 
 .. list-table::
    :header-rows: 1
@@ -1010,10 +1027,10 @@ between subblocks 2 and 3.
      - 48
      - 24
    * - Corrections
-     - 33
-     - 33
-     - 33
-     - 33
+     - 35
+     - 35
+     - 35
+     - 35
    * - Status
      - 4
      - 8
@@ -1021,16 +1038,16 @@ between subblocks 2 and 3.
      - 8
    * - Total
      -
-     - 668
-     - 667
-     - 796
+     - 670
+     - 669
+     - 798
 
 Cross-spine wires use M4 and M6 only: M2 serves the spine's own cells, M7 is
 vertical and carries the power straps, and no top wire may run east to west
 over a partition. A 48 um spine holds 1,000 M4 tracks (48 nm pitch) and 750
 M6 tracks (64 nm pitch). Taking a quarter of them for the M6 straps, vias to
 the spine's cells and pin access leaves about 1,310, so the worst cut (C,
-796 bits) uses 61%, against the limit of 70%. The figure is checked against
+798 bits) uses 61%, against the limit of 70%. The figure is checked against
 the top's global-route congestion map once the top is routed.
 
 Clock plan
