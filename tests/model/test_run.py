@@ -3,7 +3,7 @@ import pytest
 
 from model import Model, Registers, make_packet, run
 from model.arithmetic import wrap
-from model.convergence import check
+from model.convergence import check, run_case, settling
 from model.loops import Detection, Loops
 from model.partition import Correlator
 from model.scenario import residual_phase
@@ -54,10 +54,18 @@ def test_loops_converge_at_20_ppm():
     assert largest <= 0.5 and rms <= 0.2
 
 
-def test_convergence_check_fails_once_the_slope_saturates():
-    # At 40 ppm corr_slope reaches its limit after about 156 symbols, and the band edges then drift away.
+def test_convergence_check_fails_once_the_slope_saturates(monkeypatch):
+    # A 16-bit corr_slope reaches its limit at symbol 312 of 20 ppm, and the band edges then drift away.
+    monkeypatch.setattr("model.loops.SLOPE_BITS", 16)
+    monkeypatch.setattr("model.partition.SLOPE_BITS", 16)
     with pytest.raises(AssertionError, match="4x996"):
-        check("4x996", drift_ppm=40.0)
+        check("4x996")
+
+
+def test_slope_range_covers_40_ppm():
+    # Two clocks at opposite 20 ppm limits: the slope reaches about 84,000 units in 400 symbols.
+    registers, worst, _ = run_case("4x996", drift_ppm=40.0)
+    assert settling(worst, 0.5) <= 8
 
 
 def test_register_writes_between_packets_reach_the_loops():
@@ -102,10 +110,10 @@ def test_correlator_keeps_the_last_two_corrections():
     correlator.start_packet()
     correlator.receive(100, 20)
     assert correlator.prediction() == (100, 20)
-    correlator.receive(150, 32767)
-    assert correlator.prediction() == (200, 32767)
-    correlator.receive(-32768, -32768)
-    assert correlator.prediction() == (wrap(-65536 - 150, 16), -32768)
+    correlator.receive(150, 131071)
+    assert correlator.prediction() == (200, 131071)
+    correlator.receive(-32768, -131072)
+    assert correlator.prediction() == (wrap(-65536 - 150, 16), -131072)
     correlator.start_packet()
     correlator.receive(7, 3)
     assert correlator.prediction() == (7, 3)
