@@ -43,7 +43,7 @@ module rud_partition #(
   output logic [55:0]  pilot_sum_weighted,
   input  logic         corr_valid,
   input  logic [15:0]  corr_phase,
-  input  logic [15:0]  corr_slope,
+  input  logic [17:0]  corr_slope,
 
   // OUTPUT PAIRS
   output logic         out_valid,
@@ -84,7 +84,7 @@ module rud_partition #(
   logic        sym_first_q;
   logic        corr_valid_q;
   logic [15:0] corr_phase_q;
-  logic [15:0] corr_slope_q;
+  logic [17:0] corr_slope_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -27,7 +27,7 @@ module rud_pilot_correlator #(
 
     input  logic corr_valid,
     input  logic [15:0] corr_phase,
-    input  logic [15:0] corr_slope,
+    input  logic [17:0] corr_slope,
 
     output logic pilot_sum_valid,
     output logic [47:0] pilot_sum_plain,
@@ -42,6 +42,13 @@ module rud_pilot_correlator #(
             return value[15:0];
         end
         return value[17] ? 16'h8000 : 16'h7fff;
+    endfunction
+
+    function automatic logic [17:0] saturate_slope(input logic [19:0] value);
+        if (value[19:17] == 3'b000 || value[19:17] == 3'b111) begin
+            return value[17:0];
+        end
+        return value[19] ? 18'h20000 : 18'h1ffff;
     endfunction
 
     // Tone index k = i + 1024*b - 2048 of correlated pilot c.
@@ -446,9 +453,9 @@ module rud_pilot_correlator #(
     // The first correction after a packet's first symbol command sets both, as the loops do.
     logic correction_first;
     logic [15:0] correction_phase;
-    logic [15:0] correction_slope;
+    logic [17:0] correction_slope;
     logic [15:0] older_phase;
-    logic [15:0] older_slope;
+    logic [17:0] older_slope;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -470,8 +477,8 @@ module rud_pilot_correlator #(
     // PREDICTION P = 2C - Q
     // P is formed in the cycle after the correction, and the rotation starts once it is loaded.
     logic [15:0] predicted_phase;
-    logic [15:0] predicted_slope;
-    logic [17:0] slope_extrapolated;
+    logic [17:0] predicted_slope;
+    logic [19:0] slope_extrapolated;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -481,11 +488,11 @@ module rud_pilot_correlator #(
         end
     end
 
-    assign slope_extrapolated = {correction_slope[15], correction_slope, 1'b0} - 18'(signed'(older_slope));
+    assign slope_extrapolated = {correction_slope[17], correction_slope, 1'b0} - 20'(signed'(older_slope));
 
     always_ff @(posedge prediction_clk) begin
         predicted_phase <= {correction_phase[14:0], 1'b0} - older_phase;
-        predicted_slope <= saturate(slope_extrapolated);
+        predicted_slope <= saturate_slope(slope_extrapolated);
     end
 
     // REFERENCE ROTATION CONTROL
@@ -534,14 +541,14 @@ module rud_pilot_correlator #(
     // REFERENCE ROTATION, STAGE 1: PARTIAL PRODUCTS OF k AND P.slope
     logic [11:0] rotation_tone;
     logic signed [11:0] rotation_tone_signed;
-    logic signed [7:0] slope_high;
+    logic signed [9:0] slope_high;
     logic signed [8:0] slope_low;
     logic [13:0] angle_high;
     logic signed [13:0] angle_low;
 
     assign rotation_tone = pilot_tone[rotation_count];
     assign rotation_tone_signed = rotation_tone;
-    assign slope_high = predicted_slope[15:8];
+    assign slope_high = predicted_slope[17:8];
     assign slope_low = {1'b0, predicted_slope[7:0]};
 
     // Only bits 21:6 of k * slope are kept: the high partial product needs its low 14 bits,

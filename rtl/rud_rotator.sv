@@ -8,7 +8,7 @@ module rud_rotator #(
 
     input  logic corr_valid,
     input  logic [15:0] corr_phase,
-    input  logic [15:0] corr_slope,
+    input  logic [17:0] corr_slope,
 
     input  logic pair_valid,
     input  logic [63:0] pair_data,
@@ -98,7 +98,7 @@ module rud_rotator #(
     logic [15:0] table_sine [2];
     logic [15:0] cosine_a;
     logic [15:0] sine_a;
-    logic [15:0] held_slope;
+    logic [17:0] held_slope;
 
     always_ff @(posedge correction_clk) begin
         cosine_a <= table_cosine[0];
@@ -107,12 +107,12 @@ module rud_rotator #(
     end
 
     // The first pair is taken in the cycle of corr_valid, before the slope is held.
-    logic [15:0] slope;
-    logic signed [7:0] slope_high;
+    logic [17:0] slope;
+    logic signed [9:0] slope_high;
     logic signed [8:0] slope_low;
 
     assign slope = corr_valid ? corr_slope : held_slope;
-    assign slope_high = slope[15:8];
+    assign slope_high = slope[17:8];
     assign slope_low = {1'b0, slope[7:0]};
 
     logic [63:0] stage1_data;

@@ -23,7 +23,7 @@ module rud_spine (
   input  logic [15:0]  cfg_data,
   input  logic         corr_valid,
   input  logic [15:0]  corr_phase,
-  input  logic [15:0]  corr_slope,
+  input  logic [17:0]  corr_slope,
 
   // TO THE PARTITION PINS
   output logic [7:0]   partition_fft_valid,
@@ -42,7 +42,7 @@ module rud_spine (
   output logic [127:0] partition_cfg_data,
   output logic [7:0]   partition_corr_valid,
   output logic [127:0] partition_corr_phase,
-  output logic [127:0] partition_corr_slope
+  output logic [143:0] partition_corr_slope
 );
 
   // ASSERTION ARMING
@@ -120,7 +120,7 @@ module rud_spine (
   for (genvar s = 0; s < 4; s++) begin : gen_columns
     logic [41:0] reference_stage;
     logic [23:0] cfg_stage;
-    logic [32:0] corr_stage;
+    logic [34:0] corr_stage;
 
     rud_spine_stage #(
       .WIDTH         (42),
@@ -144,7 +144,7 @@ module rud_spine (
     );
 
     rud_spine_stage #(
-      .WIDTH         (33),
+      .WIDTH         (35),
       .CONTROL_WIDTH (1)
     ) u_corr_stage (
       .clk   (clk),
@@ -169,7 +169,7 @@ module rud_spine (
       assign partition_cfg_data[16*P +: 16] = cfg_stage[23:8];
       assign partition_corr_valid[P] = corr_stage[0];
       assign partition_corr_phase[16*P +: 16] = corr_stage[16:1];
-      assign partition_corr_slope[16*P +: 16] = corr_stage[32:17];
+      assign partition_corr_slope[18*P +: 18] = corr_stage[34:17];
     end
   end
 

@@ -16,7 +16,7 @@ module rud_tracking_loop (
     input  logic [26:0] hold_floor,
     output logic corr_valid,
     output logic [15:0] corr_phase,
-    output logic [15:0] corr_slope,
+    output logic [17:0] corr_slope,
     output logic loop_hold,
     output logic [15:0] previous_phase,
     output logic first_symbol
@@ -258,9 +258,9 @@ module rud_tracking_loop (
     // LOOP STATE
     // Q and P, beside the outputs C and the previous phase.
     logic [15:0] older_phase;
-    logic [15:0] older_slope;
+    logic [17:0] older_slope;
     logic [15:0] predicted_phase;
-    logic [15:0] predicted_slope;
+    logic [17:0] predicted_slope;
 
     // LOOP FILTERS (SLOPE AT E0 + 16, PHASE AT E0 + 17)
     // Both filters share one datapath, a cycle apart. A held or stale update, the first update of a
@@ -305,18 +305,18 @@ module rud_tracking_loop (
     // SLOPE UPDATE (E0 + 16)
     // The first update of a packet moves only the phase, by e_p itself.
     logic signed [16:0] slope_delta;
-    logic signed [17:0] slope_sum;
-    logic signed [15:0] slope_saturated;
-    logic signed [15:0] slope_next;
+    logic signed [18:0] slope_sum;
+    logic signed [17:0] slope_saturated;
+    logic signed [17:0] slope_next;
 
     assign slope_delta = (slope_enable && !first_symbol) ? filter_delta : '0;
-    assign slope_sum = 18'(signed'(predicted_slope)) + 18'(slope_delta);
+    assign slope_sum = 19'(signed'(predicted_slope)) + 19'(slope_delta);
 
     always_comb begin
-        if (slope_sum[17:15] == 3'b000 || slope_sum[17:15] == 3'b111) begin
-            slope_saturated = slope_sum[15:0];
+        if (slope_sum[18] == slope_sum[17]) begin
+            slope_saturated = slope_sum[17:0];
         end else begin
-            slope_saturated = slope_sum[17] ? 16'sh8000 : 16'sh7fff;
+            slope_saturated = slope_sum[18] ? 18'sh20000 : 18'sh1ffff;
         end
     end
 
@@ -393,9 +393,9 @@ module rud_tracking_loop (
     assign phase_error_high = 10'(signed'(angle[15:8]));
     assign phase_error_low = {2'b00, angle[7:0]};
     assign centroid_signed = 24'(centroid);
-    assign slope_high = 10'(signed'(predicted_slope[15:8]));
+    assign slope_high = predicted_slope[17:8];
     assign slope_low = {2'b00, predicted_slope[7:0]};
-    assign slope_next_high = 10'(signed'(slope_saturated[15:8]));
+    assign slope_next_high = slope_saturated[17:8];
     assign slope_next_low = {2'b00, slope_saturated[7:0]};
 
     // Bit k of update_valid loads the operands of the products registered at E0 + k + 2, and those of
@@ -532,8 +532,8 @@ module rud_tracking_loop (
     // it no earlier than its slope stage.
     logic prediction_load;
     logic [15:0] base_phase;
-    logic [15:0] base_slope;
-    logic signed [17:0] slope_extrapolated;
+    logic [17:0] base_slope;
+    logic signed [19:0] slope_extrapolated;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -545,7 +545,7 @@ module rud_tracking_loop (
 
     assign base_phase = older_current ? corr_phase : older_phase;
     assign base_slope = older_current ? corr_slope : older_slope;
-    assign slope_extrapolated = {corr_slope[15], corr_slope, 1'b0} - 18'(signed'(base_slope));
+    assign slope_extrapolated = {corr_slope[17], corr_slope, 1'b0} - 20'(signed'(base_slope));
 
     always_ff @(posedge clk) begin
         if (!rst_n || packet_start) begin
@@ -553,10 +553,10 @@ module rud_tracking_loop (
             predicted_slope <= '0;
         end else if (prediction_load) begin
             predicted_phase <= {corr_phase[14:0], 1'b0} - base_phase;
-            if (slope_extrapolated[17:15] == 3'b000 || slope_extrapolated[17:15] == 3'b111) begin
-                predicted_slope <= slope_extrapolated[15:0];
+            if (slope_extrapolated[19:17] == 3'b000 || slope_extrapolated[19:17] == 3'b111) begin
+                predicted_slope <= slope_extrapolated[17:0];
             end else begin
-                predicted_slope <= slope_extrapolated[17] ? 16'sh8000 : 16'sh7fff;
+                predicted_slope <= slope_extrapolated[19] ? 18'sh20000 : 18'sh1ffff;
             end
         end
     end

@@ -138,7 +138,7 @@ module ternion_rud (
   logic [26:0] hold_floor;
   logic        corr_valid;
   logic [15:0] corr_phase;
-  logic [15:0] corr_slope;
+  logic [17:0] corr_slope;
   logic        loop_hold;
   logic [31:0] partition_status;
   logic [7:0]  cfg_valid;
@@ -174,7 +174,7 @@ module ternion_rud (
     .hold_floor       (hold_floor),
     .corr_valid       (corr_valid),
     .corr_phase       (corr_phase),
-    .corr_slope       (corr_slope),
+    .corr_slope       (corr_slope[15:0]),   // LOOP_STATE has room for the low 16 bits only
     .loop_hold        (loop_hold),
     .symbol_dropped   (sym_drop),
     .partition_status (partition_status),
@@ -200,7 +200,7 @@ module ternion_rud (
   logic [127:0] partition_cfg_data;
   logic [7:0]   partition_corr_valid;
   logic [127:0] partition_corr_phase;
-  logic [127:0] partition_corr_slope;
+  logic [143:0] partition_corr_slope;
 
   rud_spine u_spine (
     .clk                       (clk),
@@ -259,7 +259,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[0]), .cfg_addr (partition_cfg_address[5:0]), .cfg_data (partition_cfg_data[15:0]),
     .sym_start (partition_sym_start[0]), .sym_drop (partition_sym_drop[0]), .sym_slot (partition_sym_slot[0]), .sym_first (partition_sym_first[0]),
     .pilot_sum_valid (pilot_sum_valid[0]), .pilot_sum_plain (pilot_sum_plain[47:0]), .pilot_sum_weighted (pilot_sum_weighted[55:0]),
-    .corr_valid (partition_corr_valid[0]), .corr_phase (partition_corr_phase[15:0]), .corr_slope (partition_corr_slope[15:0]),
+    .corr_valid (partition_corr_valid[0]), .corr_phase (partition_corr_phase[15:0]), .corr_slope (partition_corr_slope[17:0]),
     .out_valid (out_valid[0]), .out_sop (out_sop[0]), .out_eop (out_eop[0]), .out_data (out_data[63:0]),
     .status (partition_status[3:0])
   );
@@ -272,7 +272,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[1]), .cfg_addr (partition_cfg_address[11:6]), .cfg_data (partition_cfg_data[31:16]),
     .sym_start (partition_sym_start[1]), .sym_drop (partition_sym_drop[1]), .sym_slot (partition_sym_slot[1]), .sym_first (partition_sym_first[1]),
     .pilot_sum_valid (pilot_sum_valid[1]), .pilot_sum_plain (pilot_sum_plain[95:48]), .pilot_sum_weighted (pilot_sum_weighted[111:56]),
-    .corr_valid (partition_corr_valid[1]), .corr_phase (partition_corr_phase[31:16]), .corr_slope (partition_corr_slope[31:16]),
+    .corr_valid (partition_corr_valid[1]), .corr_phase (partition_corr_phase[31:16]), .corr_slope (partition_corr_slope[35:18]),
     .out_valid (out_valid[1]), .out_sop (out_sop[1]), .out_eop (out_eop[1]), .out_data (out_data[127:64]),
     .status (partition_status[7:4])
   );
@@ -285,7 +285,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[2]), .cfg_addr (partition_cfg_address[17:12]), .cfg_data (partition_cfg_data[47:32]),
     .sym_start (partition_sym_start[2]), .sym_drop (partition_sym_drop[2]), .sym_slot (partition_sym_slot[2]), .sym_first (partition_sym_first[2]),
     .pilot_sum_valid (pilot_sum_valid[2]), .pilot_sum_plain (pilot_sum_plain[143:96]), .pilot_sum_weighted (pilot_sum_weighted[167:112]),
-    .corr_valid (partition_corr_valid[2]), .corr_phase (partition_corr_phase[47:32]), .corr_slope (partition_corr_slope[47:32]),
+    .corr_valid (partition_corr_valid[2]), .corr_phase (partition_corr_phase[47:32]), .corr_slope (partition_corr_slope[53:36]),
     .out_valid (out_valid[2]), .out_sop (out_sop[2]), .out_eop (out_eop[2]), .out_data (out_data[191:128]),
     .status (partition_status[11:8])
   );
@@ -298,7 +298,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[3]), .cfg_addr (partition_cfg_address[23:18]), .cfg_data (partition_cfg_data[63:48]),
     .sym_start (partition_sym_start[3]), .sym_drop (partition_sym_drop[3]), .sym_slot (partition_sym_slot[3]), .sym_first (partition_sym_first[3]),
     .pilot_sum_valid (pilot_sum_valid[3]), .pilot_sum_plain (pilot_sum_plain[191:144]), .pilot_sum_weighted (pilot_sum_weighted[223:168]),
-    .corr_valid (partition_corr_valid[3]), .corr_phase (partition_corr_phase[63:48]), .corr_slope (partition_corr_slope[63:48]),
+    .corr_valid (partition_corr_valid[3]), .corr_phase (partition_corr_phase[63:48]), .corr_slope (partition_corr_slope[71:54]),
     .out_valid (out_valid[3]), .out_sop (out_sop[3]), .out_eop (out_eop[3]), .out_data (out_data[255:192]),
     .status (partition_status[15:12])
   );
@@ -311,7 +311,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[4]), .cfg_addr (partition_cfg_address[29:24]), .cfg_data (partition_cfg_data[79:64]),
     .sym_start (partition_sym_start[4]), .sym_drop (partition_sym_drop[4]), .sym_slot (partition_sym_slot[4]), .sym_first (partition_sym_first[4]),
     .pilot_sum_valid (pilot_sum_valid[4]), .pilot_sum_plain (pilot_sum_plain[239:192]), .pilot_sum_weighted (pilot_sum_weighted[279:224]),
-    .corr_valid (partition_corr_valid[4]), .corr_phase (partition_corr_phase[79:64]), .corr_slope (partition_corr_slope[79:64]),
+    .corr_valid (partition_corr_valid[4]), .corr_phase (partition_corr_phase[79:64]), .corr_slope (partition_corr_slope[89:72]),
     .out_valid (out_valid[4]), .out_sop (out_sop[4]), .out_eop (out_eop[4]), .out_data (out_data[319:256]),
     .status (partition_status[19:16])
   );
@@ -324,7 +324,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[5]), .cfg_addr (partition_cfg_address[35:30]), .cfg_data (partition_cfg_data[95:80]),
     .sym_start (partition_sym_start[5]), .sym_drop (partition_sym_drop[5]), .sym_slot (partition_sym_slot[5]), .sym_first (partition_sym_first[5]),
     .pilot_sum_valid (pilot_sum_valid[5]), .pilot_sum_plain (pilot_sum_plain[287:240]), .pilot_sum_weighted (pilot_sum_weighted[335:280]),
-    .corr_valid (partition_corr_valid[5]), .corr_phase (partition_corr_phase[95:80]), .corr_slope (partition_corr_slope[95:80]),
+    .corr_valid (partition_corr_valid[5]), .corr_phase (partition_corr_phase[95:80]), .corr_slope (partition_corr_slope[107:90]),
     .out_valid (out_valid[5]), .out_sop (out_sop[5]), .out_eop (out_eop[5]), .out_data (out_data[383:320]),
     .status (partition_status[23:20])
   );
@@ -337,7 +337,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[6]), .cfg_addr (partition_cfg_address[41:36]), .cfg_data (partition_cfg_data[111:96]),
     .sym_start (partition_sym_start[6]), .sym_drop (partition_sym_drop[6]), .sym_slot (partition_sym_slot[6]), .sym_first (partition_sym_first[6]),
     .pilot_sum_valid (pilot_sum_valid[6]), .pilot_sum_plain (pilot_sum_plain[335:288]), .pilot_sum_weighted (pilot_sum_weighted[391:336]),
-    .corr_valid (partition_corr_valid[6]), .corr_phase (partition_corr_phase[111:96]), .corr_slope (partition_corr_slope[111:96]),
+    .corr_valid (partition_corr_valid[6]), .corr_phase (partition_corr_phase[111:96]), .corr_slope (partition_corr_slope[125:108]),
     .out_valid (out_valid[6]), .out_sop (out_sop[6]), .out_eop (out_eop[6]), .out_data (out_data[447:384]),
     .status (partition_status[27:24])
   );
@@ -350,7 +350,7 @@ module ternion_rud (
     .cfg_valid (partition_cfg_valid[7]), .cfg_addr (partition_cfg_address[47:42]), .cfg_data (partition_cfg_data[127:112]),
     .sym_start (partition_sym_start[7]), .sym_drop (partition_sym_drop[7]), .sym_slot (partition_sym_slot[7]), .sym_first (partition_sym_first[7]),
     .pilot_sum_valid (pilot_sum_valid[7]), .pilot_sum_plain (pilot_sum_plain[383:336]), .pilot_sum_weighted (pilot_sum_weighted[447:392]),
-    .corr_valid (partition_corr_valid[7]), .corr_phase (partition_corr_phase[127:112]), .corr_slope (partition_corr_slope[127:112]),
+    .corr_valid (partition_corr_valid[7]), .corr_phase (partition_corr_phase[127:112]), .corr_slope (partition_corr_slope[143:126]),
     .out_valid (out_valid[7]), .out_sop (out_sop[7]), .out_eop (out_eop[7]), .out_data (out_data[511:448]),
     .status (partition_status[31:28])
   );
