@@ -340,10 +340,12 @@ module rud_pilot_correlator #(
     // PRODUCT TERMS
     // The sign P is applied in the accumulator: -s >>> m is ~(s >>> m) plus one when the
     // dropped bits of s are all zero, which keeps the negation off the multiplier stages.
-    logic [19:0] plain_quotient [2][2];     // [lane][I, Q]
-    logic plain_exact [2][2];
-    logic [23:0] weighted_quotient [2][2];
-    logic weighted_exact [2][2];
+    // The I and Q index is packed here and in the accumulators, because front ends number an unpacked
+    // inner index in opposite orders, and register names must pair between the RTL and the netlist.
+    logic [1:0][19:0] plain_quotient [2];   // [lane][I, Q]
+    logic [1:0] plain_exact [2];
+    logic [1:0][23:0] weighted_quotient [2];
+    logic [1:0] weighted_exact [2];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_terms
         always_ff @(posedge pilot_clk) begin
@@ -387,8 +389,8 @@ module rud_pilot_correlator #(
     end
 
     // LANE ACCUMULATORS
-    logic [22:0] plain_accumulator [2][2];
-    logic [26:0] weighted_accumulator [2][2];
+    logic [1:0][22:0] plain_accumulator [2];
+    logic [1:0][26:0] weighted_accumulator [2];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_accumulate
         for (genvar part = 0; part < 2; part++) begin : g_part
