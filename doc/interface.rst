@@ -367,6 +367,11 @@ bits read 0.
      - RO
      - core
      - 15:0 ``corr_phase``, 31:16 ``corr_slope[15:0]`` of the last update
+   * - 0x024
+     - ``LOOP_SLOPE``
+     - RO
+     - core
+     - 17:0 ``corr_slope`` of the last update, sign-extended through bit 31
    * - 0x800 to 0xFFC
      - ``CONFIG_WINDOW``
      - WO
@@ -375,9 +380,13 @@ bits read 0.
        ``paddr[10:8]`` to ``pwdata[15:0]``; reads return 0 (an error while
        the core is in reset, as for every core-side address)
 
-``STATUS.CORE_RESET`` reads 1 at the first read after power-on, since the
-power-on reset of the core is recorded like any other. Firmware clears it
-by writing 1 before it relies on the bit.
+``STATUS.CORE_RESET`` records the power-on reset of the core like any
+other, so it reads 1 after power-on. The core's flag reaches the APB side
+through the APB reset synchronizer and the flag's own synchronizer, so the
+bit is 1 from the fifth rising ``pclk`` edge after ``presetn`` rises. A read
+returns the bit as it stands in its setup phase: a read whose setup phase
+is at the sixth rising edge or later returns 1, and an earlier one 0.
+Firmware clears the bit by writing 1 before it relies on it.
 
 ``EVENTS`` bits are set in the core by their event (a dropped symbol, a
 partition status bit that rises, an unsupported allocation, a loop hold) and

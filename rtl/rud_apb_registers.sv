@@ -33,6 +33,7 @@ module rud_apb_registers (
   localparam logic [9:0] STATUS = 10'h001;
   localparam logic [9:0] EVENTS = 10'h002;
   localparam logic [9:0] LOOP_STATE = 10'h008;
+  localparam logic [9:0] LOOP_SLOPE = 10'h009;
 
   // SYNCHRONIZERS
   logic acknowledge_seen;
@@ -67,7 +68,7 @@ module rud_apb_registers (
   logic        core_reset;
 
   assign word = apb_paddr[11:2];
-  assign core_side = word[9] | (word >= EVENTS && word <= LOOP_STATE);
+  assign core_side = word[9] | (word >= EVENTS && word <= LOOP_SLOPE);
 
   always_comb begin
     case (word)

@@ -34,7 +34,7 @@ module rud_control (
   output logic [26:0] hold_floor,
   input  logic        corr_valid,
   input  logic [15:0] corr_phase,
-  input  logic [15:0] corr_slope,
+  input  logic [17:0] corr_slope,
   input  logic        loop_hold,
 
   // EVENTS

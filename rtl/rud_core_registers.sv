@@ -32,7 +32,7 @@ module rud_core_registers (
   input  logic        corr_valid,
   input  logic        loop_hold,                // with corr_valid
   input  logic [15:0] corr_phase,
-  input  logic [15:0] corr_slope,
+  input  logic [17:0] corr_slope,
 
   // CONFIGURATION WINDOW
   output logic        window_write_valid,
@@ -50,6 +50,7 @@ module rud_core_registers (
   localparam logic [8:0] SLOPE_GAIN = 9'h006;
   localparam logic [8:0] HOLD_FLOOR = 9'h007;
   localparam logic [8:0] LOOP_STATE = 9'h008;
+  localparam logic [8:0] LOOP_SLOPE = 9'h009;
 
   // SYNCHRONIZERS
   logic request_seen;
@@ -230,7 +231,8 @@ module rud_core_registers (
         PHASE_GAIN: read_value = phase_gain;
         SLOPE_GAIN: read_value = slope_gain;
         HOLD_FLOOR: read_value = {5'b0, hold_floor};
-        LOOP_STATE: read_value = {corr_slope, corr_phase};
+        LOOP_STATE: read_value = {corr_slope[15:0], corr_phase};
+        LOOP_SLOPE: read_value = {{14{corr_slope[17]}}, corr_slope};
         default: read_value = '0;
       endcase
     end

@@ -174,7 +174,7 @@ module ternion_rud (
     .hold_floor       (hold_floor),
     .corr_valid       (corr_valid),
     .corr_phase       (corr_phase),
-    .corr_slope       (corr_slope[15:0]),   // LOOP_STATE has room for the low 16 bits only
+    .corr_slope       (corr_slope),
     .loop_hold        (loop_hold),
     .symbol_dropped   (sym_drop),
     .partition_status (partition_status),
