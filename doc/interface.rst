@@ -522,7 +522,9 @@ Partition configuration map
 ---------------------------
 
 Writes go to staging registers, which the partition copies at each
-``fft_sop``. Addresses not listed are ignored. Tone indices are 0 to 1023.
+``fft_sop``. ``PILOT_THRESHOLD``, which the pilot gating ECO adds, is the
+exception: it applies from the next pilot read. Addresses not listed are
+ignored. Tone indices are 0 to 1023.
 
 .. list-table::
    :header-rows: 1
@@ -571,6 +573,11 @@ Writes go to staging registers, which the partition copies at each
      - ``PILOT_POSITION``
      - 9:0
      - tone index of pilot position 0 to 23, ascending
+   * - 0x28
+     - ``PILOT_THRESHOLD``
+     - 7:0
+     - pilot gating threshold ``T``, reset 0 (gates nothing); not staged
+       (ECO revision, specification "Pilot gating")
    * - 0x3E
      - ``STATUS_CLEAR``
      - 3:0

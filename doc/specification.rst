@@ -384,6 +384,66 @@ The symbol count ``n`` is set to 0 by a ``sym_start`` or ``sym_drop`` with
 ``sym_first``, and counts up by one at every other ``sym_start`` and
 ``sym_drop``.
 
+Pilot gating (ECO revision)
+---------------------------
+
+This revision of the partition is made as an ECO on the frozen design (the
+patches ``eco/pilot_gating_rtl.patch`` and ``eco/pilot_gating_model.patch``).
+The frozen RTL has no threshold and correlates every pilot below the slot's
+count.
+
+Each partition can leave out a pilot whose received sample is faded. A pilot
+is gated when the magnitude of its sample ``x`` from the SRAM falls below the
+partition's threshold ``T`` (``PILOT_THRESHOLD``, interface specification,
+partition configuration map). A gated pilot adds nothing to either lane sum,
+plain or weighted, just as a pilot at or above the slot's count. Its
+reference is still rotated after the correction, and the data tones are not
+affected.
+
+The magnitude is formed from the upper bits of each component:
+
+- ``a`` is ``x.I`` for a non-negative ``x.I`` and ``-x.I - 1`` for a
+  negative one (the one's complement), and ``b`` is the same for ``x.Q``.
+- ``e = floor(a / 32) + floor(b / 32)``, 11 bits (0 to 2,046).
+- The pilot is gated when ``e < T``.
+
+So ``T`` is compared with bits 12:5 of ``|I| + |Q|``, in steps of 32 up to
+8,160, and a pilot whose sum has any of bits 16:13 set (8,192 or more) is
+never gated. Bits 4:0 of each component and the carry of the negation are
+left out, which keeps the adder at 10 bits and the compare within the
+cycle in which the sample also enters the first multiplier stage. The cost
+is a band of two steps: every pilot with ``|I| + |Q| < 32*T`` is gated, none
+with ``|I| + |Q| >= 32*(T + 2)`` is, and one in between may go either way,
+as the reference model (``gated`` in model/partition.py) decides bit for
+bit. The step of 32 sets the range where fades lie. A unit pilot at an FFT
+output 12 to 18 dB below full scale has ``|I| + |Q|`` of about 4,100 to
+11,600, so a fade of 20 dB is a threshold of about 13 to 36 and one of 30 dB
+about 4 to 11, while the top of the range reaches an unfaded pilot.
+
+``T`` resets to 0, and no ``e`` is below 0, so the reset value gates
+nothing. ``PILOT_THRESHOLD`` is not staged with the descriptor: a write
+applies from the next pilot read, so a write during a symbol's pilot reads
+can split them. Firmware writes it between packets.
+
+The compare reads the sample register in the cycle in which the first
+multiplier stage takes the same sample, and its result is registered beside
+that stage (``product_gated``, at ``E0 + 2`` for the last pilot), so the
+lane enables take it at ``E0 + 3`` as before. The pilot loop stays at 26
+cycles and the RU996 symbol latency at 530, against the limits of 28 and
+540, as the bench's workload measured on the patched RTL (run 009).
+
+When every correlated pilot of every partition is gated, or when a
+partition's gated pilots leave the total small, ``S0`` falls below
+``HOLD_FLOOR`` and the loops hold (see `Pilot sums and tracking loops`_):
+the correction is the prediction ``C = P``, ``EVENTS.LOOP_HOLD`` is set, a
+first-symbol flag that is still set stays set, and ``corr_valid`` goes out
+as for any started symbol. With every pilot gated, ``S0`` and ``S1`` are
+exactly 0, and the hold then needs ``HOLD_FLOOR`` of 1 or more (its reset
+value is 256). With ``HOLD_FLOOR`` at 0 the loops would vector a zero sum
+and return a fixed angle, so firmware must not clear it while it gates
+pilots. A symbol with only some pilots gated is measured on the rest, and
+the centroid ``kc`` moves toward them.
+
 Rotators
 --------
 
