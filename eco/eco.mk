@@ -1,0 +1,110 @@
+# PILOT GATING
+include tools/eco.mk
+
+# The frozen tree is copied with the patches applied, so that the base keeps building from the
+# frozen files. The routed base partition takes the new logic by script, and the result is held to
+# the patched RTL.
+PILOT_GATING_DIR := $(BUILD)/eco/pilot_gating
+PILOT_GATING_TREE := $(PILOT_GATING_DIR)/tree
+PILOT_GATING_PATCHES := eco/pilot_gating_rtl.patch eco/pilot_gating_model.patch
+PILOT_GATING_BASE ?= $(PARTITION_DIR)/final
+PILOT_GATING_LAYOUT := $(PILOT_GATING_DIR)/final
+PILOT_GATING_FRAGMENT := $(PILOT_GATING_DIR)/fragment
+PILOT_GATING_DESIGN := $(PILOT_GATING_DIR)/rud_partition.json
+PILOT_GATING_CASES := $(PILOT_GATING_DIR)/cases
+PILOT_GATING_FROZEN := $(wildcard rtl/* tb/* model/*.py tests/*/*.py designs/*.json design.json constraints/* tools/*)
+
+.PHONY: eco-pilot-gating eco-pilot-gating-tree eco-pilot-gating-model eco-pilot-gating-cases \
+  eco-pilot-gating-count eco-pilot-gating-equivalence signoff-pilot-gating
+
+eco-pilot-gating: $(PILOT_GATING_LAYOUT)/final.gds eco-pilot-gating-count
+eco-pilot-gating-tree: $(PILOT_GATING_TREE)/applied
+
+# PATCHED TREE
+$(PILOT_GATING_DIR)/tree.sha256: $(PILOT_GATING_PATCHES) $(PILOT_GATING_FROZEN) FORCE
+	$(fingerprint)
+$(PILOT_GATING_TREE)/applied: $(PILOT_GATING_DIR)/tree.sha256
+	@rm -rf $(PILOT_GATING_TREE)
+	@mkdir -p $(PILOT_GATING_TREE)
+	@tar -c --exclude=./build --exclude=./.git --exclude=__pycache__ . | tar -x -C $(PILOT_GATING_TREE)
+	@for patch in $(PILOT_GATING_PATCHES); do \
+	  patch -p1 -s -d $(PILOT_GATING_TREE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# MODEL AND BENCH
+eco-pilot-gating-model: $(PILOT_GATING_TREE)/applied
+	cd $(PILOT_GATING_TREE) && python3 -m pytest -q -p no:cacheprovider tests/model
+
+$(PILOT_GATING_CASES)/sizes.hex: $(PILOT_GATING_TREE)/applied
+	@rm -rf $(PILOT_GATING_CASES)
+	cd $(PILOT_GATING_TREE) && python3 tests/cases/generate.py $(abspath $(PILOT_GATING_CASES))
+	@touch $@
+eco-pilot-gating-cases: $(PILOT_GATING_CASES)/sizes.hex
+
+$(PILOT_GATING_DESIGN): $(PILOT_GATING_TREE)/applied flow/scripts/eco_design.py
+	python3 flow/scripts/eco_design.py $(PILOT_GATING_TREE)/designs/rud_partition.json --tree $(PILOT_GATING_TREE) \
+	  --cases $(PILOT_GATING_CASES) --output $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# Sign-off's equivalence check compares the ECO layout with this netlist.
+$(PILOT_GATING_DIR)/synth/synth.v: $(PILOT_GATING_TREE)/applied
+	$(call stage,synthesis of the patched rud_partition)
+	@mkdir -p $(@D)
+	@cd $(PILOT_GATING_TREE) && $(call timed,$(call synthesize,rud_partition,designs/rud_partition.json,\
+	  $(abspath $(@D))),$(abspath $(@D))/synthesis.log)
+	@cat $(@D)/cell_counts.txt
+
+# NEW LOGIC
+$(PILOT_GATING_FRAGMENT)/fragment.v: $(PILOT_GATING_TREE)/applied flow/rud_partition/eco_pilot_gating_logic.sv \
+  flow/rud_partition/eco_pilot_gating.sdc tools/fragment.tcl
+	$(call stage,synthesis of the pilot gating logic)
+	@mkdir -p $(@D)
+	@$(call timed,$(call synthesize_fragment,eco_pilot_gating_logic,flow/rud_partition/eco_pilot_gating.sdc,$(@D),\
+	  $(PILOT_GATING_TREE)/rtl/rud_pilot_gate.sv flow/rud_partition/eco_pilot_gating_logic.sv),$(@D)/synthesis.log)
+	@grep -c _ASAP7_ $@ | sed 's/^/cells /'
+
+# ECO LAYOUT
+$(PILOT_GATING_LAYOUT)/final.def: $(PILOT_GATING_BASE)/final.def $(PILOT_GATING_FRAGMENT)/fragment.v \
+  flow/rud_partition/eco_pilot_gating.tcl $(LAYOUT_COMMON) $(PARTITION_SDC) flow/rud_partition/setup.tcl
+	$(call stage,pilot gating ECO of rud_partition)
+	@mkdir -p $(@D)
+	@$(call timed,ECO_BASE=$(PILOT_GATING_BASE) ECO_FRAGMENT=$(PILOT_GATING_FRAGMENT)/fragment.v ECO_OUT=$(@D) \
+	  $(call lay_out,flow/rud_partition/eco_pilot_gating.tcl,$(PARTITION_DIR),$(@D)/eco.log),$(@D)/eco.log)
+	@cat $(@D)/figures.txt $(@D)/corners.rpt
+
+$(PILOT_GATING_LAYOUT)/final.gds: $(PILOT_GATING_LAYOUT)/final.def $(STREAM_SCRIPT)
+	$(call stage,GDS of the pilot gating ECO)
+	@$(call timed,$(call stream,$<,$@,$(CELL_LEFS),$(KIT_GDS),^fakeram_256x64$$),$(@D)/gds.log)
+
+# EQUIVALENCE OF THE ECO LAYOUT
+# The routed netlist against the patched RTL, with scan held off and scan_out left out as for the
+# placed base. The stages of the patched synthesis lead from the patched RTL to a netlist that
+# differs from the base's only around the new logic; the base's own stages come second.
+PILOT_GATING_EQUIVALENCE := $(PILOT_GATING_DIR)/equivalence
+PILOT_GATING_HINTS ?= $(PILOT_GATING_DIR)/synth/stages $(PARTITION_DIR)/synth/stages
+
+eco-pilot-gating-equivalence: $(PILOT_GATING_LAYOUT)/final.def $(PILOT_GATING_DESIGN) $(PILOT_GATING_DIR)/synth/synth.v
+	@rm -rf $(PILOT_GATING_EQUIVALENCE)
+	@mkdir -p $(PILOT_GATING_EQUIVALENCE)/inputs
+	@echo "reference of the patched rud_partition"
+	@$(call write_reference,rud_partition,$$(python3 flow/scripts/design_files.py $(PILOT_GATING_DESIGN) | tr ' ' '\n' \
+	  | grep -v 'vh$$'),$(PILOT_GATING_TREE)/rtl,$(EQUIVALENCE_LIBS),scan_out,$(PILOT_GATING_EQUIVALENCE)) \
+	  || $(call show_log,$(PILOT_GATING_EQUIVALENCE)/reference.log)
+	@$(call write_job,$(PILOT_GATING_EQUIVALENCE),--top rud_partition --netlist $(PILOT_GATING_LAYOUT)/final.v \
+	  --findings $(PILOT_GATING_EQUIVALENCE)/findings.txt $(addprefix --hints ,$(PILOT_GATING_HINTS)) \
+	  $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --clock clk \
+	  --reset rst_n=0 --reset-cycles 2 --hold scan_en=0 --remove-port scan_out --budget $(EQUIVALENCE_BUDGET) \
+	  --threads $(THREADS))
+	@echo "equivalence of the pilot gating ECO"
+	@$(call timed,$(call prove,$(PILOT_GATING_EQUIVALENCE)),$(PILOT_GATING_EQUIVALENCE)/check.log)
+
+# CELL COUNT
+# Cells added and moved against the base, which the budget of 250 bounds.
+PILOT_GATING_BUDGET := 250
+
+eco-pilot-gating-count: $(PILOT_GATING_LAYOUT)/final.def
+	@$(call run_database_script,flow/scripts/eco_count.py $(PILOT_GATING_BASE)/final.def $< \
+	  --report $(PILOT_GATING_LAYOUT)/cells.rpt --budget $(PILOT_GATING_BUDGET),$(PILOT_GATING_LAYOUT)/count.log) \
+	  || $(call show_log,$(PILOT_GATING_LAYOUT)/count.log)
+	@head -n 8 $(PILOT_GATING_LAYOUT)/cells.rpt
