@@ -108,3 +108,9 @@ eco-pilot-gating-count: $(PILOT_GATING_LAYOUT)/final.def
 	  --report $(PILOT_GATING_LAYOUT)/cells.rpt --budget $(PILOT_GATING_BUDGET),$(PILOT_GATING_LAYOUT)/count.log) \
 	  || $(call show_log,$(PILOT_GATING_LAYOUT)/count.log)
 	@head -n 8 $(PILOT_GATING_LAYOUT)/cells.rpt
+
+# SIGN-OFF OF THE ECO LAYOUT
+signoff-pilot-gating: eco-pilot-gating $(PILOT_GATING_DESIGN) $(PILOT_GATING_CASES)/sizes.hex \
+  $(PILOT_GATING_DIR)/synth/synth.v $(PARTITION_SOURCES_TOML)
+	signoff run signoff/rud_partition_eco.toml -D base=$(PILOT_GATING_BASE) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_DIR)/rud_partition_eco
