@@ -9,3 +9,4 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 007,rud_partition,163b5ab,route,17.2,0,16.9,0,0,,,not run
 007,ternion_rud,163b5ab,route,62.9,0,18.1,0,0,,226153,not run
 008,rud_partition,163b5ab,signoff,28.4,0,14.6,0,0,7080,19957,OPEN
+009,rud_partition,e96a33e,eco signoff (equiv rtl slack drc lvs frozen goals),27.9,0,9.2,,0,7098.8,19957,FAIL (rtl as in 008)
