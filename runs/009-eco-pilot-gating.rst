@@ -135,11 +135,15 @@ u_correlator.plain_exact[0][0], ... u_correlator.weighted_exact[0][0] and
 
 The ECO adds nothing to it: equiv proves the layout equal to the patched
 netlist, and the equivalence checker proves it equal to the patched RTL. The
-200 registers are exactly the bits of the four accumulator arrays (2 x 2 x
-23 plain and 2 x 2 x 27 weighted). The check names them by lane, with the
-part and bit in one index (``[0][44]``), while the netlist names lane, part
-and bit apart (``[0][0][0]``), so none of them pairs. The 112 registers whose
-next states differ may follow from that. The cause is not confirmed.
+check's list of points splits the 112 into the eight ``plain_exact`` and
+``weighted_exact`` flags, which differ, and the 104 pilot sum registers,
+which are unmatched. The 200 registers without a partner are exactly the
+bits of the four accumulator arrays (2 x 2 x 23 plain and 2 x 2 x 27
+weighted), which the check names by lane with part and bit in one index
+(``[0][44]``), while the netlist names lane, part and bit apart
+(``[0][0][0]``), so the sums that read them cannot be paired. Why the exact
+flags differ is not found. The two new ``product_gated`` flops are among the
+registers that the check leaves undecided and judges by random runs.
 
 A copy of the ECO script with the clock cut to 1.050 ns stopped on its own
 slack check (``setup slack at slow is -44.18 ps after the ECO``), so the
