@@ -407,12 +407,11 @@ The magnitude is formed from the upper bits of each component:
 - ``e = floor(a / 32) + floor(b / 32)``, 11 bits (0 to 2,046).
 - The pilot is gated when ``e < T``.
 
-So ``T`` is compared with bits 12:5 of ``|I| + |Q|``, in steps of 32 up to
-8,160, and a pilot whose sum has any of bits 16:13 set (8,192 or more) is
-never gated. Bits 4:0 of each component and the carry of the negation are
-left out, which keeps the adder at 10 bits and the compare within the
-cycle in which the sample also enters the first multiplier stage. The cost
-is a band of two steps: every pilot with ``|I| + |Q| < 32*T`` is gated, none
+So ``T`` is compared with bits 16:5 of ``|I| + |Q|``, in steps of 32, and
+being 8 bits it reaches sums up to 8,160 (bits 12:5). Bits 4:0 of each
+component and the carry of the negation are left out, which keeps the adder
+at 10 bits and the compare within the cycle in which the sample also enters
+the first multiplier stage. The cost is a band of two steps: every pilot with ``|I| + |Q| < 32*T`` is gated, none
 with ``|I| + |Q| >= 32*(T + 2)`` is, and one in between may go either way,
 as the reference model (``gated`` in model/partition.py) decides bit for
 bit. The step of 32 sets the range where fades lie. A unit pilot at an FFT
