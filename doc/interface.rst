@@ -577,7 +577,7 @@ ignored. Tone indices are 0 to 1023.
      - ``PILOT_THRESHOLD``
      - 7:0
      - pilot gating threshold ``T``, reset 0 (gates nothing); not staged
-       (ECO revision, specification "Pilot gating")
+       (ECO revision, specification, "Pilot gating (ECO revision)")
    * - 0x3E
      - ``STATUS_CLEAR``
      - 3:0
