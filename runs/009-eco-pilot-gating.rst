@@ -116,6 +116,12 @@ Verification
      - pass; antenna not applicable (the kit has no antenna rules)
    * - Sign-off drc, lvs
      - pass; the deck ran on 44 of the die's 220 windows
+   * - Sign-off gatesim, bench on the patched netlist and the ECO layout's
+       netlist, three random starts and all ones
+     - pass, 20 of 20
+   * - Scan shift (``make check-scan-shift``) with the ECO partition's
+       netlist, at the partition and in the top of run 007
+     - pass, 4 of 4 chains (6,739 flops) and 36 of 36 at the top
 
 The first equivalence run used only the base's synthesis stages as hints and
 ended undecided after 1,576 s (exit 2): those stages start from the frozen
@@ -153,9 +159,9 @@ Not run
 -------
 
 - The whole sign-off in one run (and so the ``record``, ``levels``,
-  ``faults`` and ``rebuilt`` checks), coverage, mutants and the gate-level
-  bench on the ECO netlist, power and IR drop.
-- The project's own scan shift simulation through the lengthened chains.
+  ``faults`` and ``rebuilt`` checks), coverage, mutants, crossings, the
+  constraint checks (``sdc``, ``constrained``, ``exceptions``), macros,
+  grid, power and IR drop. The checks above ran in four partial runs.
 - Directed bench cases with a non-zero threshold, which the testbench does
   not have yet. The gating is covered by the model's tests and by the
   equivalence proofs alone.
