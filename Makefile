@@ -333,3 +333,4 @@ signoff: all $(PARTITION_SOURCES_TOML)
 project-checks: $(PROJECT_CHECKS)
 
 include ci.mk
+include eco/eco.mk
