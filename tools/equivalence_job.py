@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--hints", action="append", default=[], help="folder of synthesis stages")
     parser.add_argument("--budget", type=int, required=True, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--several-clocks", action="store_true",
+                        help="the design has unrelated clocks; glitches and crossings are left unchecked")
     arguments = parser.parse_args()
 
     folder = Path(arguments.folder)
@@ -115,6 +117,9 @@ def main():
         lines.append("constants: {" + ", ".join(item.replace("=", ": ") for item in arguments.hold) + "}")
     if hint_paths:
         lines.append(f"hints: {quoted(hint_paths)}")
+    # The checker refuses a design with several clocks unless its rule on control pins is off.
+    if arguments.several_clocks:
+        lines.append("control_rule: off")
     lines += [
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.budget}",
