@@ -108,7 +108,7 @@ equivalence-tracking-flag: $(TRACKING_FLAG_LAYOUT)/final.def $(TRACKING_FLAG_DES
 	@$(call write_job,$(TRACKING_FLAG_EQUIVALENCE),--top ternion_rud --netlist $(TRACKING_FLAG_LAYOUT)/final.v \
 	  --findings $(TRACKING_FLAG_EQUIVALENCE)/findings.txt --hints $(TOP_DIR)/synth/stages \
 	  $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(TRACKING_FLAG_PARTITION_LIB)) --clock clk --clock pclk \
-	  --reset rst_n=0 --reset presetn=0 --reset-cycles 6 --hold scan_en=0 --remove-port scan_out \
+	  --reset rst_n=0 --reset presetn=0 --reset-cycles 6 --hold scan_en=0 --remove-port scan_out --several-clocks \
 	  --budget $(EQUIVALENCE_BUDGET) --threads $(THREADS))
 	@echo "equivalence of the tracking flag ECO"
 	@$(call timed,$(call prove,$(TRACKING_FLAG_EQUIVALENCE)),$(TRACKING_FLAG_EQUIVALENCE)/check.log)
