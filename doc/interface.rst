@@ -331,7 +331,8 @@ bits read 0.
      - W1C
      - core
      - bit 0 ``SYMBOL_DROPPED``, bit 1 ``PARTITION_ERROR``, bit 2
-       ``ALLOCATION_ERROR``, bit 3 ``LOOP_HOLD`` (all 0); 31:4 reserved
+       ``ALLOCATION_ERROR``, bit 3 ``LOOP_HOLD`` (all 0); 31:4 reserved.
+       ECO revision: bit 4 ``TRACKING_LOST`` (0), 31:5 reserved
    * - 0x00C
      - ``PARTITION_STATUS``
      - RO
@@ -372,7 +373,10 @@ bits read 0.
 
 ``EVENTS`` bits are set in the core by their event (a dropped symbol, a
 partition status bit that rises, an unsupported allocation, a loop hold) and
-cleared by writing 1. ``PARTITION_ERROR`` follows the partitions' sticky
+cleared by writing 1. In the ECO revision ``TRACKING_LOST`` is set when
+``corr_phase`` moves by more than 4,096 units (22.5 degrees) between two
+compared updates of a packet (specification, "Loss-of-tracking flag (ECO
+revision)"). ``PARTITION_ERROR`` follows the partitions' sticky
 flags, which are cleared through the window (configuration address 0x3E).
 
 Requests that meet
@@ -415,6 +419,9 @@ Requests that meet
      - Never sent. If they come, the start wins.
    * - ``sig_valid`` and ``sig_done`` in the same cycle
      - The field is written first.
+   * - A write of 1 to an ``EVENTS`` bit in the cycle that its event sets
+       it (``TRACKING_LOST`` too, in the ECO revision)
+     - The set wins, and the bit reads 1 afterwards.
    * - An APB access to a core-side register while the core is in reset
      - Completes with ``apb_pslverr = 1`` and changes nothing.
    * - An APB access to a core-side register pending when the core is reset

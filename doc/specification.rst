@@ -1134,3 +1134,63 @@ RTL freeze
 The RTL was frozen at commit d1a9dbf. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message.
+
+Loss-of-tracking flag (ECO revision)
+====================================
+
+The ECO revision adds a sticky flag, ``EVENTS.TRACKING_LOST`` (bit 4), that
+is set when the phase correction jumps by more than 22.5 degrees between two
+successive updates of a packet. The base revision keeps that bit reserved.
+The change is made on the routed top by the script
+``flow/ternion_rud/eco_tracking_flag.tcl``, with the RTL, model and bench
+cases as patches in ``eco/``.
+
+Rule
+----
+
+At each compared update the step is ``corr_phase - previous_phase``, taken
+modulo 2^16 and read as signed, where ``previous_phase`` is the loop's
+previous-phase register (item 10 of the update). The flag is set when the
+step is above 4,096 or below -4,096 (22.5 degrees in ``corr_phase`` units).
+A step of exactly +4,096 or -4,096 leaves it clear. The step is judged in the
+cycle of ``corr_valid``, when both registers hold the update's values, and
+the flag reads 1 from the next cycle.
+
+An update is compared when it changes the loops, does not hold, and is not
+the first update of its packet that does not hold. The others are left out:
+
+- The first update of a packet loads the first measurement of the phase
+  (``delta_p = e_p``) over a previous phase that the packet start cleared to
+  0. Its step is the packet's absolute phase, which says nothing about
+  tracking.
+- A held update sends the prediction, not a measurement. Its step repeats
+  the last measured one, which was already judged. The update after a hold
+  is compared with the held phase, since that is the phase the partitions
+  applied.
+- An update made stale by a packet start changes nothing, and a dropped
+  symbol makes no update.
+
+The first-symbol flag has already fallen when the first update's
+``corr_valid`` comes, so the core registers keep a copy of it delayed by one
+cycle, and an update is compared only when both are low.
+
+Clearing
+--------
+
+The flag is cleared by writing 1 to bit 4 of ``EVENTS`` and by the core
+reset. A write of 1 in the same cycle as a new set leaves the flag set, as
+for every ``EVENTS`` bit, so no jump is lost.
+
+Gates
+-----
+
+The compare uses the step's top bits alone. With ``b`` the borrow of
+``corr_phase[11:0] - previous_phase[11:0]`` and ``h = (corr_phase[15:12] -
+previous_phase[15:12]) mod 16``, the step lies within +/-4,096 when ``h`` is
+0, when ``h`` is 15 and ``b`` is 0, or when ``h`` is 1 and the low bits
+borrow or are equal. The borrow ripples in three groups of four bits through
+majority gates, which keeps the path within one cycle at SS. The ECO adds 56
+gates, one inverter and two flops (the flag and the delayed first-symbol
+flag), 59 cells in all. The frozen netlist has no previous-phase register,
+since nothing read it, and the ECO reads ``Q.phase`` of the loop instead,
+which loads and clears with it and so always holds the same value.
