@@ -373,3 +373,13 @@ write_verilog -remove_cells $physical_only $eco_dir/final.v
 if {$markers || $faults || $antennas} {
   error "$markers router markers, $faults wiring faults and $antennas antenna violations remain"
 }
+
+# A corner left with negative slack stops the script: repair would spend the cell budget, so the
+# gate list is mended instead.
+set channel [open $eco_dir/corners.rpt]
+foreach {corner check slack} [read $channel] {
+  if {$slack < 0} {
+    error "$check slack at $corner is $slack ps after the ECO"
+  }
+}
+close $channel
