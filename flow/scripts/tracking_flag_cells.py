@@ -35,7 +35,7 @@ def cells():
         listed.append((f"{PREFIX}_{name}", master, pins))
 
     def net(name):
-        return f"net:{PREFIX}_{name}"
+        return f"net:{PREFIX}_net_{name}"
 
     # LOW BITS: BORROW AND EQUALITY
     # Bits 11:0 of corr_phase and previous_phase are compared in three groups of four. Each group's
@@ -147,7 +147,7 @@ def main():
     lines.append("}")
     # The flop whose D pin moves to the read merge
     lines.append(f"set tracking_flag_read_register {tcl_word(register(REGISTERS, 'acknowledge_data[4]'))}")
-    lines.append(f"set tracking_flag_read_net {PREFIX}_acknowledge_4")
+    lines.append(f"set tracking_flag_read_net {PREFIX}_net_acknowledge_4")
     # New flops: the register beside which each is clocked and stitched
     lines.append("set tracking_flag_flops {")
     lines.append(f"  {tcl_word(register(REGISTERS, 'events[4]', '$_DFF_P_'))} "

@@ -165,7 +165,7 @@ proc register_signal {register polarity target} {
   set master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
   set inverter [odb::dbInst_create [ord::get_db_block] $master tracking_flag_inverter$inverters]
   incr inverters
-  set output [new_net tracking_flag_inverted$inverters]
+  set output [new_net tracking_flag_net_inverted$inverters]
   [$inverter findITerm A] connect $other
   [$inverter findITerm Y] connect $output
   lappend added [list [$inverter getName] $target]
