@@ -31,13 +31,13 @@ gds = "$partition/final/final.gds"
 lib = { slow = "$partition/views/rud_partition_slow.lib", fast = "$partition/views/rud_partition_fast.lib", typical = "$partition/views/rud_partition_typical.lib" }
 
 # FROZEN LAYOUT
-# The tracking flag's cells and its two flops are the only new instances. The flops hang on the
-# clock leaf nets of their neighbours, so the tree's sinks change and none of its cells do.
+# The tracking flag's two flops hang on the clock leaf nets of their neighbours, so the tree gains
+# these two sinks and none of its cells change.
 [frozen]
 start = "build/eco/tracking_flag/base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["tracking_flag_*", "u_control.u_core_registers.events[4]$_DFF_P_", "u_control.u_core_registers.first_symbol_delayed$_DFF_P_"]
-reason = "the loss-of-tracking flag adds these gates and two flops, the flops on existing clock leaf nets and scan chains"
+except = ["u_control.u_core_registers.events[4]$_DFF_P_", "u_control.u_core_registers.first_symbol_delayed$_DFF_P_"]
+reason = "the loss-of-tracking flag adds two flops on existing clock leaf nets and scan chains"
 
 # ECO BUDGET
 # At most 100 cells added or moved at the top.
