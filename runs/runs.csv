@@ -9,3 +9,4 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 007,rud_partition,163b5ab,route,17.2,0,16.9,0,0,,,not run
 007,ternion_rud,163b5ab,route,62.9,0,18.1,0,0,,226153,not run
 008,rud_partition,163b5ab,signoff,28.4,0,14.6,0,0,7080,19957,OPEN
+009,ternion_rud,471303d,eco (logic and timing sign-off),67.7,0,16.8,,0,,226153,FAIL
