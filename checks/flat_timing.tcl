@@ -6,6 +6,7 @@ if {[catch {read_flat_design {slow fast}; read_mode $mode} message]} {
   puts "FAIL flat timing in $mode mode: $message"
   exit 1
 }
+puts "read the constraints in [expr {[clock seconds] - $start}] s"
 set clocks [expr {$clock_tree_built ? "propagated" : "ideal"}]
 puts "INFO $clocks clocks, parasitics of the partition $env(PARTITION_SPEF) and the top $env(TOP_SPEF)"
 
@@ -24,6 +25,7 @@ foreach corner {slow fast} sides [list {max min} min] {
       set met 0
     }
     report_checks -path_delay $side -scenes $corner -group_path_count 5 -digits 1 >> $report
+    puts "timed $check at $corner in [expr {[clock seconds] - $start}] s"
   }
 }
 exit [expr {$met ? 0 : 1}]
