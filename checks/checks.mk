@@ -84,13 +84,15 @@ check-vt-mix: $(CHECK_PARTITION_LAYOUT) $(CHECK_TOP_LAYOUT)
 	@python3 checks/threshold_mix.py --partition-def $(CHECK_PARTITION_LAYOUT) --top-def $(CHECK_TOP_LAYOUT)
 
 # 3. CLOCK INSERTION DELAY AND SKEW ACROSS BOTH LEVELS
+# Flat timing runs its two modes side by side, each session with two threads.
+FLAT_THREADS := 2
 flat_inputs = PARTITION_NETLIST=$(strip $(1)) PARTITION_SPEF=$(strip $(2)) TOP_NETLIST=$(strip $(3)) \
   TOP_SPEF=$(strip $(4)) CLOCK_TREE=$(CHECK_CLOCK_TREE) STAGES="$(CHECK_STAGES)"
 CHECK_FLAT := $(call flat_inputs,$(CHECK_PARTITION_NETLIST),$(CHECK_PARTITION_SPEF),$(CHECK_TOP_NETLIST),\
   $(CHECK_TOP_SPEF))
 
 # $(call clock_latency,flat inputs,log)
-clock_latency = mkdir -p $(dir $(2)); $(1) sta -no_splash -threads 1 -exit checks/clock_latency.tcl > $(2) 2>&1; \
+clock_latency = mkdir -p $(dir $(2)); $(1) sta -no_splash -threads $(FLAT_THREADS) -exit checks/clock_latency.tcl > $(2) 2>&1; \
   status=$$?; grep -E "^(PASS|FAIL|INFO)" $(2) || echo "FAIL clock latency printed no result, see $(2)"; \
   echo "clock latency ($(CHECK_STAGES)): $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
@@ -100,7 +102,7 @@ check-clock-latency: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 # 4. FLAT TIMING ACROSS THE HIERARCHY
 # $(call flat_timing,flat inputs,folder) times both modes side by side.
 flat_timing = mkdir -p $(2); for mode in func shift; do rm -f $(2)/$$mode.rpt; \
-  ( $(1) MODE=$$mode REPORT=$(2)/$$mode.rpt sta -no_splash -threads 1 -exit checks/flat_timing.tcl \
+  ( $(1) MODE=$$mode REPORT=$(2)/$$mode.rpt sta -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing.tcl \
   > $(2)/$$mode.log 2>&1; echo $$? > $(2)/$$mode.status ) & done; wait; status=0; \
   for mode in func shift; do grep -E "^(PASS|FAIL|INFO)" $(2)/$$mode.log \
   || echo "FAIL flat timing in $$mode mode printed no result, see $(2)/$$mode.log"; \
@@ -149,6 +151,8 @@ check-reset-outputs: $(CHECK_CELL_MODELS)
 FAULTS := $(CHECKS)/faults
 FAULTS_FLAT := $(call flat_inputs,$(CHECK_PARTITION_NETLIST),$(FAULTS)/heavy.spef,$(CHECK_TOP_NETLIST),\
   $(CHECK_TOP_SPEF))
+# One placement is read without its parasitics.
+FAULTS_UNREAD := $(CHECK_FLAT) SPEF_LEFT_OUT=u_chain1_sub2
 
 # $(call expect_failure,command,name,pattern)
 expect_failure = ( $(1) ) > $(FAULTS)/$(2).log 2>&1; status=$$?; pattern="$(strip $(3))"; \
@@ -170,6 +174,10 @@ check-faults-own: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_CELL_M
 	$(call expect_failure,$(call clock_latency,$(FAULTS_FLAT),$(FAULTS)/latency/latency.log),clock-latency,\
 	  ^FAIL partition insertion); \
 	$(call expect_failure,$(call flat_timing,$(FAULTS_FLAT),$(FAULTS)/timing),flat-timing,^FAIL setup func SS); \
+	$(call expect_failure,$(call clock_latency,$(FAULTS_UNREAD),$(FAULTS)/latency_unread/latency.log),\
+	  clock-latency-unread,^FAIL parasitics of u_chain1_sub2); \
+	$(call expect_failure,$(call flat_timing,$(FAULTS_UNREAD),$(FAULTS)/timing_unread),flat-timing-unread,\
+	  ^FAIL parasitics of u_chain1_sub2); \
 	$(call expect_failure,$(call scan_shift,$(FAULTS)/broken_chain.v,$(CHECK_TOP_NETLIST),$(FAULTS)/scan),scan-shift,\
 	  ^FAIL chain); \
 	$(call expect_failure,$(call reset_outputs,netlist,$(FAULTS)/floating_reset.v $(CHECK_PARTITION_SYNTH) \
