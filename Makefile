@@ -37,7 +37,7 @@ SPINE_SCRIPT := flow/scripts/spine_usage.py
 
 .PHONY: check-flow all synth-partition floorplan-partition global-partition place-partition cts-partition \
   route-partition final-partition gds-partition picture-partition synth-top floorplan-top global-top \
-  place-top cts-top route-top final-top gds-top picture-top picture spine-usage signoff signoff-partition signoff-top \
+  place-top cts-top route-top final-top gds-top picture-top picture spine-usage cases signoff signoff-partition signoff-top \
   project-checks clean clean-partition clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -381,16 +381,27 @@ check-views-faults: $(PARTITION_LEF)
 # project's own checks follow, whose targets PROJECT_CHECKS names.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
-PROJECT_CHECKS ?=
+PROJECT_CHECKS ?= check-own
+
+# The bench reads its vectors from build/cases, which the generator writes with the reference model.
+CASES := build/cases
+CASE_SOURCES := $(wildcard tests/cases/*.py model/*.py)
+$(CASES)/inputs.sha256: $(CASE_SOURCES) FORCE
+	$(fingerprint)
+$(CASES)/generated: $(CASES)/inputs.sha256
+	$(call stage,bench vectors)
+	@python3 tests/cases/generate.py $(CASES) > $(CASES)/generate.log 2>&1 || $(call show_log,$(CASES)/generate.log)
+	@touch $@
+cases: $(CASES)/generated
 PARTITION_SOURCES_TOML := signoff/rud_partition.sources.toml
 
 $(PARTITION_SOURCES_TOML): $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan/floorplan.def flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan/floorplan.def \
 	  --instance u_chain0_sub0 --output $@
 
-signoff-partition: gds-partition views-partition $(PARTITION_SOURCES_TOML)
+signoff-partition: gds-partition views-partition $(PARTITION_SOURCES_TOML) cases
 	signoff run signoff/rud_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition --record
-signoff-top: gds-top
+signoff-top: gds-top views-top cases
 	signoff run signoff/ternion_rud.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud --record
 
 signoff: all $(PARTITION_SOURCES_TOML)
