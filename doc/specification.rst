@@ -1093,6 +1093,16 @@ pilot-reference and configuration inputs in the west half, the pilot sums
 and corrections in the middle beside the clock pin, and the output data in
 the east half, in the order in which the top's spine carries them.
 
+.. figure:: partition_layout.png
+   :width: 100%
+
+   The routed partition of run 011 (``make picture``), north up. The four
+   SRAMs stand at the corners, outlined; the dark marks on the south edge
+   are the signal pins. Registers are coloured by unit: tone writer red,
+   gather with its crossbar blue, correlator green, rotators orange. After
+   flat synthesis only registers keep their unit's name, so the logic
+   between them is shown in grey.
+
 Top
 ---
 
@@ -1197,8 +1207,43 @@ vertical and carries the power straps, and no top wire may run east to west
 over a partition. A 48 um spine holds 1,000 M4 tracks (48 nm pitch) and 750
 M6 tracks (64 nm pitch). Taking a quarter of them for the M6 straps, vias to
 the spine's cells and pin access leaves about 1,310, so the worst cut (C,
-798 bits) uses 61%, against the limit of 70%. The figure is checked against
-the top's global-route congestion map once the top is routed.
+798 bits) uses 61%, against the limit of 70%.
+
+The routed top was measured by counting the top's wire segments on M4 and
+M6 that cross each cut inside the spine (``make spine-usage``, run 011):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - M4 tracks used
+     - M6 tracks used
+     - Both, of 1,750
+     - Planned bits
+   * - A
+     - 344 of 1,000
+     - 255 of 750
+     - 599 (34%)
+     - 670
+   * - B
+     - 496 of 1,000
+     - 468 of 750
+     - 964 (55%)
+     - 669
+   * - C
+     - 377 of 1,000
+     - 207 of 750
+     - 584 (33%)
+     - 798
+
+Cut B, at the spine centre, is the worst in the layout, not cut C. Beyond
+the bits of the table it carries the north ports, the clock trunk and the
+resets, which turn east and west there from the centre channel, and its
+964 tracks are 74% of the 1,310 that the plan counts as usable, over the
+planned 70%. The top still routes with no global-route overflow and no
+router violation. The count covers M4 and M6 only, so a bit that crosses a
+cut on another layer is not in it, which is why cuts A and C show fewer
+tracks than the table has bits.
 
 Clock plan
 ==========
