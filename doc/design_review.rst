@@ -198,6 +198,81 @@ Second review
        it and acknowledged through synchronizers.
      - bench run ``resets`` with a pulse shorter than one ``pclk`` period
 
+Third review
+============
+
+The changes made after the second review (slot naming, ``sym_first``, the
+descriptor kept with each slot, the predicting loops and the core-reset
+flag) were reviewed by reading. Each case below was first shown by a test
+through the ports or by the reference model on the RTL frozen at d1a9dbf,
+and the design was then changed at the cause. Figures are from bench runs
+on commit 2486d8e and from run 011.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - 1
+     - 4x996 back to back, every stream cuts symbol 5: symbol 6 was named
+       slot 0 and written while symbol 4 was read from it. On d1a9dbf every
+       lane's symbol 4 went wrong from pair 190, with ``PARTITION_STATUS``
+       0x22222222; with symbol 6 cut too, the polarity count fell one
+       behind and every later symbol and ``LOOP_STATE`` were wrong.
+     - fixed
+     - The sequencer names each symbol's slot by which slot is free, so a
+       dropped symbol's slot goes to the next one. A partition refuses an
+       ``fft_sop`` that names the slot being read and flags it, and every
+       drop advances the polarity count once.
+     - bench run ``slots`` (one cut, then two); model tests of slot naming
+   * - 2
+     - 4x996 packet, then RU996 0 at 80 MHz with the streams of subblocks
+       1 to 3 silent: six partitions read the previous packet's symbol 8,
+       giving stale pairs on lanes 1 to 3 and wrong sums, shown on d1a9dbf.
+     - fixed
+     - Each slot holds a written flag, set by the ``fft_sop`` that names it
+       and cleared by the start or drop that uses it; a slot that was not
+       written reads as inactive.
+     - bench run ``slots`` (silent streams); model tests of the flags
+   * - 3
+     - ``corr_slope`` saturated at symbol 312 of a 20 ppm packet, and the
+       band-edge residual grew from 9.4 to 167 degrees by symbol 340. The
+       model and the RTL agreed bit for bit, so only a physical bound shows
+       it.
+     - fixed
+     - The slope state, prediction and ``corr_slope`` are 18 bits (about
+       1,250 symbols at 20 ppm); ``LOOP_SLOPE`` reads the whole slope, since
+       ``LOOP_STATE`` has room for 16 bits.
+     - bench run ``limits`` (340 symbols, residual at most 0.64 degrees at
+       the band edges); the model's convergence test over 400 symbols at 20
+       and 40 ppm
+   * - 4
+     - MRU484+242 without DCM took 586 cycles in the model's table and 584
+       in the bench, against 540.
+     - fixed
+     - A bank rule for ``D_TM`` 9 without DCM, latched with the slot: words
+       in chunks of nine, which leaves one two-cycle pair in each 18-tone
+       chunk, the fewest that any bank rule allows with this word layout.
+       MRU484+242 now takes 430 cycles and RU242 170.
+     - bench run ``limits`` (a figure and a limit for every RU of the table
+       and a punctured 4x996); the model's latency test and bank proof
+   * - 5
+     - ``STATUS.CORE_RESET`` was listed with reset value 0 but reads 1
+       after power-on. A symbol in collection at ``sig_done`` was to count
+       as the new packet's first, while the RTL abandoned it without a drop
+       (``EVENTS.SYMBOL_DROPPED`` stayed 0).
+     - fixed
+     - The interface gives the reset value as 1 and the first ``pclk`` edge
+       at which a read returns it. A symbol in collection at ``sig_done`` is
+       dropped, belongs to neither packet, and the next symbol is the
+       packet's first.
+     - bench run ``slots`` (first ``STATUS`` read, ``sig_done`` during a
+       symbol)
+
 Changes after review
 ====================
 
@@ -210,5 +285,5 @@ references are rotated by the prediction. The plan's
 ``chain`` input was dropped, since nothing in the partition depends on the
 chain. The signaling port carries this station's resolved RU rather than the
 RU allocation subfields and the user-field position, so the search for the
-user field stays in the signaling decoder. These changes have not yet had a
-review of their own.
+user field stays in the signaling decoder. These changes were reviewed in the
+third review above.
