@@ -1,8 +1,8 @@
 diff --git a/model/partition.py b/model/partition.py
-index 24c05ef..a64314a 100644
+index 19caf84..e05c5d3 100644
 --- a/model/partition.py
 +++ b/model/partition.py
-@@ -148,8 +148,16 @@ def pair_order(n_sd, d_tm, rows, dcm):
+@@ -163,8 +163,16 @@ def pair_order(n_sd, d_tm, rows, dcm):
  
  # PILOT CORRELATOR
  
@@ -19,7 +19,7 @@ index 24c05ef..a64314a 100644
          self.loaded = [(0, 0)] * MAX_PILOTS
          self.rotated = [(0, 0)] * MAX_PILOTS
          self.correction = (0, 0)
-@@ -190,7 +198,7 @@ class Correlator:
+@@ -205,7 +213,7 @@ class Correlator:
                  sign = pilot_sign(symbol_count, state.z, c)
                  plain = ((sign * (x_i * f_i + x_q * f_q)) >> 13, (sign * (x_q * f_i - x_i * f_q)) >> 13)
                  weighted = ((sign * (x_i * w_i + x_q * w_q)) >> 9, (sign * (x_q * w_i - x_i * w_q)) >> 9)
@@ -29,18 +29,18 @@ index 24c05ef..a64314a 100644
                  if enable:
                      lanes[lane][0] += plain[0]
 diff --git a/model/ternion.py b/model/ternion.py
-index 7057321..df2fd99 100644
+index 6b5dd3d..c62b4dc 100644
 --- a/model/ternion.py
 +++ b/model/ternion.py
-@@ -31,6 +31,7 @@ class Packet:
-     dropped: list = field(default_factory=list)            # bool per symbol, missing entries are started
+@@ -33,6 +33,7 @@ class Packet:
      reference_updates: dict = field(default_factory=dict)  # symbol -> {partition: {c: (I, Q)}}, before its pilots
      truth: dict = field(default_factory=dict)              # what the scenario transmitted, unused by run
+     silent: dict = field(default_factory=dict)             # symbol -> streams that send no tone of it
 +    thresholds: dict = field(default_factory=dict)         # partition -> pilot gating threshold, kept afterwards
  
  
  @dataclass
-@@ -85,6 +86,8 @@ class Model:
+@@ -90,6 +91,8 @@ class Model:
          self.loops.clear()
          slots = [classify(descriptors[p % LANES]) for p in range(PARTITIONS)]
          self.write_references(packet.references)
@@ -48,22 +48,23 @@ index 7057321..df2fd99 100644
 +            self.partitions[p].correlator.threshold = threshold & 0xFF
          result = PacketResult(descriptors, error, [], [config_words(d) for d in descriptors], slots)
  
-         # No active stream means the sequencer never completes a symbol.
+         self.packets += 1
 diff --git a/tests/model/test_partition.py b/tests/model/test_partition.py
-index 9773ef6..77683dc 100644
+index 0fd27be..adb4574 100644
 --- a/tests/model/test_partition.py
 +++ b/tests/model/test_partition.py
-@@ -1,5 +1,5 @@
+@@ -1,6 +1,6 @@
  from model.gather_schedule import SHAPES, geometry
--from model.partition import (MAX_BREAKPOINTS, Correlator, classify, data_location, pilot_location,
-+from model.partition import (MAX_BREAKPOINTS, Correlator, classify, data_location, gated, pilot_location,
-                              tone_of_data)
+ from model.partition import (ALTERNATING_FIVE, CHUNKS_OF_NINE, GROUPS_OF_TEN, MAX_BREAKPOINTS, Correlator,
+-                             bank_rule, classify, data_location, pilot_location, tone_of_data)
++                             bank_rule, classify, data_location, gated, pilot_location, tone_of_data)
  from model.scenario import signaling_fields
  from model.toneplan import decode
-@@ -43,3 +43,36 @@ def test_one_pilot_product():
-     assert sums[0] == -4096
-     sums, _ = correlator.correlate(state, 4, 0, [(0, 0), (0, 0)])
-     assert sums == (0, 0, 0, 0)
+ 
+@@ -60,3 +60,36 @@ def test_chunks_of_nine_stay_below_the_pilot_words_for_every_n_sd():
+     assert len(set(locations)) == 490
+     assert max(address for _, address in locations) == 246
+     assert max(data_location(w, CHUNKS_OF_NINE)[1] for w in range(351)) == 179
 +
 +
 +def test_gating_compare_stays_within_two_steps_of_the_sum():
@@ -98,10 +99,10 @@ index 9773ef6..77683dc 100644
 +    correlator.threshold = 200
 +    assert correlator.correlate(state, 0, 0, pilots)[0] == (0, 0, 0, 0)
 diff --git a/tests/model/test_run.py b/tests/model/test_run.py
-index 3e0c727..2998522 100644
+index 1e4b4ae..4a1d23c 100644
 --- a/tests/model/test_run.py
 +++ b/tests/model/test_run.py
-@@ -109,3 +109,13 @@ def test_correlator_keeps_the_last_two_corrections():
+@@ -117,3 +117,13 @@ def test_correlator_keeps_the_last_two_corrections():
      correlator.start_packet()
      correlator.receive(7, 3)
      assert correlator.prediction() == (7, 3)

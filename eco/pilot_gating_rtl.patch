@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index b938115..b759678 100644
+index c872f3e..dd13223 100644
 --- a/design.json
 +++ b/design.json
 @@ -17,6 +17,7 @@
@@ -11,7 +11,7 @@ index b938115..b759678 100644
      "rtl/rud_clock_gate.sv",
      "rtl/rud_complex_multiply.sv",
 diff --git a/designs/rud_partition.json b/designs/rud_partition.json
-index 4e9ecc7..3df4ada 100644
+index 4457849..5f0cf20 100644
 --- a/designs/rud_partition.json
 +++ b/designs/rud_partition.json
 @@ -8,6 +8,7 @@
@@ -23,7 +23,7 @@ index 4e9ecc7..3df4ada 100644
      "rtl/rud_clock_gate.sv",
      "rtl/rud_complex_multiply.sv",
 diff --git a/rtl/rud_partition.sv b/rtl/rud_partition.sv
-index 891bd27..08158d9 100644
+index 640f691..7e69b8a 100644
 --- a/rtl/rud_partition.sv
 +++ b/rtl/rud_partition.sv
 @@ -133,6 +133,7 @@ module rud_partition #(
@@ -90,7 +90,7 @@ index b751d85..ec75310 100644
    // An event in the same cycle as a clear of its bit wins, so that no event is lost.
    logic [3:0] status_clear;
 diff --git a/rtl/rud_pilot_correlator.sv b/rtl/rud_pilot_correlator.sv
-index e540a69..d836175 100644
+index 6f3b30a..e0f51b9 100644
 --- a/rtl/rud_pilot_correlator.sv
 +++ b/rtl/rud_pilot_correlator.sv
 @@ -19,6 +19,7 @@ module rud_pilot_correlator #(
@@ -101,7 +101,7 @@ index e540a69..d836175 100644
  
      input  logic read_active,
      input  logic [4:0] read_pilot_count,
-@@ -330,6 +331,25 @@ module rud_pilot_correlator #(
+@@ -337,6 +338,25 @@ module rud_pilot_correlator #(
          end
      end
  
@@ -127,7 +127,7 @@ index e540a69..d836175 100644
      // PRODUCT TERMS
      // The sign P is applied in the accumulator: -s >>> m is ~(s >>> m) plus one when the
      // dropped bits of s are all zero, which keeps the negation off the multiplier stages.
-@@ -374,8 +394,10 @@ module rud_pilot_correlator #(
+@@ -383,8 +403,10 @@ module rud_pilot_correlator #(
              term_first <= product_valid && product_index == 3'd0;
              term_last <= product_valid && product_index == 3'd7;
              term_negative <= polarity_negative ^ PSI_NEGATIVE[product_index + symbol_phase];
