@@ -1,14 +1,16 @@
+diff --git a/model/loops.py b/model/loops.py
+index 5334b1b..7575d14 100644
 --- a/model/loops.py
 +++ b/model/loops.py
-@@ -3,6 +3,7 @@
- from .arithmetic import cordic_angle, saturate, wrap
+@@ -3,6 +3,7 @@ from dataclasses import dataclass
+ from .arithmetic import SLOPE_BITS, cordic_angle, saturate, wrap
  
  RECIPROCAL_SQUARE = {u: round(2 ** 22 / u ** 2) for u in range(16, 32)}
 +JUMP_LIMIT = 4096           # 22.5 degrees in corr_phase units
  
  
  @dataclass
-@@ -77,14 +78,17 @@
+@@ -77,14 +78,17 @@ class Loops:
          self.slope_integrator = 0
          self.first = True
          self.corrected = False
@@ -26,7 +28,7 @@
          if self.first:
              delta_p = detection.e_p if registers.phase_enable else 0
              delta_s = 0
-@@ -105,6 +109,10 @@
+@@ -105,6 +109,10 @@ class Loops:
          phase = wrap(self.predicted_phase + delta_p - ((detection.kc * applied) >> 6), 16)
          self.commit(phase, slope)
  
@@ -37,9 +39,11 @@
      def commit(self, phase, slope):
          if self.corrected:
              self.older_phase = self.corr_phase
+diff --git a/model/ternion.py b/model/ternion.py
+index 6b5dd3d..9240074 100644
 --- a/model/ternion.py
 +++ b/model/ternion.py
-@@ -45,6 +45,7 @@
+@@ -47,6 +47,7 @@ class SymbolResult:
      e_p: int = None
      e_s: int = None
      kc: int = None
@@ -47,18 +51,20 @@
      corr_phase: int = None
      corr_slope: int = None
      lanes: list = None          # 4 x None or (pairs, 8)
-@@ -145,7 +146,7 @@
+@@ -172,7 +173,7 @@ class Model:
                  lanes[s] = np.concatenate([outputs[s], outputs[s + LANES]], axis=1)
  
-         return SymbolResult(False, m, m % 2, sums, s0, s1, detection.hold, detection.e_p, detection.e_s,
+         return SymbolResult(False, m, m % 2 if slot is None else slot, sums, s0, s1, detection.hold, detection.e_p, detection.e_s,
 -                            detection.kc, phase, slope, lanes, outputs, detection)
 +                            detection.kc, self.loops.phase_jump, phase, slope, lanes, outputs, detection)
  
  
  def run(packets, registers=None):
+diff --git a/tests/model/test_run.py b/tests/model/test_run.py
+index 1e4b4ae..f858774 100644
 --- a/tests/model/test_run.py
 +++ b/tests/model/test_run.py
-@@ -97,6 +97,57 @@
+@@ -105,6 +105,57 @@ def test_loops_predict_and_coast_on_the_prediction():
      assert (loops.corr_phase, loops.predicted_phase) == (32000, 32000 * 2 - 30000 - 65536)
  
  

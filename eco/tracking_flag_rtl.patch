@@ -1,58 +1,17 @@
---- a/rtl/ternion_rud.sv
-+++ b/rtl/ternion_rud.sv
-@@ -140,6 +140,8 @@
-   logic [15:0] corr_phase;
-   logic [15:0] corr_slope;
-   logic        loop_hold;
-+  logic [15:0] previous_phase;
-+  logic        first_symbol;
-   logic [31:0] partition_status;
-   logic [7:0]  cfg_valid;
-   logic [5:0]  cfg_address;
-@@ -176,6 +178,8 @@
-     .corr_phase       (corr_phase),
-     .corr_slope       (corr_slope),
-     .loop_hold        (loop_hold),
-+    .previous_phase   (previous_phase),
-+    .first_symbol     (first_symbol),
-     .symbol_dropped   (sym_drop),
-     .partition_status (partition_status),
-     .cfg_valid        (cfg_valid),
-@@ -382,9 +386,6 @@
-     .half_weighted (half_weighted[119:60])
-   );
- 
--  // The previous phase and the first-symbol flag are left for the
--  // loss-of-tracking check.
--  /* verilator lint_off PINCONNECTEMPTY */
-   rud_tracking_loop u_tracking_loop (
-     .clk            (clk),
-     .rst_n          (core_rst_n),
-@@ -404,10 +405,9 @@
-     .corr_phase     (corr_phase),
-     .corr_slope     (corr_slope),
-     .loop_hold      (loop_hold),
--    .previous_phase (),
--    .first_symbol   ()
-+    .previous_phase (previous_phase),
-+    .first_symbol   (first_symbol)
-   );
--  /* verilator lint_on PINCONNECTEMPTY */
- 
-   // OUTPUT LANES
-   for (genvar s = 0; s < 4; s++) begin : gen_lanes
+diff --git a/rtl/rud_control.sv b/rtl/rud_control.sv
+index 7336289..6c5a022 100644
 --- a/rtl/rud_control.sv
 +++ b/rtl/rud_control.sv
-@@ -36,6 +36,8 @@
+@@ -36,6 +36,8 @@ module rud_control (
    input  logic [15:0] corr_phase,
-   input  logic [15:0] corr_slope,
+   input  logic [17:0] corr_slope,
    input  logic        loop_hold,
 +  input  logic [15:0] previous_phase,
 +  input  logic        first_symbol,
  
    // EVENTS
    input  logic        symbol_dropped,
-@@ -150,6 +152,8 @@
+@@ -150,6 +152,8 @@ module rud_control (
      .loop_hold              (loop_hold),
      .corr_phase             (corr_phase),
      .corr_slope             (corr_slope),
@@ -61,18 +20,20 @@
      .window_write_valid     (window_write_valid),
      .window_write_partition (window_write_partition),
      .window_write_address   (window_write_address),
+diff --git a/rtl/rud_core_registers.sv b/rtl/rud_core_registers.sv
+index 4719451..a601c06 100644
 --- a/rtl/rud_core_registers.sv
 +++ b/rtl/rud_core_registers.sv
-@@ -33,6 +33,8 @@
+@@ -33,6 +33,8 @@ module rud_core_registers (
    input  logic        loop_hold,                // with corr_valid
    input  logic [15:0] corr_phase,
-   input  logic [15:0] corr_slope,
+   input  logic [17:0] corr_slope,
 +  input  logic [15:0] previous_phase,           // corr_phase before the last update
 +  input  logic        first_symbol,             // no update of the packet has measured the phase yet
  
    // CONFIGURATION WINDOW
    output logic        window_write_valid,
-@@ -191,18 +193,36 @@
+@@ -192,18 +194,36 @@ module rud_core_registers (
    assign slope_kp = slope_gain[15:0];
    assign slope_ki = slope_gain[31:16];
  
@@ -113,7 +74,7 @@
  
    // A new event wins over a clear in the same cycle.
    always_ff @(posedge clk) begin
-@@ -224,7 +244,7 @@
+@@ -225,7 +245,7 @@ module rud_core_registers (
      read_value = '0;
      if (!window_access) begin
        case (captured_address[8:0])
@@ -122,3 +83,48 @@
          PARTITION_STATUS: read_value = status_seen;
          LOOP_CONTROL: read_value = {30'b0, loop_control};
          PHASE_GAIN: read_value = phase_gain;
+diff --git a/rtl/ternion_rud.sv b/rtl/ternion_rud.sv
+index e1766ad..807004d 100644
+--- a/rtl/ternion_rud.sv
++++ b/rtl/ternion_rud.sv
+@@ -140,6 +140,8 @@ module ternion_rud (
+   logic [15:0] corr_phase;
+   logic [17:0] corr_slope;
+   logic        loop_hold;
++  logic [15:0] previous_phase;
++  logic        first_symbol;
+   logic [31:0] partition_status;
+   logic [7:0]  cfg_valid;
+   logic [5:0]  cfg_address;
+@@ -176,6 +178,8 @@ module ternion_rud (
+     .corr_phase       (corr_phase),
+     .corr_slope       (corr_slope),
+     .loop_hold        (loop_hold),
++    .previous_phase   (previous_phase),
++    .first_symbol     (first_symbol),
+     .symbol_dropped   (sym_drop),
+     .partition_status (partition_status),
+     .cfg_valid        (cfg_valid),
+@@ -382,9 +386,6 @@ module ternion_rud (
+     .half_weighted (half_weighted[119:60])
+   );
+ 
+-  // The previous phase and the first-symbol flag are left for the
+-  // loss-of-tracking check.
+-  /* verilator lint_off PINCONNECTEMPTY */
+   rud_tracking_loop u_tracking_loop (
+     .clk            (clk),
+     .rst_n          (core_rst_n),
+@@ -404,10 +405,9 @@ module ternion_rud (
+     .corr_phase     (corr_phase),
+     .corr_slope     (corr_slope),
+     .loop_hold      (loop_hold),
+-    .previous_phase (),
+-    .first_symbol   ()
++    .previous_phase (previous_phase),
++    .first_symbol   (first_symbol)
+   );
+-  /* verilator lint_on PINCONNECTEMPTY */
+ 
+   // OUTPUT LANES
+   for (genvar s = 0; s < 4; s++) begin : gen_lanes
