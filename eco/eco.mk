@@ -10,7 +10,7 @@ include tools/eco.mk
 # the patched RTL.
 PILOT_GATING_DIR := $(BUILD)/eco/pilot_gating
 PILOT_GATING_TREE := $(PILOT_GATING_DIR)/tree
-PILOT_GATING_PATCHES := eco/pilot_gating_rtl.patch eco/pilot_gating_model.patch
+PILOT_GATING_PATCHES := eco/pilot_gating_rtl.patch eco/pilot_gating_model.patch eco/pilot_gating_bench.patch
 PILOT_GATING_BASE ?= $(PARTITION_DIR)/final
 PILOT_GATING_LAYOUT := $(PILOT_GATING_DIR)/final
 PILOT_GATING_FRAGMENT := $(PILOT_GATING_DIR)/fragment

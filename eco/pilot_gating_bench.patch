@@ -1,0 +1,125 @@
+--- a/tests/cases/vectors.py
++++ b/tests/cases/vectors.py
+@@ -61,6 +61,7 @@
+ LOOP_SLOPE = 0x024
+ CONFIG_WINDOW = 0x800
+ STATUS_CLEAR = 0x3E
++PILOT_THRESHOLD = 0x28
+ ID_VALUE = 0x5255_0100
+ 
+ SYMBOL_DROPPED = 1
+@@ -299,6 +300,12 @@
+     def window_write(self, partition, address, value, **options):
+         self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
+ 
++    def pilot_threshold(self, value, partitions=range(8)):
++        """Write PILOT_THRESHOLD through the window between packets, and give the model's correlators the same."""
++        for p in partitions:
++            self.window_write(p, PILOT_THRESHOLD, value)
++            self.model.partitions[p].correlator.threshold = value & 0xFF
++
+     # EXPECTED OUTPUT
+     def add_record(self, result, packet_number, symbol_number, words, measure=False, any_lanes=(),
+                    latency=None):
+--- a/tests/cases/runs.py
++++ b/tests/cases/runs.py
+@@ -1,4 +1,8 @@
++import contextlib
++
++import vectors
+ from model import decode, make_packet
++from model.partition import classify, gated
+ from model.scenario import signaling_fields, slope_gain
+ from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
+                             RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
+@@ -182,6 +186,90 @@
+     run.packet("RU2x996 1 at 20 ppm beside a window RU of twelve pilot gaps", RU2X996, 1, symbols=4, seed=411,
+                cpe_degrees=20.0, drift_ppm=20.0, noise=0.01, window_words={0: gaps})
+ 
++    pilot_gating(run)
++
++
++# PILOT GATING
++
++@contextlib.contextmanager
++def pilot_samples(partition, c, samples):
++    """Packets whose correlated pilot c of one partition is received as the given samples, one per symbol."""
++    original = vectors.make_packet
++
++    def changed(kind, index, **scenario):
++        packet = original(kind, index, **scenario)
++        tone = classify(decode(signaling_fields(kind, index))[0][partition % 4]).pilot_tones[c]
++        for symbol, sample in zip(packet.symbols, samples):
++            symbol[partition, tone] = sample
++        return packet
++
++    vectors.make_packet = changed
++    try:
++        yield changed
++    finally:
++        vectors.make_packet = original
++
++
++def gated_pilots(packet, kind, index, thresholds):
++    """Correlated pilots that the thresholds gate, as (symbol, partition, c)."""
++    descriptors, _ = decode(signaling_fields(kind, index))
++    found = []
++    for m, symbol in enumerate(packet.symbols):
++        for p, threshold in thresholds.items():
++            if descriptors[p % 4] is None:
++                continue
++            for c, tone in enumerate(classify(descriptors[p % 4]).pilot_tones):
++                if gated(tuple(int(v) for v in symbol[p, tone]), threshold):
++                    found.append((m, p, c))
++    return found
++
++
++def pilot_gating(run):
++    """PILOT_THRESHOLD on either side of one pilot's compared sum, every pilot gated, one partition gated, and
++    the threshold written back to 0 between packets."""
++    # ONE PILOT AT THE THRESHOLD
++    # Pilot 2 of partition 0 is received as (-384, 320) and then (321, -384). Bits 14:5 of the one's
++    # complement give 11 + 10 = 21 for both, where |I| + |Q| is 704 and 705, so a threshold of 21 keeps it
++    # and 22 gates it. A compare of the full magnitude would keep it at 22 as well.
++    samples = [(-384, 320), (321, -384)]
++    shape = dict(symbols=2, seed=1000, cpe_degrees=-25.0, noise=0.01)
++    corrections = {}
++    for threshold in (21, 22):
++        run.pilot_threshold(threshold, partitions=(0,))
++        with pilot_samples(0, 2, samples) as stimulus:
++            found = gated_pilots(stimulus(RU242, 3, **shape), RU242, 3, {0: threshold, 4: 0})
++            result = run.packet(f"RU242 3 pilot threshold {threshold}", RU242, 3, **shape)
++        expected = [(m, 0, 2) for m in range(2)] if threshold == 22 else []
++        if found != expected:
++            raise SystemExit(f"pilots: threshold {threshold} gates {found}, expected {expected}")
++        corrections[threshold] = [(s.corr_phase, s.corr_slope) for s in result.symbols]
++    if corrections[21] == corrections[22]:
++        raise SystemExit("pilots: gating the faded pilot leaves the corrections unchanged, so the case shows nothing")
++
++    # EVERY PILOT GATED
++    # No unit pilot reaches |I| + |Q| of 8,160, so 255 gates all of them. Both sums are 0, below
++    # HOLD_FLOOR, and every update holds on the prediction, which stays 0 from the packet start.
++    run.pilot_threshold(255)
++    shape = dict(symbols=3, seed=1001, cpe_degrees=50.0, noise=0.01)
++    result = run.packet("RU484 1 every pilot gated", RU484, 1, **shape)
++    if not all(s.hold and s.s0 == (0, 0) and s.corr_phase == 0 for s in result.symbols):
++        raise SystemExit("pilots: a threshold of 255 leaves some pilot of RU484 1 correlated")
++
++    # ONE PARTITION GATED
++    # Partition 0 gates its pilots and partition 4 carries the measurement alone.
++    run.pilot_threshold(0, partitions=range(1, 8))
++    shape = dict(symbols=3, seed=1002, cpe_degrees=-40.0, noise=0.01)
++    result = run.packet("RU996 0 with partition 0 gated", RU996, 0, word_symbols=1, **shape)
++    if any(s.hold for s in result.symbols) or not all(s.sums[0][:2] == (0, 0) for s in result.symbols):
++        raise SystemExit("pilots: RU996 0 with partition 0 gated is not measured on partition 4 alone")
++
++    # THRESHOLD CLEARED BETWEEN PACKETS
++    run.pilot_threshold(0, partitions=(0,))
++    result = run.packet("RU484 1 after the threshold is cleared", RU484, 1, symbols=2, seed=1003, cpe_degrees=35.0,
++                        noise=0.01)
++    if any(s.hold for s in result.symbols):
++        raise SystemExit("pilots: RU484 1 still holds after the threshold is cleared")
++
+ 
+ # PILOT POLARITY
+ 
