@@ -164,7 +164,7 @@
 +
 +def tracking_flag(run):
 +    """EVENTS.TRACKING_LOST at steps of 4,096 and 4,097 units either way, across 180 degrees, on the first update
-+    of a packet and around held updates, and a clear in the cycle of a set."""
++    of a packet and around held updates, and a clear swept across the cycle of a set."""
 +    shape = dict(symbols=2, seed=1100, cpe_degrees=10.0, noise=0.01)
 +
 +    # FIRST UPDATE
