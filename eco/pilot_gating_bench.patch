@@ -32,7 +32,7 @@
  from model.scenario import signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -182,6 +186,90 @@
+@@ -182,6 +186,95 @@
      run.packet("RU2x996 1 at 20 ppm beside a window RU of twelve pilot gaps", RU2X996, 1, symbols=4, seed=411,
                 cpe_degrees=20.0, drift_ppm=20.0, noise=0.01, window_words={0: gaps})
  
@@ -42,15 +42,17 @@
 +# PILOT GATING
 +
 +@contextlib.contextmanager
-+def pilot_samples(partition, c, samples):
-+    """Packets whose correlated pilot c of one partition is received as the given samples, one per symbol."""
++def pilot_samples(pilots, samples):
++    """Packets whose correlated pilots (partition, c) are received as the given samples, one per symbol."""
 +    original = vectors.make_packet
 +
 +    def changed(kind, index, **scenario):
 +        packet = original(kind, index, **scenario)
-+        tone = classify(decode(signaling_fields(kind, index))[0][partition % 4]).pilot_tones[c]
-+        for symbol, sample in zip(packet.symbols, samples):
-+            symbol[partition, tone] = sample
++        descriptors, _ = decode(signaling_fields(kind, index))
++        for partition, c in pilots:
++            tone = classify(descriptors[partition % 4]).pilot_tones[c]
++            for symbol, sample in zip(packet.symbols, samples):
++                symbol[partition, tone] = sample
 +        return packet
 +
 +    vectors.make_packet = changed
@@ -77,33 +79,36 @@
 +def pilot_gating(run):
 +    """PILOT_THRESHOLD on either side of one pilot's compared sum, every pilot gated, one partition gated, and
 +    the threshold written back to 0 between packets."""
-+    # ONE PILOT AT THE THRESHOLD
-+    # Pilot 2 of partition 0 is received as (-384, 320) and then (321, -384). Bits 14:5 of the one's
-+    # complement give 11 + 10 = 21 for both, where |I| + |Q| is 704 and 705, so a threshold of 21 keeps it
-+    # and 22 gates it. A compare of the full magnitude would keep it at 22 as well.
++    # PILOTS AT THE THRESHOLD
++    # Pilots 2 and 10 of every partition, one in each lane, are received as (-384, 320) and then
++    # (321, -384). Bits 14:5 of the one's complement give 11 + 10 = 21 for both, where |I| + |Q| is 704
++    # and 705, so a threshold of 21 keeps them and 22 gates them. A compare of the full magnitude would
++    # keep them at 22 as well, and a wrong bit of either sum moves one of the two decisions.
++    faded = [(p, c) for p in range(8) for c in (2, 10)]
 +    samples = [(-384, 320), (321, -384)]
 +    shape = dict(symbols=2, seed=1000, cpe_degrees=-25.0, noise=0.01)
 +    corrections = {}
 +    for threshold in (21, 22):
-+        run.pilot_threshold(threshold, partitions=(0,))
-+        with pilot_samples(0, 2, samples) as stimulus:
-+            found = gated_pilots(stimulus(RU242, 3, **shape), RU242, 3, {0: threshold, 4: 0})
-+            result = run.packet(f"RU242 3 pilot threshold {threshold}", RU242, 3, **shape)
-+        expected = [(m, 0, 2) for m in range(2)] if threshold == 22 else []
-+        if found != expected:
++        run.pilot_threshold(threshold)
++        with pilot_samples(faded, samples) as stimulus:
++            found = gated_pilots(stimulus(RU4X996, 0, **shape), RU4X996, 0, dict.fromkeys(range(8), threshold))
++            result = run.packet(f"4x996 pilot threshold {threshold}", RU4X996, 0, word_symbols=1, **shape)
++        expected = sorted((m, p, c) for m in range(2) for p, c in faded) if threshold == 22 else []
++        if sorted(found) != expected:
 +            raise SystemExit(f"pilots: threshold {threshold} gates {found}, expected {expected}")
 +        corrections[threshold] = [(s.corr_phase, s.corr_slope) for s in result.symbols]
 +    if corrections[21] == corrections[22]:
-+        raise SystemExit("pilots: gating the faded pilot leaves the corrections unchanged, so the case shows nothing")
++        raise SystemExit("pilots: gating the faded pilots leaves the corrections unchanged, so the case shows nothing")
 +
 +    # EVERY PILOT GATED
-+    # No unit pilot reaches |I| + |Q| of 8,160, so 255 gates all of them. Both sums are 0, below
-+    # HOLD_FLOOR, and every update holds on the prediction, which stays 0 from the packet start.
++    # No unit pilot reaches |I| + |Q| of 8,160, so 255 gates all of them in every partition. Both sums
++    # are 0, below HOLD_FLOOR, and every update holds on the prediction, which stays 0 from the packet
++    # start.
 +    run.pilot_threshold(255)
-+    shape = dict(symbols=3, seed=1001, cpe_degrees=50.0, noise=0.01)
-+    result = run.packet("RU484 1 every pilot gated", RU484, 1, **shape)
++    result = run.packet("4x996 every pilot gated", RU4X996, 0, symbols=3, seed=1001, cpe_degrees=50.0, noise=0.01,
++                        word_symbols=1)
 +    if not all(s.hold and s.s0 == (0, 0) and s.corr_phase == 0 for s in result.symbols):
-+        raise SystemExit("pilots: a threshold of 255 leaves some pilot of RU484 1 correlated")
++        raise SystemExit("pilots: a threshold of 255 leaves some pilot of 4x996 correlated")
 +
 +    # ONE PARTITION GATED
 +    # Partition 0 gates its pilots and partition 4 carries the measurement alone.
