@@ -177,6 +177,35 @@ foreach flop $term_enable_flops {
 # CELLS AND NETS OF THE FRAGMENT
 set new_cells [concat $threshold_flops $gated_flops]
 set touched_nets {}
+
+# BUFFERED INPUTS
+# A sample's sign bit feeds ten of the fragment's gates. Hung on the register's own net, they slowed
+# the base's multiplier paths from that register by 37 ps at SS, so a base net that would take
+# more than two of the fragment's pins drives them through one buffer of their own.
+set base_ports {sample_lane0_n sample_lane1_n cfg_data_n cfg_addr_n cfg_valid_n enable reset}
+set pin_counts {}
+foreach cell $fragment_cells {
+  foreach {pin net_name} [lindex $cell 2] {
+    dict incr pin_counts $net_name
+  }
+}
+set buffer_master [$database findMaster BUFx2_ASAP7_75t_R]
+set input_buffers {}
+dict for {name count} $pin_counts {
+  if {$count <= 2 || [lindex [split $name {[}] 0] ni $base_ports} continue
+  set base_net [dict get $port_nets $name]
+  set label [string map {\[ _ \] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${prefix}buffer_$label]
+  [$buffer findITerm A] connect $base_net
+  set buffered [odb::dbNet_create $block ${prefix}buffered_$label]
+  [$buffer findITerm Y] connect $buffered
+  dict set port_nets $name $buffered
+  dict set touched_nets [$base_net getName] $base_net
+  dict set touched_nets [$buffered getName] $buffered
+  lappend new_cells $buffer
+  lappend input_buffers $buffer
+}
+puts "[llength $input_buffers] fragment inputs buffered"
 proc fragment_net {name} {
   if {[dict exists $::port_nets $name]} {
     set net [dict get $::port_nets $name]
@@ -254,7 +283,8 @@ for {set round 0} {$round < 30} {incr round} {
 # Each flop joins the nearest leaf net of the clock that its RTL register uses: the ungated clock
 # of the configuration registers, or the gated clock of the first multiplier stage. No clock
 # buffer is added. Every flop of the partition is on clk, so each new one goes in front of the
-# nearest scan flop in its chain, and takes that flop's scan enable.
+# nearest scan flop on its own leaf net, and takes that flop's scan enable. A scan hop from the
+# gated leaf into a flop of the ungated tree had only 5 ps of hold slack at FF.
 proc leaf_nets {pattern} {
   set nets {}
   dict for {name inst} $::registers {
@@ -283,12 +313,15 @@ foreach flop [concat $threshold_flops $gated_flops] kind {config config config c
   dict for {name other} $registers {
     if {[dict exists $is_new [$other getName]]} continue
     set si [[$other findITerm SI] getNet]
-    if {$si eq "NULL"} continue
+    if {$si eq "NULL" || [[[$other findITerm CLK] getNet] getName] ne [$leaf getName]} continue
     set gap [distance [centre $other] $place]
     if {$best eq "" || $gap < $best_gap} {
       set best $other
       set best_gap $gap
     }
+  }
+  if {$best eq ""} {
+    error "no scan flop of the base on [$leaf getName]"
   }
   set previous [[$best findITerm SI] getNet]
   set enable [[$best findITerm SE] getNet]
