@@ -377,8 +377,9 @@ check-views-faults: $(PARTITION_LEF)
 
 # SIGN-OFF
 # One whole run at a time, the partition first, since the top's levels check reads its verdict.
-# Both run however the first ends, each recording its figures in runs/signoff.csv, and the
-# project's own checks follow, whose targets PROJECT_CHECKS names.
+# The ECO revision follows in the same order, its partition and then its top, with the
+# configurations of eco/eco.mk. Every run goes however the others end, each recording its figures
+# in runs/signoff.csv, and the project's own checks follow, whose targets PROJECT_CHECKS names.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 PROJECT_CHECKS ?=
@@ -397,6 +398,8 @@ signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-partition || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-pilot-gating || status=1; \
+	$(MAKE) --no-print-directory signoff-tracking-flag || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 

@@ -10,8 +10,9 @@ include tools/eco.mk
 # the patched RTL.
 PILOT_GATING_DIR := $(BUILD)/eco/pilot_gating
 PILOT_GATING_TREE := $(PILOT_GATING_DIR)/tree
-PILOT_GATING_PATCHES := eco/pilot_gating_rtl.patch eco/pilot_gating_model.patch
+PILOT_GATING_PATCHES := eco/pilot_gating_rtl.patch eco/pilot_gating_model.patch $(wildcard eco/pilot_gating_bench.patch)
 PILOT_GATING_BASE ?= $(PARTITION_DIR)/final
+PILOT_GATING_BASE_BUILD := $(patsubst %/,%,$(dir $(PILOT_GATING_BASE)))
 PILOT_GATING_LAYOUT := $(PILOT_GATING_DIR)/final
 PILOT_GATING_FRAGMENT := $(PILOT_GATING_DIR)/fragment
 PILOT_GATING_DESIGN := $(PILOT_GATING_DIR)/rud_partition.json
@@ -81,12 +82,22 @@ $(PILOT_GATING_LAYOUT)/final.gds: $(PILOT_GATING_LAYOUT)/final.def $(STREAM_SCRI
 	$(call stage,GDS of the pilot gating ECO)
 	@$(call timed,$(call stream,$<,$@,$(CELL_LEFS),$(KIT_GDS),^fakeram_256x64$$),$(@D)/gds.log)
 
+# VIEWS OF THE ECO PARTITION
+# The base's view rules write them from the ECO layout, and the top of the ECO revision reads them.
+PILOT_GATING_VIEWS := $(PILOT_GATING_DIR)/views
+$(eval $(call views_rules,rud_partition,$(PILOT_GATING_LAYOUT),$(PILOT_GATING_VIEWS),,clk,))
+
+.PHONY: views-pilot-gating
+views-pilot-gating: $(PILOT_GATING_VIEWS)/rud_partition.lef
+views: views-pilot-gating
+all: eco-pilot-gating views-pilot-gating
+
 # EQUIVALENCE OF THE ECO LAYOUT
 # The routed netlist against the patched RTL, with scan held off and scan_out left out as for the
 # placed base. The stages of the patched synthesis lead from the patched RTL to a netlist that
 # differs from the base's only around the new logic; the base's own stages come second.
 PILOT_GATING_EQUIVALENCE := $(PILOT_GATING_DIR)/equivalence
-PILOT_GATING_HINTS ?= $(PILOT_GATING_DIR)/synth/stages $(PARTITION_DIR)/synth/stages
+PILOT_GATING_HINTS ?= $(PILOT_GATING_DIR)/synth/stages $(PILOT_GATING_BASE_BUILD)/synth/stages
 
 eco-pilot-gating-equivalence: $(PILOT_GATING_LAYOUT)/final.def $(PILOT_GATING_DESIGN) $(PILOT_GATING_DIR)/synth/synth.v
 	@rm -rf $(PILOT_GATING_EQUIVALENCE)
@@ -117,22 +128,26 @@ eco-pilot-gating-count: $(PILOT_GATING_LAYOUT)/final.def
 signoff-pilot-gating: eco-pilot-gating $(PILOT_GATING_DESIGN) $(PILOT_GATING_CASES)/sizes.hex \
   $(PILOT_GATING_DIR)/synth/synth.v $(PARTITION_SOURCES_TOML)
 	signoff run signoff/rud_partition_eco.toml -D base=$(PILOT_GATING_BASE) -j $(SIGNOFF_JOBS) \
-	  --out $(SIGNOFF_DIR)/rud_partition_eco
+	  --out $(SIGNOFF_DIR)/rud_partition_eco --record
 
 # TRACKING FLAG
 # The loss-of-tracking flag at the top. The RTL, model and bench-case patches are applied to a copy
 # of the frozen tree, which the bench, synthesis and the equivalence check read.
 TRACKING_FLAG_DIR := $(BUILD)/eco/tracking_flag
 TRACKING_FLAG_TREE := $(TRACKING_FLAG_DIR)/tree
-TRACKING_FLAG_PATCHES := eco/tracking_flag_rtl.patch eco/tracking_flag_model.patch eco/tracking_flag_bench.patch
+# The tree of the ECO revision's top holds both ECOs, since its bench runs the partitions' RTL too. The
+# bench cases come last.
+TRACKING_FLAG_PATCHES := eco/pilot_gating_rtl.patch eco/pilot_gating_model.patch eco/tracking_flag_rtl.patch \
+  eco/tracking_flag_model.patch $(wildcard eco/pilot_gating_bench.patch) eco/tracking_flag_bench.patch
 TRACKING_FLAG_FROZEN := design.json designs rtl model tests tb doc/specification.rst
 TRACKING_FLAG_DESIGN := $(TRACKING_FLAG_DIR)/design.json
 TRACKING_FLAG_CASES := $(TRACKING_FLAG_DIR)/cases
-# The partition whose views the top's ECO reads: the base's, or the partition ECO's when it is given.
-TRACKING_FLAG_PARTITION ?= $(PARTITION_DIR)
+# The partition whose views the top's ECO reads: the partition ECO's, or the base's when it is given.
+TRACKING_FLAG_PARTITION ?= $(PILOT_GATING_DIR)
 TRACKING_FLAG_PARTITION_LIB := $(TRACKING_FLAG_PARTITION)/views/rud_partition_slow.lib
 # The routed top that the ECO starts from.
 TRACKING_FLAG_BASE ?= $(TOP_DIR)/final
+TRACKING_FLAG_BASE_BUILD := $(patsubst %/,%,$(dir $(TRACKING_FLAG_BASE)))
 TRACKING_FLAG_LAYOUT := $(TRACKING_FLAG_DIR)/layout
 TRACKING_FLAG_BUDGET := 100
 
@@ -204,6 +219,17 @@ $(TRACKING_FLAG_LAYOUT)/final.gds: $(TRACKING_FLAG_LAYOUT)/final.def $(TRACKING_
 	@$(call timed,$(call stream,$<,$@,$(CELL_LEFS) $(TRACKING_FLAG_PARTITION)/views/rud_partition.lef,\
 	  $(KIT_GDS) $(TRACKING_FLAG_PARTITION)/final/final.gds,^fakeram_256x64$$),$(@D)/gds.log)
 
+# VIEWS OF THE ECO TOP
+TRACKING_FLAG_VIEWS := $(TRACKING_FLAG_DIR)/views
+$(eval $(call views_rules,ternion_rud,$(TRACKING_FLAG_LAYOUT),$(TRACKING_FLAG_VIEWS),\
+  $(TRACKING_FLAG_PARTITION)/views/rud_partition,clk pclk,PARTITION_BUILD=$(TRACKING_FLAG_PARTITION) \
+  BLOCK_LEFS=$(TRACKING_FLAG_PARTITION)/views/rud_partition.lef))
+
+.PHONY: views-tracking-flag
+views-tracking-flag: $(TRACKING_FLAG_VIEWS)/ternion_rud.lef
+views: views-tracking-flag
+all: tracking-flag-layout views-tracking-flag
+
 # Added and moved cells, counted from both databases' DEF, against the budget.
 tracking-flag-count: $(TRACKING_FLAG_LAYOUT)/final.def
 	python3 flow/scripts/eco_cell_count.py $(TRACKING_FLAG_DIR)/base/final.def $< --budget $(TRACKING_FLAG_BUDGET) \
@@ -223,8 +249,8 @@ equivalence-tracking-flag: $(TRACKING_FLAG_LAYOUT)/final.def $(TRACKING_FLAG_DES
 	  $(EQUIVALENCE_LIBS) $(TRACKING_FLAG_PARTITION_LIB),scan_out,$(TRACKING_FLAG_EQUIVALENCE)) \
 	  || $(call show_log,$(TRACKING_FLAG_EQUIVALENCE)/reference.log)
 	@$(call write_job,$(TRACKING_FLAG_EQUIVALENCE),--top ternion_rud --netlist $(TRACKING_FLAG_LAYOUT)/final.v \
-	  --findings $(TRACKING_FLAG_EQUIVALENCE)/findings.txt --hints $(TOP_DIR)/synth/stages \
-	  $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(TRACKING_FLAG_PARTITION_LIB)) --clock clk --clock pclk \
+	  --findings $(TRACKING_FLAG_EQUIVALENCE)/findings.txt --hints $(TRACKING_FLAG_BASE_BUILD)/synth/stages \
+	  $(addprefix --lib ,$(EQUIVALENCE_LIBS) $(abspath $(TRACKING_FLAG_PARTITION_LIB))) --clock clk --clock pclk \
 	  --reset rst_n=0 --reset presetn=0 --reset-cycles 6 --hold scan_en=0 --remove-port scan_out --several-clocks \
 	  --budget $(EQUIVALENCE_BUDGET) --threads $(THREADS))
 	@echo "equivalence of the tracking flag ECO"
@@ -233,4 +259,4 @@ equivalence-tracking-flag: $(TRACKING_FLAG_LAYOUT)/final.def $(TRACKING_FLAG_DES
 # SIGN-OFF
 signoff-tracking-flag: $(TRACKING_FLAG_LAYOUT)/final.gds $(TRACKING_FLAG_DIR)/synth/synth.v $(TRACKING_FLAG_CASES)/done
 	signoff run signoff/ternion_rud_eco.toml -j $(SIGNOFF_JOBS) -D partition=$(TRACKING_FLAG_PARTITION) \
-	  --out $(SIGNOFF_DIR)/ternion_rud_eco
+	  --out $(SIGNOFF_DIR)/ternion_rud_eco --record

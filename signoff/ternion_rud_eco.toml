@@ -3,10 +3,11 @@ name = "ternion_rud_eco"
 design = "build/eco/tracking_flag/design.json"
 patience = 4
 
-# The partition whose views the top reads: the base's by default, the partition ECO's when given
-# with -D partition=FOLDER.
+# The partition whose views the top reads: the partition ECO's by default, another (the base's) when
+# given with -D partition=FOLDER. Its own whole run is found by its report.
 [vars]
-partition = "build/rud_partition"
+partition = "build/eco/pilot_gating"
+partition_report = "build/signoff/rud_partition_eco/report.json"
 
 [files]
 synth = "build/eco/tracking_flag/synth/synth.v"
@@ -29,6 +30,7 @@ name = "rud_partition"
 lef = "$partition/views/rud_partition.lef"
 gds = "$partition/final/final.gds"
 lib = { slow = "$partition/views/rud_partition_slow.lib", fast = "$partition/views/rud_partition_fast.lib", typical = "$partition/views/rud_partition_typical.lib" }
+report = "$partition_report"
 
 # FROZEN LAYOUT
 # The tracking flag's two flops hang on the clock leaf nets of their neighbours, so the tree gains
