@@ -1,18 +1,38 @@
 name,figure,value
+rud_partition,bench_edge_residual_millidegrees,643
 rud_partition,bench_pilot_loop_cycles,26
 rud_partition,bench_symbol_cycles,530
-rud_partition,cell_area_um2,7080.12
+rud_partition,bench_symbol_cycles_4x996_punctured,530
+rud_partition,bench_symbol_cycles_mru106_26,119
+rud_partition,bench_symbol_cycles_mru106_26_dcm,144
+rud_partition,bench_symbol_cycles_mru484_242,425
+rud_partition,bench_symbol_cycles_mru484_242_dcm,424
+rud_partition,bench_symbol_cycles_mru52_26,86
+rud_partition,bench_symbol_cycles_mru52_26_dcm,95
+rud_partition,bench_symbol_cycles_ru106,102
+rud_partition,bench_symbol_cycles_ru106_dcm,94
+rud_partition,bench_symbol_cycles_ru242,165
+rud_partition,bench_symbol_cycles_ru242_dcm,234
+rud_partition,bench_symbol_cycles_ru26,52
+rud_partition,bench_symbol_cycles_ru26_dcm,53
+rud_partition,bench_symbol_cycles_ru484,363
+rud_partition,bench_symbol_cycles_ru484_dcm,362
+rud_partition,bench_symbol_cycles_ru52,70
+rud_partition,bench_symbol_cycles_ru52_dcm,75
+rud_partition,bench_symbol_cycles_ru996,530
+rud_partition,bench_symbol_cycles_ru996_dcm,530
+rud_partition,cell_area_um2,7149.33
 rud_partition,core_area_um2,19647.8
 rud_partition,die_area_um2,19956.8
 rud_partition,excepted_endpoints,0
 rud_partition,exceptions,4
-rud_partition,hold_slack_ns,0.014577
+rud_partition,hold_slack_ns,0.015487
 rud_partition,period_ns,1.111
-rud_partition,power_mw,20.5566
-rud_partition,setup_slack_ns,0.028356
-rud_partition,synth_cells,42019
-rud_partition,timed_endpoints,27952
-rud_partition,wire_length_um,288929
+rud_partition,power_mw,20.5674
+rud_partition,setup_slack_ns,0.024474
+rud_partition,synth_cells,42435
+rud_partition,timed_endpoints,28104
+rud_partition,wire_length_um,294940
 ternion_rud,bench_pilot_loop_cycles,26
 ternion_rud,bench_symbol_cycles,530
 ternion_rud,cell_area_um2,5746.66
