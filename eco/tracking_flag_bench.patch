@@ -1,15 +1,16 @@
 --- a/tests/cases/vectors.py
 +++ b/tests/cases/vectors.py
-@@ -37,6 +37,8 @@
+@@ -37,6 +37,9 @@
  OP_FIGURE = 0x15
  OP_EDGE = 0x16
  OP_RESYNC = 0x17
 +OP_KEEP = 0x18
 +OP_STRADDLE = 0x19
++OP_RESET_DATA = 0x1A
  
  LANE_NONE, LANE_WORDS, LANE_CHECKSUM, LANE_ANY = range(4)
  WAIT_ANY, WAIT_NONE, WAIT_SOME = range(3)
-@@ -67,6 +69,7 @@
+@@ -68,6 +71,7 @@
  PARTITION_ERROR = 2
  ALLOCATION_ERROR = 4
  LOOP_HOLD = 8
@@ -17,7 +18,7 @@
  
  CORE_SIDE = (EVENTS, PARTITION_STATUS, LOOP_CONTROL, PHASE_GAIN, SLOPE_GAIN, HOLD_FLOOR, LOOP_STATE, LOOP_SLOPE)
  APB_SIDE = (ID, STATUS)
-@@ -263,6 +266,14 @@
+@@ -264,6 +268,18 @@
          """Point every lane at the next record, so that a case is judged apart from the ones before it."""
          self.emit(OP_RESYNC, len(self.records))
  
@@ -29,10 +30,14 @@
 +        """Kept bits first to first + count - 1 must hold both a 0 and a 1."""
 +        self.emit(OP_STRADDLE, count << 8 | first)
 +
++    def reset_data(self, keep=False):
++        """eq_data of the idle port: kept after the power-on reset, else compared with the kept value."""
++        self.emit(OP_RESET_DATA, int(keep))
++
      def wait_start(self, record):
          self.emit(OP_WAIT_START, record)
  
-@@ -286,6 +297,13 @@
+@@ -287,6 +303,13 @@
      def abort(self):
          self.emit(OP_ABORT, len(self.records))
  
@@ -46,7 +51,7 @@
      # REGISTERS
      def set_registers(self, **changes):
          """Write the loop registers over APB and keep the model's copy in step."""
-@@ -331,7 +349,8 @@
+@@ -338,7 +361,8 @@
                 faults=(), fields=None, done_with_field=False, check_events=True, residual_limit=None,
                 during_burst=None, after_signaling=None, interrupt=None, any_lanes=(), partition_status=0,
                 hidden_fields=(), early_references=None, settle=SIGNALING_SETTLE, before_signaling=None,
@@ -56,7 +61,7 @@
          """One packet from signaling to its last output pair, checked against the model.
  
          fields limits the signaling fields that are written (the others keep their value in the design
-@@ -349,7 +368,8 @@
+@@ -356,7 +380,8 @@
          latency is (name, limit): every delivered symbol is measured into the figure
          symbol_cycles_NAME and fails above the limit. edge_limit (degrees) bounds the residual rotation
          at the RU's outermost data tones from symbol 10 on, judged from the loop state read after each
@@ -66,7 +71,7 @@
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -361,6 +381,8 @@
+@@ -368,6 +393,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -75,7 +80,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -479,12 +501,14 @@
+@@ -486,12 +513,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
@@ -93,7 +98,7 @@
  
 --- a/tests/cases/runs.py
 +++ b/tests/cases/runs.py
-@@ -5,7 +5,8 @@
+@@ -9,7 +9,8 @@
  
  from vectors import (ALLOCATION_ERROR, APB_SIDE, CONFIG_WINDOW, CORE_SIDE, ERROR_ANY, ERROR_YES, EVENTS, HOLD_FLOOR,
                       ID, ID_VALUE, LOOP_CONTROL, LOOP_HOLD, LOOP_SLOPE, LOOP_STATE, PARTITION_ERROR, PARTITION_STATUS, PHASE_GAIN,
@@ -103,7 +108,33 @@
  
  # Symbol latency of each RU without and with DCM, from the specification's table "Latency of every RU"
  TABLE_LATENCY = {RU26: (52, 54), RU52: (72, 80), RU106: (104, 96), RU242: (170, 238), RU484: (366, 366),
-@@ -456,6 +457,130 @@
+@@ -317,6 +318,9 @@
+ def resets(run):
+     """Each reset alone in mid-traffic, an access in the first cycle after each, a core reset in the
+     middle of an APB write, and one that no pclk edge samples."""
++    # Every partition register returns to its reset value at a core reset, the output registers too,
++    # and the idle port shows them. The port's data after the power-on reset is kept for comparison.
++    run.reset_data(keep=True)
+     run.write(STATUS, 1)
+     run.set_registers(phase_kp=0x6000, phase_ki=0x0C00, hold_floor=0x180)
+ 
+@@ -343,6 +347,7 @@
+     run.packet("4x996 core reset at symbol 3", RU4X996, 0, dcm=True, z=9, puncturing=0, symbols=6, seed=700,
+                cpe_degrees=50.0, interrupt=(3, core_reset, True), word_symbols=1, watch=False)
+     run.idle(100)
++    run.reset_data()
+     run.read(STATUS, 1)
+     run.write(STATUS, 1)
+     run.read(STATUS, 0)
+@@ -412,6 +417,7 @@
+     run.label("resets/core reset between packets")
+     run.core_reset(30_000)
+     run.idle(100)
++    run.reset_data()
+     run.write(STATUS, 1)
+     staged = {0x00: 0x1, 0x02: 9, 0x03: 26, 0x04: 1, 0x08: 771, 0x0C: 1012}
+ 
+@@ -549,6 +555,130 @@
                 after_signaling=offset_by_window)
      run.read(LOOP_STATE, 0, mask=0)
  
@@ -236,26 +267,28 @@
  def slots(run):
 --- a/tb/ternion_rud_bench_pkg.sv
 +++ b/tb/ternion_rud_bench_pkg.sv
-@@ -27,6 +27,8 @@
+@@ -27,6 +27,9 @@
    localparam logic [7:0] OP_FIGURE      = 8'h15;
    localparam logic [7:0] OP_EDGE        = 8'h16;
    localparam logic [7:0] OP_RESYNC      = 8'h17;
 +  localparam logic [7:0] OP_KEEP        = 8'h18;
 +  localparam logic [7:0] OP_STRADDLE    = 8'h19;
++  localparam logic [7:0] OP_RESET_DATA  = 8'h1A;
  
    // LANE CHECK MODES
    localparam logic [1:0] LANE_NONE      = 2'd0;
 --- a/tb/ternion_rud_tb.sv
 +++ b/tb/ternion_rud_tb.sv
-@@ -258,6 +258,7 @@
+@@ -258,6 +258,8 @@
    localparam int                     DRAIN_LIMIT = 20_000;
    symbol_request_t                   symbol;
    apb_operation_t                    operation;
 +  logic                              kept [0:255];   // bits that OP_KEEP took from APB reads
++  logic [511:0]                      reset_data;     // idle eq_data after the power-on reset
  
    function automatic string text(input int unsigned line, input int unsigned words);
      string result;
-@@ -320,6 +321,24 @@
+@@ -320,6 +322,38 @@
          OP_RESYNC:
            u_equalizer.restart(command[31:0]);
  
@@ -275,6 +308,20 @@
 +          if (ones == 0 || ones == command[15:8])
 +            fail($sformatf("the sweep kept %s, so it never met the cycle of the set", pattern));
 +          $display("NOTE sweep kept %s", pattern);
++        end
++
++        // The partition output registers reach the idle port through the spine stages, so every core
++        // reset must leave eq_data as the power-on reset did.
++        OP_RESET_DATA: begin
++          if (eq_valid != 0)
++            fail($sformatf("eq_valid 0x%h where the port should be idle after a core reset", eq_valid));
++          else if (command[0])
++            reset_data = eq_data;
++          else
++            for (int lane = 0; lane < 4; lane++)
++              if (eq_data[128*lane +: 128] !== reset_data[128*lane +: 128])
++                fail($sformatf("idle lane %0d reads %h after a core reset and %h after the power-on reset", lane,
++                               eq_data[128*lane +: 128], reset_data[128*lane +: 128]));
 +        end
 +
          OP_EDGE: begin
