@@ -1358,7 +1358,9 @@ previous_phase[15:12]) mod 16``, the step lies within +/-4,096 when ``h`` is
 0, when ``h`` is 15 and ``b`` is 0, or when ``h`` is 1 and the low bits
 borrow or are equal. The borrow ripples in three groups of four bits through
 majority gates, which keeps the path within one cycle at SS. The ECO adds 56
-gates, one inverter and two flops (the flag and the delayed first-symbol
-flag), 59 cells in all. The frozen netlist has no previous-phase register,
+gates and two flops (the flag and the delayed first-symbol flag), and an
+inverter for each register input whose polarity no net of the base carries.
+On the final base that is three inverters (``Q.phase`` bits 2 and 10 and
+``first_symbol``), 61 cells in all. The frozen netlist has no previous-phase register,
 since nothing read it, and the ECO reads ``Q.phase`` of the loop instead,
 which loads and clears with it and so always holds the same value.
