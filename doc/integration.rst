@@ -356,5 +356,94 @@ Not checked here:
 Revisions
 =========
 
-A later ECO revision of the block will be built beside this one, and its
-differences from these views will be listed here.
+Two revisions of the block are built from one frozen design. The base
+revision is the frozen RTL and its layout. The ECO revision adds pilot
+gating in every partition and a loss-of-tracking flag at the top, each made
+as an ECO on the base's routed layout, so both revisions have the same
+outline, pins, pin order, placement of every base cell and clock tree.
+``make views`` writes the ECO revision's views beside the base's, to
+``build/eco/pilot_gating/views/`` for the partition and
+``build/eco/tracking_flag/views/`` for the block, with the same files as in
+the table above. The specification gives the rules of both changes.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Base revision
+     - ECO revision
+   * - ``EVENTS`` bit 4, ``TRACKING_LOST``
+     - 0x008
+     - reserved, reads 0
+     - W1C, set when ``corr_phase`` steps by more than 22.5 degrees between
+       two compared updates of a packet (0)
+   * - ``PILOT_THRESHOLD``, partition ``p``
+     - configuration address 0x28, APB ``0x8A0 + 0x100 * p``
+     - not present, a write changes nothing
+     - bits 7:0 ``T`` (0), the gating threshold in steps of 32 of
+       ``|I| + |Q|``
+
+Every other register, port and timing budget is the same in both revisions.
+
+Behaviour
+---------
+
+At reset the ECO revision behaves exactly as the base. ``T`` resets to 0,
+which gates no pilot, and the flag is clear. Firmware that uses the ECO
+revision should note the following:
+
+- ``PILOT_THRESHOLD`` is not staged with the descriptor, so it must be
+  written between packets.
+- With pilots gated, ``HOLD_FLOOR`` must stay at 1 or more, or a symbol
+  with every pilot gated would steer the loops to a fixed angle.
+- ``EVENTS`` is cleared with 0x1F in the ECO revision. A write of 0xF, as
+  for the base, leaves ``TRACKING_LOST`` set.
+
+Timing differences
+------------------
+
+The figures are from the flow of each ECO on the final base (runs 009 and
+010) and from the views of both revisions, written by ``make views`` at
+commit 085efcd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base revision
+     - ECO revision
+   * - Partition setup slack at SS, flow
+     - 17.18 ps
+     - 17.18 ps
+   * - Partition hold slack at FF, flow
+     - 16.15 ps
+     - 14.29 ps
+   * - Partition register skew at SS
+     - 16.4 ps
+     - 19.5 ps
+   * - Partition clock to output at SS, model
+     - 298.9 to 399.2 ps
+     - 298.9 to 399.3 ps
+   * - Block setup slack at SS, flow
+     - 38.28 ps
+     - 34.65 ps
+   * - Block hold slack at FF, flow
+     - 17.68 ps
+     - 17.68 ps
+   * - Block clock to output at SS, model
+     - 253.6 to 912.0 ps
+     - 253.6 to 912.1 ps
+   * - Block clock to output at FF, model
+     - 128.4 to 535.5 ps
+     - 128.4 to 535.6 ps
+
+The models of both levels differ by at most 0.1 ps, and the abstracts have
+the same outline and 1,017 signal pins, so the chip can take either
+revision's views in the same place. The block's setup slack at SS falls by
+3.6 ps on the tracking loop's path from ``corr_phase[1]`` into the
+prediction, which the flag's gates now load. Neither revision's whole
+sign-off has been run on the final base.
