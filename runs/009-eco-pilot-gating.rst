@@ -142,7 +142,10 @@ Verification
    * - Sign-off drc, lvs
      - pass; the deck ran on 44 of the die's 220 windows
    * - Sign-off goals
-     - fail, only on ``die_area_um2``, which this run did not measure
+     - fail in the first run, only on ``die_area_um2``, which it did not
+       measure; pass in a second run with placement (4 of 4)
+   * - Sign-off placement
+     - pass (second run)
 
 The run was ``signoff run signoff/rud_partition_eco.toml --only
 equiv,rtl,slack,frozen,goals,drc,lvs -j 4`` with ``base`` set to the base's
@@ -155,7 +158,13 @@ eco_cells=117``
 
 The rtl check, which failed on the earlier base on 112 correlator registers,
 passes on this one. The goals check failed because ``die_area_um2`` comes
-from the size check, which the run left out. Its two ECO goals passed.
+from the placement check, which the run left out. Its ECO goals passed. A
+second run, ``--only frozen,placement,goals``, gave:
+
+``SIGNOFF PARTIAL rud_partition_eco (not signed off): 3 passed``
+
+``figures: die_area_um2=19957 core_area_um2=19648 cell_area_um2=7168.3
+eco_cells=117``
 
 The ECO partition's views (``make views-pilot-gating``) passed their checks.
 Its timing models differ from the base partition's by at most 0.1 ps (slow
