@@ -506,7 +506,7 @@ multiplier stage takes the same sample, and its result is registered beside
 that stage (``product_gated``, at ``E0 + 2`` for the last pilot), so the
 lane enables take it at ``E0 + 3`` as before. The pilot loop stays at 26
 cycles and the RU996 symbol latency at 530, against the limits of 28 and
-540, as the bench's workload measured on the patched RTL (run 009).
+540, as the bench's workload measured on the ECO revision's RTL (run 010).
 
 When every correlated pilot of every partition is gated, or when a
 partition's gated pilots leave the total small, ``S0`` falls below

@@ -176,6 +176,8 @@ Not run
 - The whole sign-off, so lock, design, bench, coverage, mutants, gatesim,
   crossings, power, IR drop and the record, levels, faults and rebuilt
   checks. ``make signoff`` now runs it after the base's.
-- The bench on the patched RTL and on the ECO netlist. The directed cases
-  with a non-zero threshold come as a bench patch of their own.
+- The bench on this partition's RTL alone and on the ECO netlist. The bench
+  passed on the ECO revision's RTL, which holds this patch, with the
+  threshold at its reset value (run 010). The directed cases with a non-zero
+  threshold come as a bench patch of their own.
 - The project's scan shift simulation with the ECO partition.
