@@ -506,7 +506,7 @@ multiplier stage takes the same sample, and its result is registered beside
 that stage (``product_gated``, at ``E0 + 2`` for the last pilot), so the
 lane enables take it at ``E0 + 3`` as before. The pilot loop stays at 26
 cycles and the RU996 symbol latency at 530, against the limits of 28 and
-540, as the bench's workload measured on the patched RTL (run 009).
+540, as the bench's workload measured on the ECO revision's RTL (run 010).
 
 When every correlated pilot of every partition is gated, or when a
 partition's gated pilots leave the total small, ``S0`` falls below
@@ -1403,7 +1403,9 @@ previous_phase[15:12]) mod 16``, the step lies within +/-4,096 when ``h`` is
 0, when ``h`` is 15 and ``b`` is 0, or when ``h`` is 1 and the low bits
 borrow or are equal. The borrow ripples in three groups of four bits through
 majority gates, which keeps the path within one cycle at SS. The ECO adds 56
-gates, one inverter and two flops (the flag and the delayed first-symbol
-flag), 59 cells in all. The frozen netlist has no previous-phase register,
+gates and two flops (the flag and the delayed first-symbol flag), and an
+inverter for each register input whose polarity no net of the base carries.
+On the final base that is three inverters (``Q.phase`` bits 2 and 10 and
+``first_symbol``), 61 cells in all. The frozen netlist has no previous-phase register,
 since nothing read it, and the ECO reads ``Q.phase`` of the loop instead,
 which loads and clears with it and so always holds the same value.
