@@ -33,17 +33,38 @@ rud_partition,setup_slack_ns,0.024474
 rud_partition,synth_cells,42435
 rud_partition,timed_endpoints,28104
 rud_partition,wire_length_um,294940
+ternion_rud,bench_edge_residual_millidegrees,643
 ternion_rud,bench_pilot_loop_cycles,26
 ternion_rud,bench_symbol_cycles,530
-ternion_rud,cell_area_um2,5746.66
+ternion_rud,bench_symbol_cycles_4x996_punctured,530
+ternion_rud,bench_symbol_cycles_mru106_26,119
+ternion_rud,bench_symbol_cycles_mru106_26_dcm,144
+ternion_rud,bench_symbol_cycles_mru484_242,425
+ternion_rud,bench_symbol_cycles_mru484_242_dcm,424
+ternion_rud,bench_symbol_cycles_mru52_26,86
+ternion_rud,bench_symbol_cycles_mru52_26_dcm,95
+ternion_rud,bench_symbol_cycles_ru106,102
+ternion_rud,bench_symbol_cycles_ru106_dcm,94
+ternion_rud,bench_symbol_cycles_ru242,165
+ternion_rud,bench_symbol_cycles_ru242_dcm,234
+ternion_rud,bench_symbol_cycles_ru26,52
+ternion_rud,bench_symbol_cycles_ru26_dcm,53
+ternion_rud,bench_symbol_cycles_ru484,363
+ternion_rud,bench_symbol_cycles_ru484_dcm,362
+ternion_rud,bench_symbol_cycles_ru52,70
+ternion_rud,bench_symbol_cycles_ru52_dcm,75
+ternion_rud,bench_symbol_cycles_ru996,530
+ternion_rud,bench_symbol_cycles_ru996_dcm,530
+ternion_rud,cell_area_um2,5482.02
 ternion_rud,core_area_um2,225172
 ternion_rud,die_area_um2,226153
 ternion_rud,excepted_endpoints,340
 ternion_rud,exceptions,12
-ternion_rud,hold_slack_ns,0.016995
+ternion_rud,hold_slack_ns,0.017471
 ternion_rud,max_delays_ns,11.111
 ternion_rud,period_ns,1.111
-ternion_rud,setup_slack_ns,0.059698
-ternion_rud,synth_cells,21714
-ternion_rud,timed_endpoints,26124
-ternion_rud,wire_length_um,737170
+ternion_rud,power_mw,180.286
+ternion_rud,setup_slack_ns,0.041674
+ternion_rud,synth_cells,21664
+ternion_rud,timed_endpoints,26260
+ternion_rud,wire_length_um,740705
