@@ -1346,7 +1346,39 @@ RTL freeze
 
 The RTL was frozen at commit d1a9dbf. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message.
+message. The third review's cases (design review, "Third review") and the
+sign-off's register matching gave the only changes since, each with its
+failing test or report in its commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 32439ce
+     - Slots named by which is free; a symbol in collection at ``sig_done``
+       is dropped
+     - bench run ``slots`` (third review, cases 1 and 5)
+   * - fb1a4b0
+     - A written flag in each partition slot
+     - bench run ``slots`` (case 2)
+   * - c6d2956
+     - Bank rule for ``D_TM`` 9 without DCM
+     - model latency test and bench run ``limits`` (case 4)
+   * - 8b97005
+     - 18-bit slope state, prediction and ``corr_slope``
+     - model convergence test and bench run ``limits`` (case 3)
+   * - 284b5d4
+     - Correlator arrays with the I and Q index packed
+     - the sign-off's rtl check (run 008)
+   * - 2486d8e
+     - ``LOOP_SLOPE`` register
+     - bench run ``limits``, which read a wrapped slope from ``LOOP_STATE``
+
+The base revision's RTL is that of commit 2486d8e, which run 011 built and
+signed off. The ECO revision's changes are patches on it (`Pilot gating (ECO
+revision)`_, `Loss-of-tracking flag (ECO revision)`_).
 
 Loss-of-tracking flag (ECO revision)
 ====================================
