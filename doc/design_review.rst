@@ -66,15 +66,18 @@ First review
      - serious
      - Half nodes beside subblocks 1 and 2; about 720 bits at the worst cut;
        48 um spine sized at 70% or less.
-     - specification's cut table; the top routed with no global-route
-       overflow and no router violation (run 005)
+     - specification's cut table; the routed top's measured tracks at each
+       cut, worst at the centre with 964 of 1,750 (run 011, specification,
+       "Spine cuts"), routed with no global-route overflow and no router
+       violation
    * - 7
      - Pilots 3 and 11 are read in the same cycle into one accumulator, so
        one enable drops both; per-lane zeroing costs 176 cells.
      - serious
      - One accumulate enable per pilot lane, summed in the output cycle.
-     - bench run ``pilots`` (a zero reference on one pilot of a pair);
-       the gating itself comes with the first late change
+     - bench run ``pilots`` (a zero reference on one pilot of a pair); the
+       gating itself in the ECO revision's ``pilots`` run (thresholds on
+       either side of one pilot in each lane)
    * - 8
      - Every pilot gated or faded: CORDIC vectoring of (0, 0) returns about
        100 degrees, which the integrator keeps.
@@ -107,21 +110,23 @@ First review
        60 degrees, next near 0).
      - minor
      - Loops clear at packet start and keep a first-symbol flag.
-     - the second late change's bench case (*open*)
+     - the ECO revision's ``registers`` run (the first update of a packet,
+       120 degrees from 0, does not set the flag)
    * - 13
      - 395 um from the clock pin to the end partitions at 54 to 66 ps per
        100 um leaves the 240 ps top share short with RVT trunk cells.
      - minor
      - LVT trunk on M6 and M7, 220 ps planned at the top and 340 ps inside.
-     - run 003 (partition pins at 199 to 203 ps after routing) and the
-       project's flat clock-latency check
+     - the project's flat clock-latency check with every placement's wires:
+       424.6 ps to the latest clock pin at SS, 193.4 ps inside a partition
+       (run 011)
    * - 14
      - 1.45 mA per M6 strap over 80 um between M7 crossings adds about 1.4%.
      - minor
      - A fixed M7 pitch shared by every placement; the partition's IR run is
        fed at those crossings.
-     - the partition's ir check with those sources: 0.75% against 1.0%
-       (run 004)
+     - the partition's ir check with those sources: 0.40% against 1.0%
+       (run 011)
    * - 15
      - A 20 x 12 weighting multiply and a slope scale add four cycles (29).
      - minor
@@ -133,8 +138,8 @@ First review
      - minor
      - Utilization over the core less SRAMs and keep-outs; a 170 x 90 um
        partition.
-     - the project's target check on the routed partition: 45.8%
-       (run 004)
+     - the project's target check on the routed partition: 46.0%
+       (run 011)
 
 Second review
 =============
