@@ -9,19 +9,27 @@ of the hardened partition ``rud_partition`` (194.00 x 102.87 um, four
 give what the chip needs to place, connect, clock and time the block. The
 ports and registers themselves are in the interface specification.
 
-The block is not signed off, and the status in the README lists what is
-open. Every figure below names the run that gave it. "The views run" is ``make views`` at commit
-b0f16a7, on the routed layouts of run 007 (the partition of commit 163b5ab
-and the top rebuilt on it).
+The partition is signed off. Its whole sign-off gave SIGNOFF PASS in run 011.
+The block is not signed off yet. Its whole run in run 011 failed on the
+mutant draw (83.3%, 25 of 30 caught, against at least 85%) and on the static
+drop on VSS (2.08% against the top's 2.0% share). The top was then rebuilt
+with a pair of M7 straps over the middle of each column of partitions, and
+run 013, the whole sign-off on that layout, decides. The status in the README
+lists what is open.
+
+Every figure below names the run that gave it. "The final views" are the
+views built by ``make views`` at commit 453b8a7 from the final layouts, which
+are the partition of run 011 and the top rebuilt on it with the middle
+straps.
 
 Views
 =====
 
 ``make views`` writes the block's views to ``build/ternion_rud/views/`` and
 the partition's, from which the block's were made, to
-``build/rud_partition/views/``. In the views run, with 4 threads, the
-views took 33 s for the partition and 55 s for the block, and the checks
-below about two and a half minutes for both.
+``build/rud_partition/views/``. By make's log and the files' times, the
+final views took 25 s for the partition and about 40 s for the block, and
+their checks below about one minute and one and a half minutes.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +105,13 @@ pin.
    * - ``VDD``, ``VSS``
      - Over the die
      - M7
-     - 69 straps each, 0.544 um wide, 12 um pitch, full height
+     - 73 straps each, 0.544 um wide, full height
 
-The table is taken from the abstract of the views run. The west and east pins
-face the FFT and the equalizer, within the span of the block's spine. The
-north pins sit in a 7.5 um group, so the chip's signaling decoder, APB
-bridge, clock and reset sources should route to that point.
+The table is taken from the abstract of the final views. The signal pins keep
+the spans they had in run 007, and the supply straps are four more of each.
+The west and east pins face the FFT and the equalizer, within the span of the
+block's spine. The north pins sit in a 7.5 um group, so the chip's signaling
+decoder, APB bridge, clock and reset sources should route to that point.
 
 Clocks
 ======
@@ -206,33 +215,46 @@ the block's insertion delay.
 Insertion delay and skew
 ========================
 
-The clock reaches the block's registers as below, at SS, from the ``clk``
-pin. The figures add the partition's own clock report to the top's, both of
-the run 007 layouts, as run 008 records them.
+The clock reaches the block's registers as below, from the ``clk`` pin. The
+figures are from the project's flat clock check of run 011, which times both
+levels together with the parasitics of every placement. That run's top was
+the layout before the middle straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Latency at SS
+     - Latency at FF
    * - The top's registers
-     - 405.0 to 444.5 ps (mean 422.6 ps)
-   * - Partition registers
-     - 414.6 to 442.5 ps
+     - 391.0 to 414.4 ps
+     - 245.1 to 264.4 ps
+   * - Partition registers and SRAM clock pins
+     - 398.1 to 424.6 ps
+     - 244.6 to 276.7 ps
    * - SRAM clock pins
-     - 463.6 to 487.6 ps
+     - 400.3 to 422.5 ps
+     - 254.4 to 276.7 ps
    * - Partition clock pins
-     - 214.2 to 227.3 ps
+     - 219.5 to 231.2 ps
+     - 144.1 to 158.5 ps
 
-The insertion delay is therefore at most 487.6 ps against the specification's
-590 ps ("Clock plan"). The block leaves 39.5 ps of skew over its registers
-and 82.6 ps with the SRAM clock pins, against 100 ps. Inside a partition the
-skew with the SRAM clock pins is 59.9 ps, against 80 ps. At FF the top's
-registers lie at 247.7 to 282.2 ps (mean 263.5 ps), from the top's final
-report of run 007.
+The insertion delay is therefore at most 424.6 ps at SS and 276.7 ps at FF,
+against the specification's 590 ps ("Clock plan"). From a partition's clock
+pin it is 193.4 ps at SS and 118.2 ps at FF, against 350 ps. The block leaves
+33.5 ps of skew at SS and 32.1 ps at FF with the SRAM clock pins, against
+100 ps. Inside a partition the skew with the SRAM clock pins is 14.8 ps at
+SS and 17.7 ps at FF, against 80 ps.
 
-The timing models of the views run carry the clock tree as early and late
-paths, with the OCV derates:
+The flat check has not been run on the rebuilt top. That top's own final
+clock report, which covers the top's registers only, puts them at 404.2 to
+421.0 ps at SS (mean 414.5 ps) and 254.7 to 269.9 ps at FF (mean 259.9 ps),
+and the partition clock pins at 218.7 to 236.9 ps at SS and 138.5 to
+152.9 ps at FF.
+
+The timing models of the final views carry the clock tree as early and late
+paths, with the OCV derates. At an ideal clock edge they give the following,
+and a slower edge lengthens both:
 
 .. list-table::
    :header-rows: 1
@@ -242,16 +264,16 @@ paths, with the OCV derates:
      - TT
      - FF
    * - ``clk``
-     - 379.7 to 474.9 ps
-     - 288.1 to 360.7 ps
-     - 235.5 to 299.1 ps
+     - 381.7 to 451.2 ps
+     - 287.2 to 348.2 ps
+     - 234.0 to 290.6 ps
    * - ``pclk``
-     - 49.3 to 53.9 ps
-     - 38.1 to 41.5 ps
-     - 31.8 to 34.7 ps
+     - 50.0 to 60.8 ps
+     - 38.4 to 45.2 ps
+     - 32.0 to 37.2 ps
 
 Clock-to-output from the clock pin, as the view check reads the models of
-the views run with ideal edges and the pin loads only:
+the final views with ideal edges and the pin loads only:
 
 .. list-table::
    :header-rows: 1
@@ -261,24 +283,26 @@ the views run with ideal edges and the pin loads only:
      - TT
      - FF
    * - ``eq_*``
-     - 600.5 to 863.1 ps
-     - 439.5 to 615.2 ps
-     - 348.1 to 479.9 ps
+     - 601.1 to 886.9 ps
+     - 438.1 to 642.5 ps
+     - 344.5 to 501.7 ps
    * - ``apb_*``
-     - 209.6 to 292.9 ps
-     - 144.8 to 198.9 ps
-     - 108.3 to 146.2 ps
+     - 249.5 to 334.4 ps
+     - 169.6 to 229.2 ps
+     - 125.1 to 169.2 ps
    * - ``scan_out``
-     - 238.4 to 979.5 ps
-     - 165.7 to 713.2 ps
-     - 124.0 to 560.2 ps
+     - 301.6 to 916.3 ps
+     - 208.3 to 677.4 ps
+     - 154.7 to 541.0 ps
 
 Supplies and IR drop
 ====================
 
-``VDD`` and ``VSS`` are the M7 straps of the abstract, 69 of each on a 12 um
-pitch over the whole die. The block expects the chip's M8 grid to feed every
-strap, as its sign-off assumed.
+``VDD`` and ``VSS`` are the M7 straps of the abstract, 73 of each over the
+whole height of the die. Of these, 69 lie on a 12 um pitch, and the top
+gained one more of each over the middle of every column of partitions after
+run 011 (at x = 106.5 to 107.7 um and every 204 um from there). The block
+expects the chip's M8 grid to feed every strap, as its sign-off assumed.
 
 The specification allows 3% of drop per rail inside the block: 2.0% from
 the M7 pins to the top's cells and the partitions' pins, and 1.0% inside each
@@ -290,19 +314,25 @@ own allowance and leave the block these 3.0%.
 
    * - Level
      - Share
-     - Measured
+     - Measured, VDD and VSS
      - Run
-   * - Top
+   * - Top, with the partitions' current
      - 2.0%
-     - 0.31% (2.2 mV), without the partitions' current
-     - 006
+     - 1.98% and 2.08% (14.6 mV), before the middle straps
+     - 011
    * - Partition
      - 1.0%
-     - 0.43% (3.0 mV)
-     - 008
+     - 0.40% and 0.39% (2.8 mV)
+     - 011
 
-The top's drop with the partitions' current counted (20.6 mW for each copy)
-has not been judged yet.
+In run 011 the two levels add to 2.38% on VDD and 2.47% on VSS, under the
+3% per rail, but the top is over its own share on VSS. Its worst point was
+the middle of every partition, 5 um from the nearest strap of the 12 um
+pitch, which is where the middle straps now feed the partitions' M6 pins.
+The partition's own analysis now takes its feed points at those straps too
+(commit 453b8a7). The top's drop on the rebuilt grid has not been measured
+yet. Run 013 checks it again, and until then the top stands over its share
+on VSS.
 
 Estimates
 =========
@@ -313,8 +343,8 @@ figures rest on that view and are estimates:
 
 - Every path into or out of an SRAM inside a partition, and the latency and
   skew of the SRAM clock pins above (their load comes from that view).
-- The power of each partition (20.6 mW, with 3 mW for each SRAM) and the IR
-  drop figures above.
+- The power of each partition (20.6 mW in run 011, with 3 mW for each SRAM)
+  and the IR drop figures above.
 
 No port of the block or of the partition reaches an SRAM without a register
 between, so the timing models' port arcs do not rest on the SRAM view.
@@ -322,36 +352,35 @@ between, so the timing models' port arcs do not rest on the SRAM view.
 Checks
 ======
 
-``make views`` reads every view back and stops if a check fails. In the
-views run all passed at both levels:
+``make views`` reads every view back and stops if a check fails. For the
+final views all passed at both levels:
 
 - The abstract reads back in OpenROAD as a block of the die's size (826.160 x
   273.740 um), with a pin for each of the netlist's 1,017 ports and both
-  supplies.
+  supplies. The partition's reads back at 194.000 x 102.870 um with 324 pins.
 - Each model loads in the timer as a corner of a one-instance design linked
-  to that abstract. Each of the 594 outputs arrives later at SS than at TT,
-  and at TT than at FF.
+  to that abstract. Each of the 594 outputs (180 in the partition) arrives
+  later at SS than at TT, and at TT than at FF.
 - Each corner's SPEF, read with the netlist, leaves no driver of a loaded
-  net without parasitics (48,871 nets, and 62 drivers whose outputs are
-  unused).
-- The models' constraints are the functional mode's, 2,651 lines, without
-  driving cells.
+  net without parasitics (48,767 nets, and 50 drivers whose outputs are
+  unused, in the block, and 53,925 nets and 61 such drivers in the
+  partition).
+- The models' constraints are the functional mode's, 2,651 lines in the
+  block and 833 in the partition, without driving cells.
 
 ``make check-views-faults`` gives each check a bad view of the partition (a
 fast model copied from the slow one, an abstract without a pin, a SPEF
 without a net, a changed port budget, and a model written from constraints
-with driving cells) and must see all five fail.
+with driving cells) and must see all five fail. It has not been run on the
+final views.
 
 Not checked here:
 
-- The block's own sign-off on these layouts. The top's whole sign-off was
-  last run on the layout before RTL freeze (run 005).
+- The block's whole sign-off on the rebuilt top, which run 013 gives. The
+  whole run of run 011 was on the top before the middle straps.
+- The flat clock check on the rebuilt top.
 - Flat timing of the chip with these models, and the block's GDS against its
   abstract by LVS.
-- The partitions' timing models before the views run had been written
-  without wires: clock-to-output at SS read 206 ps where the routed
-  partition gives 279 ps. The top of run 007 was laid out and timed against
-  those models, so its timing must be run again on the new ones.
 
 Revisions
 =========
@@ -406,9 +435,11 @@ revision should note the following:
 Timing differences
 ------------------
 
-The figures are from the flow of each ECO on the final base (runs 009 and
-010) and from the views of both revisions, written by ``make views`` at
-commit 085efcd.
+The partition's flow figures are from the pilot gating ECO on the final base
+(run 009). The block's are from the tracking flag ECO, first on the top of
+run 010, before the middle straps, and again by ``make`` at commit 453b8a7 on
+the rebuilt top. The models are those of the final views of both revisions,
+which ``make views`` wrote at commit 453b8a7.
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +459,31 @@ commit 085efcd.
    * - Partition clock to output at SS, model
      - 298.9 to 399.2 ps
      - 298.9 to 399.3 ps
-   * - Block setup slack at SS, flow
+   * - Block setup slack at SS, flow, run 010
      - 38.28 ps
      - 34.65 ps
-   * - Block hold slack at FF, flow
+   * - Block hold slack at FF, flow, run 010
      - 17.68 ps
      - 17.68 ps
+   * - Block setup slack at SS, flow, rebuilt top
+     - 45.94 ps
+     - 45.94 ps
+   * - Block hold slack at FF, flow, rebuilt top
+     - 17.86 ps
+     - 17.86 ps
    * - Block clock to output at SS, model
-     - 253.6 to 912.0 ps
-     - 253.6 to 912.1 ps
+     - 249.5 to 916.3 ps
+     - 249.5 to 916.4 ps
    * - Block clock to output at FF, model
-     - 128.4 to 535.5 ps
-     - 128.4 to 535.6 ps
+     - 125.1 to 541.0 ps
+     - 125.1 to 541.1 ps
 
 The models of both levels differ by at most 0.1 ps, and the abstracts have
-the same outline and 1,017 signal pins, so the chip can take either
-revision's views in the same place. The block's setup slack at SS falls by
-3.6 ps on the tracking loop's path from ``corr_phase[1]`` into the
-prediction, which the flag's gates now load. Neither revision's whole
-sign-off has been run on the final base.
+the same outline, 1,017 signal pins and supply straps, so the chip can take
+either revision's views in the same place. On the top of run 010 the
+block's setup slack at SS fell by 3.6 ps on the tracking loop's path from
+``corr_phase[1]`` into the prediction, which the flag's gates load. On the
+rebuilt top the flag leaves it at 45.94 ps. The ECO on the rebuilt top again
+added 61 cells and moved none. The ECO revision's whole sign-off has not
+been run. Runs 009 and 010 ran its equivalence, logic, timing, DRC and LVS
+checks, the flag's on the top before the middle straps.
