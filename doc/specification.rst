@@ -1285,10 +1285,13 @@ Power grid and IR drop
 
 The partition has M1 rails and M5 and M6 straps, with its supply pins on M6.
 The top has M7 straps over the whole die, with its supply pins on M7, on a
-fixed pitch that every partition placement shares; the chip's M8 grid feeds
-every M7 strap. The partition's own IR run is fed at the points where the
-top's M7 straps cross its M6 pins, so the drop along M6 between them is
-counted.
+fixed 12 um pitch that every partition placement shares, and one more pair
+over the middle of each partition column; the chip's M8 grid feeds every M7
+strap. The middle pairs were added when the top's drop with the partitions'
+current read 2.08% on VSS at the middle of every partition, 5 um from the
+nearest strap of the shared pitch (run 011). The partition's own IR run is
+fed at the points where the top's M7 straps cross its M6 pins, so the drop
+along M6 between them is counted.
 
 The limit of 3% per rail is shared out as 1.0% to the partition and 2.0% to
 the top, since the drops of the two levels add. Each SRAM counts 3 mW.

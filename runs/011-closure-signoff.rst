@@ -129,7 +129,7 @@ less than 0.1 mV: the top's share is taken by the partitions' current on its
 way from the M7 straps into their M6 supply pins. The partition's own run
 gives 0.40% and 0.39% from its feed points, so the two levels add to 2.38%
 on VDD and 2.47% on VSS, under 3% per rail, but the top is over its 2.0%
-share on VSS. See run 012 for the fix.
+share on VSS. Run 013 judges the fix.
 
 The mutant draw changed with the RTL. Its survivors are the reset value of
 the breakpoint valid bits, the core's request capture, the sequencer's
