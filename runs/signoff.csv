@@ -33,6 +33,41 @@ rud_partition,setup_slack_ns,0.024474
 rud_partition,synth_cells,42435
 rud_partition,timed_endpoints,28104
 rud_partition,wire_length_um,294940
+rud_partition_eco,bench_edge_residual_millidegrees,643
+rud_partition_eco,bench_pilot_loop_cycles,26
+rud_partition_eco,bench_symbol_cycles,530
+rud_partition_eco,bench_symbol_cycles_4x996_punctured,530
+rud_partition_eco,bench_symbol_cycles_mru106_26,119
+rud_partition_eco,bench_symbol_cycles_mru106_26_dcm,144
+rud_partition_eco,bench_symbol_cycles_mru484_242,425
+rud_partition_eco,bench_symbol_cycles_mru484_242_dcm,424
+rud_partition_eco,bench_symbol_cycles_mru52_26,86
+rud_partition_eco,bench_symbol_cycles_mru52_26_dcm,95
+rud_partition_eco,bench_symbol_cycles_ru106,102
+rud_partition_eco,bench_symbol_cycles_ru106_dcm,94
+rud_partition_eco,bench_symbol_cycles_ru242,165
+rud_partition_eco,bench_symbol_cycles_ru242_dcm,234
+rud_partition_eco,bench_symbol_cycles_ru26,52
+rud_partition_eco,bench_symbol_cycles_ru26_dcm,53
+rud_partition_eco,bench_symbol_cycles_ru484,363
+rud_partition_eco,bench_symbol_cycles_ru484_dcm,362
+rud_partition_eco,bench_symbol_cycles_ru52,70
+rud_partition_eco,bench_symbol_cycles_ru52_dcm,75
+rud_partition_eco,bench_symbol_cycles_ru996,530
+rud_partition_eco,bench_symbol_cycles_ru996_dcm,530
+rud_partition_eco,cell_area_um2,7168.32
+rud_partition_eco,core_area_um2,19647.8
+rud_partition_eco,die_area_um2,19956.8
+rud_partition_eco,eco_cells,117
+rud_partition_eco,excepted_endpoints,0
+rud_partition_eco,exceptions,4
+rud_partition_eco,hold_slack_ns,0.011864
+rud_partition_eco,period_ns,1.111
+rud_partition_eco,power_mw,20.583
+rud_partition_eco,setup_slack_ns,0.024474
+rud_partition_eco,synth_cells,42403
+rud_partition_eco,timed_endpoints,28144
+rud_partition_eco,wire_length_um,296415
 ternion_rud,bench_edge_residual_millidegrees,643
 ternion_rud,bench_pilot_loop_cycles,26
 ternion_rud,bench_symbol_cycles,530
