@@ -9,7 +9,8 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 007,rud_partition,163b5ab,route,17.2,0,16.9,0,0,,,not run
 007,ternion_rud,163b5ab,route,62.9,0,18.1,0,0,,226153,not run
 008,rud_partition,163b5ab,signoff,28.4,0,14.6,0,0,7080,19957,OPEN
-009,rud_partition,e96a33e,eco signoff (equiv rtl slack drc lvs frozen goals),27.9,0,9.2,,0,7098.8,19957,FAIL (rtl as in 008)
-010,ternion_rud,471303d,eco (logic and timing sign-off),67.7,0,16.8,,0,,226153,FAIL
 009,rud_partition,2a11604,eco signoff (equiv rtl slack frozen placement goals drc lvs),24.5,0,11.9,,0,7168.3,19957,PARTIAL (every check run passed)
 010,ternion_rud,085efcd,eco signoff (equiv rtl slack frozen goals drc lvs size),41.7,0,17.5,,0,,226153,FAIL (goals unmeasured: bench and die area)
+011,rud_partition,5e3a2af,signoff,24.5,0,15.5,0,0,7149.3,19957,PASS
+011,ternion_rud,5e3a2af,signoff,41.7,0,17.5,0,0,,226153,FAIL (mutants 25 of 30; ir VSS 2.08%)
+012,rud_partition_eco,4f24870,signoff,24.5,0,11.9,0,0,,19957,PASS
