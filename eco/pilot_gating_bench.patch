@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -299,6 +300,12 @@
+@@ -301,6 +302,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  
@@ -32,7 +32,7 @@
  from model.scenario import signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -182,6 +186,95 @@
+@@ -183,6 +187,95 @@
      run.packet("RU2x996 1 at 20 ppm beside a window RU of twelve pilot gaps", RU2X996, 1, symbols=4, seed=411,
                 cpe_degrees=20.0, drift_ppm=20.0, noise=0.01, window_words={0: gaps})
  

@@ -37,7 +37,7 @@
      def wait_start(self, record):
          self.emit(OP_WAIT_START, record)
  
-@@ -287,6 +303,13 @@
+@@ -289,6 +305,13 @@
      def abort(self):
          self.emit(OP_ABORT, len(self.records))
  
@@ -51,27 +51,25 @@
      # REGISTERS
      def set_registers(self, **changes):
          """Write the loop registers over APB and keep the model's copy in step."""
-@@ -338,7 +361,8 @@
-                faults=(), fields=None, done_with_field=False, check_events=True, residual_limit=None,
+@@ -341,6 +364,7 @@
                 during_burst=None, after_signaling=None, interrupt=None, any_lanes=(), partition_status=0,
                 hidden_fields=(), early_references=None, settle=SIGNALING_SETTLE, before_signaling=None,
--               window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, **scenario):
-+               window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, stimulus=None,
-+               **scenario):
+                window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, lead_streams=(),
++               stimulus=None,
+                **scenario):
          """One packet from signaling to its last output pair, checked against the model.
  
-         fields limits the signaling fields that are written (the others keep their value in the design
-@@ -356,7 +380,8 @@
-         latency is (name, limit): every delivered symbol is measured into the figure
-         symbol_cycles_NAME and fails above the limit. edge_limit (degrees) bounds the residual rotation
+@@ -361,7 +385,8 @@
          at the RU's outermost data tones from symbol 10 on, judged from the loop state read after each
--        symbol. extra_events are EVENTS bits that this packet sets beyond its own drops.
-+        symbol. extra_events are EVENTS bits that this packet sets beyond its own drops. stimulus(packet, kind,
-+        index, scenario) changes the received symbols before the model sees them.
+         symbol. extra_events are EVENTS bits that this packet sets beyond its own drops. lead_streams
+         send their tones of symbol 0 alone, ahead of the other streams, and then begin a symbol of zeros
+-        five cycles after the others begin symbol 0.
++        five cycles after the others begin symbol 0. stimulus(packet, kind, index, scenario) changes the
++        received symbols before the model sees them.
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -368,6 +393,8 @@
+@@ -373,6 +398,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -80,7 +78,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -486,12 +513,14 @@
+@@ -503,12 +530,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
@@ -98,17 +96,18 @@
  
 --- a/tests/cases/runs.py
 +++ b/tests/cases/runs.py
-@@ -9,7 +9,8 @@
+@@ -9,8 +9,8 @@
  
- from vectors import (ALLOCATION_ERROR, APB_SIDE, CONFIG_WINDOW, CORE_SIDE, ERROR_ANY, ERROR_YES, EVENTS, HOLD_FLOOR,
-                      ID, ID_VALUE, LOOP_CONTROL, LOOP_HOLD, LOOP_SLOPE, LOOP_STATE, PARTITION_ERROR, PARTITION_STATUS, PHASE_GAIN,
--                     SLOPE_GAIN, STATUS, STATUS_CLEAR, SYMBOL_DROPPED, WAIT_ANY, WAIT_SOME, Fault, register_words)
-+                     SIGNALING_SETTLE, SLOPE_GAIN, STATUS, STATUS_CLEAR, SYMBOL_DROPPED, TRACKING_LOST, WAIT_ANY, WAIT_SOME,
-+                     Fault, register_words)
+ from vectors import (ALLOCATION_ERROR, APB_SIDE, CONFIG_WINDOW, CORE_SIDE, ERROR_ANY, ERROR_NO, ERROR_YES, EVENTS,
+                      HOLD_FLOOR, ID, ID_VALUE, LOOP_CONTROL, LOOP_HOLD, LOOP_SLOPE, LOOP_STATE, PARTITION_ERROR,
+-                     PARTITION_STATUS, PHASE_GAIN, SLOPE_GAIN, STATUS, STATUS_CLEAR, SYMBOL_DROPPED, WAIT_ANY,
+-                     WAIT_SOME, Fault, register_words)
++                     PARTITION_STATUS, PHASE_GAIN, SIGNALING_SETTLE, SLOPE_GAIN, STATUS, STATUS_CLEAR, SYMBOL_DROPPED,
++                     TRACKING_LOST, WAIT_ANY, WAIT_SOME, Fault, register_words)
  
  # Symbol latency of each RU without and with DCM, from the specification's table "Latency of every RU"
  TABLE_LATENCY = {RU26: (52, 54), RU52: (72, 80), RU106: (104, 96), RU242: (170, 238), RU484: (366, 366),
-@@ -317,6 +318,9 @@
+@@ -318,6 +318,9 @@
  def resets(run):
      """Each reset alone in mid-traffic, an access in the first cycle after each, a core reset in the
      middle of an APB write, and one that no pclk edge samples."""
@@ -118,7 +117,7 @@
      run.write(STATUS, 1)
      run.set_registers(phase_kp=0x6000, phase_ki=0x0C00, hold_floor=0x180)
  
-@@ -343,6 +347,7 @@
+@@ -344,6 +347,7 @@
      run.packet("4x996 core reset at symbol 3", RU4X996, 0, dcm=True, z=9, puncturing=0, symbols=6, seed=700,
                 cpe_degrees=50.0, interrupt=(3, core_reset, True), word_symbols=1, watch=False)
      run.idle(100)
@@ -126,7 +125,7 @@
      run.read(STATUS, 1)
      run.write(STATUS, 1)
      run.read(STATUS, 0)
-@@ -412,6 +417,7 @@
+@@ -432,6 +436,7 @@
      run.label("resets/core reset between packets")
      run.core_reset(30_000)
      run.idle(100)
@@ -134,7 +133,7 @@
      run.write(STATUS, 1)
      staged = {0x00: 0x1, 0x02: 9, 0x03: 26, 0x04: 1, 0x08: 771, 0x0C: 1012}
  
-@@ -549,6 +555,130 @@
+@@ -569,6 +574,130 @@
                 after_signaling=offset_by_window)
      run.read(LOOP_STATE, 0, mask=0)
  
