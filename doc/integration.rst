@@ -10,12 +10,13 @@ give what the chip needs to place, connect, clock and time the block. The
 ports and registers themselves are in the interface specification.
 
 The partition is signed off. Its whole sign-off gave SIGNOFF PASS in run 011.
-The block is not signed off yet. Its whole run in run 011 failed on the
-mutant draw (83.3%, 25 of 30 caught, against at least 85%) and on the static
-drop on VSS (2.08% against the top's 2.0% share). The top was then rebuilt
-with a pair of M7 straps over the middle of each column of partitions, and
-run 013, the whole sign-off on that layout, decides. The status in the README
-lists what is open.
+The block is signed off too: SIGNOFF PASS in run 013. Its run 011 had
+failed on the mutant draw (25 of 30 against at least 85%) and on the static
+drop on VSS (2.08% against the top's 2.0% share); the bench gained two cases
+and the top a pair of M7 straps over the middle of each column of
+partitions, and run 013 is the whole sign-off on that layout. The ECO
+revision's top is not signed off. The status in the README lists what is
+open.
 
 Every figure below names the run that gave it. "The final views" are the
 views built by ``make views`` at commit 453b8a7 from the final layouts, which
@@ -216,9 +217,9 @@ Insertion delay and skew
 ========================
 
 The clock reaches the block's registers as below, from the ``clk`` pin. The
-figures are from the project's flat clock check of run 011, which times both
-levels together with the parasitics of every placement. That run's top was
-the layout before the middle straps.
+figures are from the project's flat clock check on the final layouts of
+both levels (the top with its middle straps, as signed off in run 013),
+which times both levels together with the parasitics of every placement.
 
 .. list-table::
    :header-rows: 1
@@ -227,30 +228,24 @@ the layout before the middle straps.
      - Latency at SS
      - Latency at FF
    * - The top's registers
-     - 391.0 to 414.4 ps
-     - 245.1 to 264.4 ps
+     - 418.9 to 432.8 ps
+     - 262.0 to 279.0 ps
    * - Partition registers and SRAM clock pins
-     - 398.1 to 424.6 ps
-     - 244.6 to 276.7 ps
+     - 402.4 to 436.8 ps
+     - 241.3 to 276.2 ps
    * - SRAM clock pins
-     - 400.3 to 422.5 ps
-     - 254.4 to 276.7 ps
+     - 404.6 to 434.7 ps
+     - 251.1 to 276.2 ps
    * - Partition clock pins
-     - 219.5 to 231.2 ps
-     - 144.1 to 158.5 ps
+     - 223.8 to 243.4 ps
+     - 140.8 to 158.0 ps
 
-The insertion delay is therefore at most 424.6 ps at SS and 276.7 ps at FF,
+The insertion delay is therefore at most 436.8 ps at SS and 279.0 ps at FF,
 against the specification's 590 ps ("Clock plan"). From a partition's clock
 pin it is 193.4 ps at SS and 118.2 ps at FF, against 350 ps. The block leaves
-33.5 ps of skew at SS and 32.1 ps at FF with the SRAM clock pins, against
+34.4 ps of skew at SS and 37.7 ps at FF with the SRAM clock pins, against
 100 ps. Inside a partition the skew with the SRAM clock pins is 14.8 ps at
 SS and 17.7 ps at FF, against 80 ps.
-
-The flat check has not been run on the rebuilt top. That top's own final
-clock report, which covers the top's registers only, puts them at 404.2 to
-421.0 ps at SS (mean 414.5 ps) and 254.7 to 269.9 ps at FF (mean 259.9 ps),
-and the partition clock pins at 218.7 to 236.9 ps at SS and 138.5 to
-152.9 ps at FF.
 
 The timing models of the final views carry the clock tree as early and late
 paths, with the OCV derates. At an ideal clock edge they give the following,
@@ -330,9 +325,8 @@ In run 011 the two levels add to 2.38% on VDD and 2.47% on VSS, under the
 the middle of every partition, 5 um from the nearest strap of the 12 um
 pitch, which is where the middle straps now feed the partitions' M6 pins.
 The partition's own analysis now takes its feed points at those straps too
-(commit 453b8a7). The top's drop on the rebuilt grid has not been measured
-yet. Run 013 checks it again, and until then the top stands over its share
-on VSS.
+(commit 453b8a7). On the rebuilt grid the top's drop is 0.34% on VDD and
+0.31% on VSS (run 013), so the two levels add to 0.74% and 0.70%.
 
 Estimates
 =========
@@ -376,9 +370,6 @@ final views.
 
 Not checked here:
 
-- The block's whole sign-off on the rebuilt top, which run 013 gives. The
-  whole run of run 011 was on the top before the middle straps.
-- The flat clock check on the rebuilt top.
 - Flat timing of the chip with these models, and the block's GDS against its
   abstract by LVS.
 

@@ -14,3 +14,5 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 011,rud_partition,5e3a2af,signoff,24.5,0,15.5,0,0,7149.3,19957,PASS
 011,ternion_rud,5e3a2af,signoff,41.7,0,17.5,0,0,,226153,FAIL (mutants 25 of 30; ir VSS 2.08%)
 012,rud_partition_eco,4f24870,signoff,24.5,0,11.9,0,0,,19957,PASS
+013,ternion_rud,453b8a7,signoff,51.8,0,17.1,0,0,,226153,PASS
+014,ternion_rud_eco,b71ea59,eco signoff (design bench equiv rtl frozen slack clocks lvs levels goals size),51.8,0,17.1,,,,226153,PARTIAL (levels: partition GDS rebuilt after 012)

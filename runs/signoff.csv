@@ -90,16 +90,16 @@ ternion_rud,bench_symbol_cycles_ru52,70
 ternion_rud,bench_symbol_cycles_ru52_dcm,75
 ternion_rud,bench_symbol_cycles_ru996,530
 ternion_rud,bench_symbol_cycles_ru996_dcm,530
-ternion_rud,cell_area_um2,5482.02
+ternion_rud,cell_area_um2,5608.02
 ternion_rud,core_area_um2,225172
 ternion_rud,die_area_um2,226153
 ternion_rud,excepted_endpoints,340
 ternion_rud,exceptions,12
-ternion_rud,hold_slack_ns,0.017471
+ternion_rud,hold_slack_ns,0.017123
 ternion_rud,max_delays_ns,11.111
 ternion_rud,period_ns,1.111
-ternion_rud,power_mw,180.286
-ternion_rud,setup_slack_ns,0.041674
+ternion_rud,power_mw,180.551
+ternion_rud,setup_slack_ns,0.051783
 ternion_rud,synth_cells,21664
 ternion_rud,timed_endpoints,26260
-ternion_rud,wire_length_um,740705
+ternion_rud,wire_length_um,745450
