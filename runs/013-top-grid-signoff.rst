@@ -86,3 +86,13 @@ feed points of the top before its middle straps; the straps add feed points.
 The partition's whole run was not repeated at this commit: the bench's two
 new cases run in its bench and mutant checks too, and a partial run of its
 mutant draw with them caught 29 of 30 and 20 of 20.
+
+The project's own checks (``make check-own``) ran on the same layouts of
+both levels and passed: the floorplan and scan targets 29 of 29; the SLVT
+share; flat clock latency with every placement's parasitics, block
+insertion 436.8 ps at SS and 279.0 ps at FF, partition insertion 193.4 ps,
+block skew 34.4 ps and partition skew 14.8 ps at SS with the SRAM clock
+pins; flat timing, setup +24.6 ps at SS and hold +42.0 ps at SS and +15.5 ps
+at FF in ``func`` (+15.9 ps at FF in ``shift``); scan shift through all 4
+and 36 chains; and no unknown control output after reset on the RTL or the
+netlist.
