@@ -379,10 +379,10 @@ check-views-faults: $(PARTITION_LEF)
 # One whole run at a time, the partition first, since the top's levels check reads its verdict.
 # The ECO revision follows in the same order, its partition and then its top, with the
 # configurations of eco/eco.mk. Every run goes however the others end, each recording its figures
-# in runs/signoff.csv, and the project's own checks follow, whose targets PROJECT_CHECKS names.
+# in runs/signoff.csv, and the project's own checks follow on both revisions, as PROJECT_CHECKS names.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
-PROJECT_CHECKS ?= check-own
+PROJECT_CHECKS ?= check-own check-own-eco
 
 # The bench reads its vectors from build/cases, which the generator writes with the reference model.
 CASES := build/cases

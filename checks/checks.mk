@@ -3,13 +3,26 @@ include tools/simulation.mk
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 3
 
-.PHONY: check-own check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift \
+.PHONY: check-own check-own-eco check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift \
   check-reset-outputs check-faults-own
 
 # All six run to the end in one pass over the same layouts, whichever of them fails.
 OWN_CHECKS := check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift check-reset-outputs
 check-own:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# The ECO revision is read the same way: the pilot gating partition in every placement of the
+# tracking flag top, their patched syntheses, and the patched RTL of both ECOs.
+ECO_CHECK_SETTINGS = CHECKS=$(BUILD)/checks/eco CHECK_PARTITION_DEF=$(PILOT_GATING_LAYOUT)/final.def \
+  CHECK_TOP_DEF=$(TRACKING_FLAG_LAYOUT)/final.def CHECK_PARTITION_LEF=$(PILOT_GATING_VIEWS)/rud_partition.lef \
+  CHECK_PARTITION_LIB=$(PILOT_GATING_VIEWS)/rud_partition_slow.lib \
+  CHECK_PARTITION_SYNTH=$(PILOT_GATING_DIR)/synth/synth.v CHECK_TOP_SYNTH=$(TRACKING_FLAG_DIR)/synth/synth.v \
+  CHECK_STAGES="partition ECO final, top ECO final" \
+  CHECK_RTL="+incdir+$(TRACKING_FLAG_TREE)/rtl $(filter-out %.svh,$(TRACKING_FLAG_SOURCES))"
+TRACKING_FLAG_SOURCES = $(shell python3 flow/scripts/design_files.py $(TRACKING_FLAG_DESIGN))
+
+check-own-eco:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS)
 
 # LAYOUTS
 # Each level is read at its latest stage, the final layout once it exists. The checks never build a
