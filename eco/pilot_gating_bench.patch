@@ -32,7 +32,7 @@
  from model.scenario import signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -183,6 +187,95 @@
+@@ -183,6 +187,97 @@
      run.packet("RU2x996 1 at 20 ppm beside a window RU of twelve pilot gaps", RU2X996, 1, symbols=4, seed=411,
                 cpe_degrees=20.0, drift_ppm=20.0, noise=0.01, window_words={0: gaps})
  
@@ -80,24 +80,26 @@
 +    """PILOT_THRESHOLD on either side of one pilot's compared sum, every pilot gated, one partition gated, and
 +    the threshold written back to 0 between packets."""
 +    # PILOTS AT THE THRESHOLD
-+    # Pilots 2 and 10 of every partition, one in each lane, are received as (-384, 320) and then
-+    # (321, -384). Bits 14:5 of the one's complement give 11 + 10 = 21 for both, where |I| + |Q| is 704
-+    # and 705, so a threshold of 21 keeps them and 22 gates them. A compare of the full magnitude would
-+    # keep them at 22 as well, and a wrong bit of either sum moves one of the two decisions.
++    # Pilots 2 and 10 of every partition, one in each lane, are received as (-1600, 1600) and then
++    # (1601, -1600). Bits 14:5 of the one's complement give 49 + 50 = 99 for both, where |I| + |Q| is
++    # 3,200 and 3,201, so a threshold of 99 keeps them and 100 gates them. A compare of the full
++    # magnitude would keep them at 100 as well, and a wrong bit of either sum moves one of the two
++    # decisions. The other pilots' |I| + |Q| is 3,332 or more, so no threshold here gates them, and the
++    # faded pilots are as strong as they are, so that one lane's decision alone moves the corrections.
 +    faded = [(p, c) for p in range(8) for c in (2, 10)]
-+    samples = [(-384, 320), (321, -384)]
++    samples = [(-1600, 1600), (1601, -1600)]
 +    shape = dict(symbols=2, seed=1000, cpe_degrees=-25.0, noise=0.01)
 +    corrections = {}
-+    for threshold in (21, 22):
++    for threshold in (99, 100):
 +        run.pilot_threshold(threshold)
 +        with pilot_samples(faded, samples) as stimulus:
 +            found = gated_pilots(stimulus(RU4X996, 0, **shape), RU4X996, 0, dict.fromkeys(range(8), threshold))
 +            result = run.packet(f"4x996 pilot threshold {threshold}", RU4X996, 0, word_symbols=1, **shape)
-+        expected = sorted((m, p, c) for m in range(2) for p, c in faded) if threshold == 22 else []
++        expected = sorted((m, p, c) for m in range(2) for p, c in faded) if threshold == 100 else []
 +        if sorted(found) != expected:
 +            raise SystemExit(f"pilots: threshold {threshold} gates {found}, expected {expected}")
 +        corrections[threshold] = [(s.corr_phase, s.corr_slope) for s in result.symbols]
-+    if corrections[21] == corrections[22]:
++    if corrections[99] == corrections[100]:
 +        raise SystemExit("pilots: gating the faded pilots leaves the corrections unchanged, so the case shows nothing")
 +
 +    # EVERY PILOT GATED
