@@ -1,6 +1,6 @@
 --- a/tests/cases/vectors.py
 +++ b/tests/cases/vectors.py
-@@ -61,6 +61,7 @@
+@@ -62,6 +62,7 @@
  LOOP_SLOPE = 0x024
  CONFIG_WINDOW = 0x800
  STATUS_CLEAR = 0x3E
@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -301,6 +302,12 @@
+@@ -306,6 +307,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  

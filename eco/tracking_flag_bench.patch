@@ -1,16 +1,15 @@
 --- a/tests/cases/vectors.py
 +++ b/tests/cases/vectors.py
-@@ -37,6 +37,9 @@
- OP_FIGURE = 0x15
+@@ -38,6 +38,8 @@
  OP_EDGE = 0x16
  OP_RESYNC = 0x17
-+OP_KEEP = 0x18
-+OP_STRADDLE = 0x19
-+OP_RESET_DATA = 0x1A
+ OP_RESET_DATA = 0x18
++OP_KEEP = 0x19
++OP_STRADDLE = 0x1A
  
  LANE_NONE, LANE_WORDS, LANE_CHECKSUM, LANE_ANY = range(4)
  WAIT_ANY, WAIT_NONE, WAIT_SOME = range(3)
-@@ -68,6 +71,7 @@
+@@ -69,6 +71,7 @@
  PARTITION_ERROR = 2
  ALLOCATION_ERROR = 4
  LOOP_HOLD = 8
@@ -18,9 +17,9 @@
  
  CORE_SIDE = (EVENTS, PARTITION_STATUS, LOOP_CONTROL, PHASE_GAIN, SLOPE_GAIN, HOLD_FLOOR, LOOP_STATE, LOOP_SLOPE)
  APB_SIDE = (ID, STATUS)
-@@ -264,6 +268,18 @@
-         """Point every lane at the next record, so that a case is judged apart from the ones before it."""
-         self.emit(OP_RESYNC, len(self.records))
+@@ -269,6 +272,14 @@
+         """eq_data of the idle port: kept after the power-on reset, else compared with the kept value."""
+         self.emit(OP_RESET_DATA, int(keep))
  
 +    def keep(self, slot, bit):
 +        """Keep one bit of the data that the last blocking APB read returned, for a later straddle()."""
@@ -30,14 +29,10 @@
 +        """Kept bits first to first + count - 1 must hold both a 0 and a 1."""
 +        self.emit(OP_STRADDLE, count << 8 | first)
 +
-+    def reset_data(self, keep=False):
-+        """eq_data of the idle port: kept after the power-on reset, else compared with the kept value."""
-+        self.emit(OP_RESET_DATA, int(keep))
-+
      def wait_start(self, record):
          self.emit(OP_WAIT_START, record)
  
-@@ -289,6 +305,13 @@
+@@ -294,6 +305,13 @@
      def abort(self):
          self.emit(OP_ABORT, len(self.records))
  
@@ -51,7 +46,7 @@
      # REGISTERS
      def set_registers(self, **changes):
          """Write the loop registers over APB and keep the model's copy in step."""
-@@ -341,6 +364,7 @@
+@@ -346,6 +364,7 @@
                 during_burst=None, after_signaling=None, interrupt=None, any_lanes=(), partition_status=0,
                 hidden_fields=(), early_references=None, settle=SIGNALING_SETTLE, before_signaling=None,
                 window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, lead_streams=(),
@@ -59,7 +54,7 @@
                 **scenario):
          """One packet from signaling to its last output pair, checked against the model.
  
-@@ -361,7 +385,8 @@
+@@ -366,7 +385,8 @@
          at the RU's outermost data tones from symbol 10 on, judged from the loop state read after each
          symbol. extra_events are EVENTS bits that this packet sets beyond its own drops. lead_streams
          send their tones of symbol 0 alone, ahead of the other streams, and then begin a symbol of zeros
@@ -69,7 +64,7 @@
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -373,6 +398,8 @@
+@@ -378,6 +398,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -78,7 +73,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -503,12 +530,14 @@
+@@ -508,12 +530,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
@@ -107,33 +102,7 @@
  
  # Symbol latency of each RU without and with DCM, from the specification's table "Latency of every RU"
  TABLE_LATENCY = {RU26: (52, 54), RU52: (72, 80), RU106: (104, 96), RU242: (170, 238), RU484: (366, 366),
-@@ -318,6 +318,9 @@
- def resets(run):
-     """Each reset alone in mid-traffic, an access in the first cycle after each, a core reset in the
-     middle of an APB write, and one that no pclk edge samples."""
-+    # Every partition register returns to its reset value at a core reset, the output registers too,
-+    # and the idle port shows them. The port's data after the power-on reset is kept for comparison.
-+    run.reset_data(keep=True)
-     run.write(STATUS, 1)
-     run.set_registers(phase_kp=0x6000, phase_ki=0x0C00, hold_floor=0x180)
- 
-@@ -344,6 +347,7 @@
-     run.packet("4x996 core reset at symbol 3", RU4X996, 0, dcm=True, z=9, puncturing=0, symbols=6, seed=700,
-                cpe_degrees=50.0, interrupt=(3, core_reset, True), word_symbols=1, watch=False)
-     run.idle(100)
-+    run.reset_data()
-     run.read(STATUS, 1)
-     run.write(STATUS, 1)
-     run.read(STATUS, 0)
-@@ -432,6 +436,7 @@
-     run.label("resets/core reset between packets")
-     run.core_reset(30_000)
-     run.idle(100)
-+    run.reset_data()
-     run.write(STATUS, 1)
-     staged = {0x00: 0x1, 0x02: 9, 0x03: 26, 0x04: 1, 0x08: 771, 0x0C: 1012}
- 
-@@ -569,6 +574,130 @@
+@@ -576,6 +576,130 @@
                 after_signaling=offset_by_window)
      run.read(LOOP_STATE, 0, mask=0)
  
@@ -266,30 +235,28 @@
  def slots(run):
 --- a/tb/ternion_rud_bench_pkg.sv
 +++ b/tb/ternion_rud_bench_pkg.sv
-@@ -27,6 +27,9 @@
-   localparam logic [7:0] OP_FIGURE      = 8'h15;
+@@ -28,6 +28,8 @@
    localparam logic [7:0] OP_EDGE        = 8'h16;
    localparam logic [7:0] OP_RESYNC      = 8'h17;
-+  localparam logic [7:0] OP_KEEP        = 8'h18;
-+  localparam logic [7:0] OP_STRADDLE    = 8'h19;
-+  localparam logic [7:0] OP_RESET_DATA  = 8'h1A;
+   localparam logic [7:0] OP_RESET_DATA  = 8'h18;
++  localparam logic [7:0] OP_KEEP        = 8'h19;
++  localparam logic [7:0] OP_STRADDLE    = 8'h1A;
  
    // LANE CHECK MODES
    localparam logic [1:0] LANE_NONE      = 2'd0;
 --- a/tb/ternion_rud_tb.sv
 +++ b/tb/ternion_rud_tb.sv
-@@ -258,6 +258,8 @@
-   localparam int                     DRAIN_LIMIT = 20_000;
+@@ -259,6 +259,7 @@
    symbol_request_t                   symbol;
    apb_operation_t                    operation;
+   logic [511:0]                      reset_data;     // idle eq_data after the power-on reset
 +  logic                              kept [0:255];   // bits that OP_KEEP took from APB reads
-+  logic [511:0]                      reset_data;     // idle eq_data after the power-on reset
  
    function automatic string text(input int unsigned line, input int unsigned words);
      string result;
-@@ -320,6 +322,38 @@
-         OP_RESYNC:
-           u_equalizer.restart(command[31:0]);
+@@ -335,6 +336,24 @@
+                                eq_data[128*lane +: 128], reset_data[128*lane +: 128]));
+         end
  
 +        OP_KEEP:
 +          kept[command[7:0]] = u_apb.read_data[command[12:8]];
@@ -307,20 +274,6 @@
 +          if (ones == 0 || ones == command[15:8])
 +            fail($sformatf("the sweep kept %s, so it never met the cycle of the set", pattern));
 +          $display("NOTE sweep kept %s", pattern);
-+        end
-+
-+        // The partition output registers reach the idle port through the spine stages, so every core
-+        // reset must leave eq_data as the power-on reset did.
-+        OP_RESET_DATA: begin
-+          if (eq_valid != 0)
-+            fail($sformatf("eq_valid 0x%h where the port should be idle after a core reset", eq_valid));
-+          else if (command[0])
-+            reset_data = eq_data;
-+          else
-+            for (int lane = 0; lane < 4; lane++)
-+              if (eq_data[128*lane +: 128] !== reset_data[128*lane +: 128])
-+                fail($sformatf("idle lane %0d reads %h after a core reset and %h after the power-on reset", lane,
-+                               eq_data[128*lane +: 128], reset_data[128*lane +: 128]));
 +        end
 +
          OP_EDGE: begin
