@@ -16,3 +16,11 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 012,rud_partition_eco,4f24870,signoff,24.5,0,11.9,0,0,,19957,PASS
 013,ternion_rud,453b8a7,signoff,51.8,0,17.1,0,0,,226153,PASS
 014,ternion_rud_eco,b71ea59,eco signoff (design bench equiv rtl frozen slack clocks lvs levels goals size),51.8,0,17.1,,,,226153,PARTIAL (levels: partition GDS rebuilt after 012)
+015,rud_partition,736c61a,signoff,24.5,0,15.5,0,0,7149.3,19957,PASS
+015,ternion_rud,736c61a,signoff,51.8,0,17.1,0,0,5608.0,226153,PASS
+015,rud_partition_eco,736c61a,signoff,24.5,0,11.9,0,0,7168.3,19957,PASS
+015,ternion_rud_eco,736c61a,signoff,51.8,0,17.1,0,0,5616.4,226153,PASS
+016,rud_partition,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 29 of 30 and 20 of 20)
+016,ternion_rud,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 28 of 30 and 14 of 20)
+016,rud_partition_eco,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 29 of 30 and 20 of 20)
+016,ternion_rud_eco,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 28 of 30 and 15 of 20)

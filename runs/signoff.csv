@@ -103,3 +103,38 @@ ternion_rud,setup_slack_ns,0.051783
 ternion_rud,synth_cells,21664
 ternion_rud,timed_endpoints,26260
 ternion_rud,wire_length_um,745450
+ternion_rud_eco,bench_edge_residual_millidegrees,643
+ternion_rud_eco,bench_pilot_loop_cycles,26
+ternion_rud_eco,bench_symbol_cycles,530
+ternion_rud_eco,bench_symbol_cycles_4x996_punctured,530
+ternion_rud_eco,bench_symbol_cycles_mru106_26,119
+ternion_rud_eco,bench_symbol_cycles_mru106_26_dcm,144
+ternion_rud_eco,bench_symbol_cycles_mru484_242,425
+ternion_rud_eco,bench_symbol_cycles_mru484_242_dcm,424
+ternion_rud_eco,bench_symbol_cycles_mru52_26,86
+ternion_rud_eco,bench_symbol_cycles_mru52_26_dcm,95
+ternion_rud_eco,bench_symbol_cycles_ru106,102
+ternion_rud_eco,bench_symbol_cycles_ru106_dcm,94
+ternion_rud_eco,bench_symbol_cycles_ru242,165
+ternion_rud_eco,bench_symbol_cycles_ru242_dcm,234
+ternion_rud_eco,bench_symbol_cycles_ru26,52
+ternion_rud_eco,bench_symbol_cycles_ru26_dcm,53
+ternion_rud_eco,bench_symbol_cycles_ru484,363
+ternion_rud_eco,bench_symbol_cycles_ru484_dcm,362
+ternion_rud_eco,bench_symbol_cycles_ru52,70
+ternion_rud_eco,bench_symbol_cycles_ru52_dcm,75
+ternion_rud_eco,bench_symbol_cycles_ru996,530
+ternion_rud_eco,bench_symbol_cycles_ru996_dcm,530
+ternion_rud_eco,cell_area_um2,5616.36
+ternion_rud_eco,core_area_um2,225172
+ternion_rud_eco,die_area_um2,226153
+ternion_rud_eco,excepted_endpoints,340
+ternion_rud_eco,exceptions,12
+ternion_rud_eco,hold_slack_ns,0.017123
+ternion_rud_eco,max_delays_ns,11.111
+ternion_rud_eco,period_ns,1.111
+ternion_rud_eco,power_mw,180.555
+ternion_rud_eco,setup_slack_ns,0.051783
+ternion_rud_eco,synth_cells,22094
+ternion_rud_eco,timed_endpoints,26268
+ternion_rud_eco,wire_length_um,746402
