@@ -9,14 +9,11 @@ of the hardened partition ``rud_partition`` (194.00 x 102.87 um, four
 give what the chip needs to place, connect, clock and time the block. The
 ports and registers themselves are in the interface specification.
 
-The partition is signed off. Its whole sign-off gave SIGNOFF PASS in run 011.
-The block is signed off too: SIGNOFF PASS in run 013. Its run 011 had
-failed on the mutant draw (25 of 30 against at least 85%) and on the static
-drop on VSS (2.08% against the top's 2.0% share); the bench gained two cases
-and the top a pair of M7 straps over the middle of each column of
-partitions, and run 013 is the whole sign-off on that layout. The ECO
-revision's top is not signed off. The status in the README lists what is
-open.
+Both levels of both revisions are signed off. ``make signoff`` from a clean
+checkout of release 1.0 gave SIGNOFF PASS for the base partition and block
+and for the ECO revision's partition and block (run 015), with the layouts
+of the base's earlier runs 011 and 013 rebuilt exactly. The status in the
+README lists what is open.
 
 Every figure below names the run that gave it. "The final views" are the
 views built by ``make views`` at commit 453b8a7 from the final layouts, which
@@ -475,6 +472,10 @@ either revision's views in the same place. On the top of run 010 the
 block's setup slack at SS fell by 3.6 ps on the tracking loop's path from
 ``corr_phase[1]`` into the prediction, which the flag's gates load. On the
 rebuilt top the flag leaves it at 45.94 ps. The ECO on the rebuilt top again
-added 61 cells and moved none. The ECO revision's whole sign-off has not
-been run. Runs 009 and 010 ran its equivalence, logic, timing, DRC and LVS
-checks, the flag's on the top before the middle straps.
+added 61 cells and moved none. The ECO revision's whole sign-off passed at
+both levels in run 015, with the same setup slack at SS as the base, hold
+slack at FF of +11.9 ps in the partition (base +15.5 ps) and +17.1 ps in the
+block, and the same drop to 0.01%. Flat across both levels, the ECO
+revision's block insertion is 440.5 ps and its skew 38.0 ps at SS, against
+436.8 ps and 34.4 ps for the base, since the partition ECO's ten flops join
+existing clock leaf nets (own checks on the layouts of run 015).

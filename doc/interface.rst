@@ -475,7 +475,8 @@ Resets
        configuration, references, loop state, signaling fields, sequencer.
        Tones, references and signaling are ignored while the core is in
        reset and for four cycles after ``rst_n`` rises, so a symbol that
-       starts then is dropped. The equalizer port is idle. The APB side
+       starts then is dropped. The equalizer port is idle, and ``eq_data``
+       holds the output registers' reset values, as after power-on. The APB side
        keeps working, answers core-side accesses with an error, and sets
        ``STATUS.CORE_RESET``. Firmware must then write its configuration
        again.
