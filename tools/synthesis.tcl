@@ -27,10 +27,24 @@ if {![llength $sources]} {
   error "$design_json lists no source files"
 }
 
+# SPEED GRADE
+# GRADE names a speed grade other than the 900 MHz one. It synthesizes with its own functional
+# constraints, and its layout settings (flow/LEVEL/grade_GRADE.tcl) may set the threshold voltages
+# that synthesis maps to, the first of which sets the units, and a setup margin in ps that
+# synthesis adds to the clock's uncertainty.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set synth_vts {RVT LVT}
+set synth_setup_margin 0
+set sdc constraints/${level}_func.sdc
+if {$grade ne ""} {
+  set sdc constraints/${level}_${grade}_func.sdc
+  source flow/$level/grade_$grade.tcl
+}
+
 # LIBRARIES
-# RVT comes first and sets the units; the SRAM view comes last.
+# The SRAM view comes last.
 set cell_libs {}
-foreach vt {RVT LVT} {
+foreach vt $synth_vts {
   lappend cell_libs \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
@@ -69,7 +83,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
+# A grade's setup margin comes on top of the constraints' 33 ps of setup uncertainty on clk.
+if {$synth_setup_margin > 0} {
+  set_clock_uncertainty -setup [expr {33 + $synth_setup_margin}] [get_clocks clk]
+}
 
 # An always-enabled clock gate is kept only when it is untouchable.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
