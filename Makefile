@@ -1,9 +1,28 @@
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-TOP_DESIGN ?= design.json
-PARTITION_DESIGN ?= designs/rud_partition.json
 BUILD ?= build
+
+# SPEED GRADES
+# The 900 MHz grade builds in $(BUILD). Another grade is this same make run with GRADE set and a
+# build folder of its own ($(BUILD)/GRADE, see grades/grades.mk): it synthesizes the same RTL into
+# the same floorplan, with its own design descriptions (written from the 900 MHz grade's with the
+# grade's clock), constraints (constraints/LEVEL_GRADE_MODE.sdc) and settings
+# (flow/LEVEL/grade_GRADE.tcl, which each level's setup reads last).
+GRADE ?=
+export GRADE
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BASE_TOP_DESIGN := design.json
+BASE_PARTITION_DESIGN := designs/rud_partition.json
+ifeq ($(GRADE),)
+TOP_DESIGN ?= $(BASE_TOP_DESIGN)
+PARTITION_DESIGN ?= $(BASE_PARTITION_DESIGN)
+else
+TOP_DESIGN ?= $(BUILD)/designs/ternion_rud.json
+PARTITION_DESIGN ?= $(BUILD)/designs/rud_partition.json
+endif
+PARTITION_SETTINGS := flow/rud_partition/setup.tcl $(if $(GRADE),flow/rud_partition/grade_$(GRADE).tcl)
+TOP_SETTINGS := flow/ternion_rud/setup.tcl $(if $(GRADE),flow/ternion_rud/grade_$(GRADE).tcl)
 
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -14,12 +33,14 @@ include tools/tools.mk
 
 PARTITION_DIR := $(BUILD)/rud_partition
 TOP_DIR := $(BUILD)/ternion_rud
-PARTITION_SOURCES := $(shell python3 flow/scripts/design_files.py $(PARTITION_DESIGN))
-TOP_SOURCES := $(shell python3 flow/scripts/design_files.py $(TOP_DESIGN))
+# Every grade synthesizes the same RTL.
+PARTITION_SOURCES := $(shell python3 flow/scripts/design_files.py $(BASE_PARTITION_DESIGN))
+TOP_SOURCES := $(shell python3 flow/scripts/design_files.py $(BASE_TOP_DESIGN))
 LAYOUT_COMMON := flow/common.tcl flow/checks.tcl
-PARTITION_SDC := constraints/rud_partition_func.sdc constraints/rud_partition_ports.sdc constraints/derates.sdc
-TOP_SDC := constraints/ternion_rud_func.sdc constraints/ternion_rud_ports.sdc constraints/ternion_rud_async.sdc \
-  constraints/derates.sdc
+PARTITION_SDC := constraints/rud_partition$(GRADE_SUFFIX)_func.sdc constraints/rud_partition_func_common.sdc \
+  constraints/rud_partition_ports.sdc constraints/derates.sdc
+TOP_SDC := constraints/ternion_rud$(GRADE_SUFFIX)_func.sdc constraints/ternion_rud_func_common.sdc \
+  constraints/ternion_rud_ports.sdc constraints/ternion_rud_async.sdc constraints/derates.sdc
 SCAN_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_insert.py
 STITCH_SCRIPTS := flow/scripts/kit.py flow/scripts/scan_stitch.py
 VIEW_CORNERS := slow fast typical
@@ -61,7 +82,10 @@ route-top: $(TOP_DIR)/route/route.def
 final-top: $(TOP_DIR)/final/final.def
 gds-top: $(TOP_DIR)/final/final.gds
 picture-top: $(TOP_DIR)/final/layout.png
-picture: doc/layout.png doc/partition_layout.png picture-partition
+# Each grade's pictures of its layouts.
+DOC_LAYOUT := doc/layout$(GRADE_SUFFIX).png
+DOC_PARTITION_LAYOUT := doc/partition_layout$(GRADE_SUFFIX).png
+picture: $(DOC_LAYOUT) $(DOC_PARTITION_LAYOUT) picture-partition
 
 # Each of the flow's own checks is fed a bad input and must stop on it.
 CHECK_LOG := $(PARTITION_DIR)/check_faults.log
@@ -104,7 +128,7 @@ timed = start=$$(date +%s); { $(1); } || $(call show_log,$(2)); echo "  $$(( $$(
 
 # PARTITION
 $(PARTITION_DIR)/synth/inputs.sha256: $(PARTITION_DESIGN) $(PARTITION_SOURCES) tools/synthesis.tcl $(PARTITION_SDC) \
-  FORCE
+  $(filter-out %/setup.tcl,$(PARTITION_SETTINGS)) FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/synth/synth.v: $(PARTITION_DIR)/synth/inputs.sha256
 	$(call stage,synthesis of rud_partition)
@@ -112,7 +136,7 @@ $(PARTITION_DIR)/synth/synth.v: $(PARTITION_DIR)/synth/inputs.sha256
 	@cat $(@D)/cell_counts.txt
 
 $(PARTITION_DIR)/floorplan/inputs.sha256: $(PARTITION_DIR)/synth/synth.v $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/floorplan.tcl flow/rud_partition/pins.tcl flow/rud_partition/power.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/floorplan.tcl flow/rud_partition/pins.tcl flow/rud_partition/power.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/floorplan/floorplan.def: $(PARTITION_DIR)/floorplan/inputs.sha256
 	$(call stage,floorplan of rud_partition)
@@ -127,7 +151,7 @@ $(PARTITION_DIR)/scan/scan.def: $(PARTITION_DIR)/scan/inputs.sha256
 	  $@ --report $(@D)/scan.rpt,$(@D)/scan.log),$(@D)/scan.log)
 
 $(PARTITION_DIR)/global/inputs.sha256: $(PARTITION_DIR)/scan/scan.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/place_global.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/place_global.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/global/global.def: $(PARTITION_DIR)/global/inputs.sha256
 	$(call stage,first global placement of rud_partition)
@@ -145,7 +169,7 @@ $(PARTITION_DIR)/stitch/stitch.def: $(PARTITION_DIR)/stitch/inputs.sha256
 	  --chains $(PARTITION_CHAINS) --report $(@D)/chains.rpt,$(@D)/stitch.log),$(@D)/stitch.log)
 
 $(PARTITION_DIR)/place/inputs.sha256: $(PARTITION_DIR)/stitch/stitch.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/place.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/place.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/place/place.def: $(PARTITION_DIR)/place/inputs.sha256
 	$(call stage,placement of rud_partition)
@@ -154,7 +178,7 @@ $(PARTITION_DIR)/place/place.def: $(PARTITION_DIR)/place/inputs.sha256
 	@head -n 3 $(@D)/timing.rpt
 
 $(PARTITION_DIR)/cts/inputs.sha256: $(PARTITION_DIR)/place/place.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/cts.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/cts.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/cts/cts.def: $(PARTITION_DIR)/cts/inputs.sha256
 	$(call stage,clock tree of rud_partition)
@@ -162,28 +186,28 @@ $(PARTITION_DIR)/cts/cts.def: $(PARTITION_DIR)/cts/inputs.sha256
 	@head -n 2 $(@D)/clock_tree.rpt
 
 $(PARTITION_DIR)/grt/inputs.sha256: $(PARTITION_DIR)/cts/cts.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/route_global.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/route_global.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/grt/grt.def: $(PARTITION_DIR)/grt/inputs.sha256
 	$(call stage,global route of rud_partition)
 	@$(call timed,$(call lay_out,flow/rud_partition/route_global.tcl,$(PARTITION_DIR),$(@D)/grt.log),$(@D)/grt.log)
 
 $(PARTITION_DIR)/route/inputs.sha256: $(PARTITION_DIR)/grt/grt.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/route.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/route.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/route/route.def: $(PARTITION_DIR)/route/inputs.sha256
 	$(call stage,detailed route of rud_partition)
 	@$(call timed,$(call lay_out,flow/rud_partition/route.tcl,$(PARTITION_DIR),$(@D)/route.log),$(@D)/route.log)
 
 $(PARTITION_DIR)/eco/inputs.sha256: $(PARTITION_DIR)/route/route.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/eco.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/eco.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/eco/eco.def: $(PARTITION_DIR)/eco/inputs.sha256
 	$(call stage,timing ECO of rud_partition)
 	@$(call timed,$(call lay_out,flow/rud_partition/eco.tcl,$(PARTITION_DIR),$(@D)/eco.log),$(@D)/eco.log)
 
 $(PARTITION_DIR)/final/inputs.sha256: $(PARTITION_DIR)/eco/eco.def $(LAYOUT_COMMON) $(PARTITION_SDC) \
-  flow/rud_partition/setup.tcl flow/rud_partition/final.tcl FORCE
+  $(PARTITION_SETTINGS) flow/rud_partition/final.tcl FORCE
 	$(fingerprint)
 $(PARTITION_DIR)/final/final.def: $(PARTITION_DIR)/final/inputs.sha256
 	$(call stage,fill and final checks of rud_partition)
@@ -201,7 +225,8 @@ $(PARTITION_DIR)/final/layout.png: $(PARTITION_DIR)/final/final.def $(PICTURE_SC
 # TOP
 TOP_ENV := PARTITION_BUILD=$(PARTITION_DIR) BLOCK_LEFS=$(PARTITION_LEF)
 
-$(TOP_DIR)/synth/inputs.sha256: $(TOP_DESIGN) $(TOP_SOURCES) tools/synthesis.tcl $(TOP_SDC) $(PARTITION_LIB) FORCE
+$(TOP_DIR)/synth/inputs.sha256: $(TOP_DESIGN) $(TOP_SOURCES) tools/synthesis.tcl $(TOP_SDC) $(PARTITION_LIB) \
+  $(filter-out %/setup.tcl,$(TOP_SETTINGS)) FORCE
 	$(fingerprint)
 $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/inputs.sha256
 	$(call stage,synthesis of ternion_rud)
@@ -209,7 +234,7 @@ $(TOP_DIR)/synth/synth.v: $(TOP_DIR)/synth/inputs.sha256
 	@cat $(@D)/cell_counts.txt
 
 $(TOP_DIR)/floorplan/inputs.sha256: $(TOP_DIR)/synth/synth.v $(PARTITION_LEF) $(PARTITION_LIB) $(LAYOUT_COMMON) \
-  $(TOP_SDC) flow/ternion_rud/setup.tcl flow/ternion_rud/floorplan.tcl flow/ternion_rud/pins.tcl flow/ternion_rud/power.tcl FORCE
+  $(TOP_SDC) $(TOP_SETTINGS) flow/ternion_rud/floorplan.tcl flow/ternion_rud/pins.tcl flow/ternion_rud/power.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/floorplan/floorplan.def: $(TOP_DIR)/floorplan/inputs.sha256
 	$(call stage,floorplan of ternion_rud)
@@ -223,7 +248,7 @@ $(TOP_DIR)/scan/scan.def: $(TOP_DIR)/scan/inputs.sha256
 	@$(call timed,$(TOP_ENV) $(call run_database_script,flow/scripts/scan_insert.py $(TOP_DIR)/floorplan/floorplan.def \
 	  $@ --report $(@D)/scan.rpt,$(@D)/scan.log),$(@D)/scan.log)
 
-$(TOP_DIR)/global/inputs.sha256: $(TOP_DIR)/scan/scan.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+$(TOP_DIR)/global/inputs.sha256: $(TOP_DIR)/scan/scan.def $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) \
   flow/ternion_rud/place_global.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/global/global.def: $(TOP_DIR)/global/inputs.sha256
@@ -238,7 +263,7 @@ $(TOP_DIR)/stitch/stitch.def: $(TOP_DIR)/stitch/inputs.sha256
 	@$(call timed,$(TOP_ENV) $(call run_database_script,flow/scripts/scan_stitch.py $(TOP_DIR)/global/global.def $@ \
 	  --chains $(TOP_CHAINS) --report $(@D)/chains.rpt,$(@D)/stitch.log),$(@D)/stitch.log)
 
-$(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/stitch/stitch.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+$(TOP_DIR)/place/inputs.sha256: $(TOP_DIR)/stitch/stitch.def $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) \
   flow/ternion_rud/place.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/place/place.def: $(TOP_DIR)/place/inputs.sha256
@@ -252,35 +277,35 @@ include checks/checks.mk
 $(PARTITION_DIR)/final/clock_tree.rpt: $(PARTITION_DIR)/final/final.def ;
 
 $(TOP_DIR)/cts/inputs.sha256: $(TOP_DIR)/place/place.def $(PARTITION_LIBS) $(PARTITION_DIR)/final/clock_tree.rpt \
-  $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl flow/ternion_rud/cts.tcl FORCE
+  $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) flow/ternion_rud/cts.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/cts/cts.def: $(TOP_DIR)/cts/inputs.sha256
 	$(call stage,clock tree of ternion_rud)
 	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/cts.tcl,$(TOP_DIR),$(@D)/cts.log),$(@D)/cts.log)
 	@head -n 4 $(@D)/clock_tree.rpt
 
-$(TOP_DIR)/grt/inputs.sha256: $(TOP_DIR)/cts/cts.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+$(TOP_DIR)/grt/inputs.sha256: $(TOP_DIR)/cts/cts.def $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) \
   flow/ternion_rud/route_global.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/grt/grt.def: $(TOP_DIR)/grt/inputs.sha256
 	$(call stage,global route of ternion_rud)
 	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/route_global.tcl,$(TOP_DIR),$(@D)/grt.log),$(@D)/grt.log)
 
-$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/grt/grt.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+$(TOP_DIR)/route/inputs.sha256: $(TOP_DIR)/grt/grt.def $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) \
   flow/ternion_rud/route.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/route/route.def: $(TOP_DIR)/route/inputs.sha256
 	$(call stage,detailed route of ternion_rud)
 	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/route.tcl,$(TOP_DIR),$(@D)/route.log),$(@D)/route.log)
 
-$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/route.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+$(TOP_DIR)/eco/inputs.sha256: $(TOP_DIR)/route/route.def $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) \
   flow/ternion_rud/eco.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/eco/eco.def: $(TOP_DIR)/eco/inputs.sha256
 	$(call stage,timing ECO of ternion_rud)
 	@$(call timed,$(TOP_ENV) $(call lay_out,flow/ternion_rud/eco.tcl,$(TOP_DIR),$(@D)/eco.log),$(@D)/eco.log)
 
-$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/eco.def $(LAYOUT_COMMON) $(TOP_SDC) flow/ternion_rud/setup.tcl \
+$(TOP_DIR)/final/inputs.sha256: $(TOP_DIR)/eco/eco.def $(LAYOUT_COMMON) $(TOP_SDC) $(TOP_SETTINGS) \
   flow/ternion_rud/final.tcl FORCE
 	$(fingerprint)
 $(TOP_DIR)/final/final.def: $(TOP_DIR)/final/inputs.sha256
@@ -297,11 +322,11 @@ $(TOP_DIR)/final/final.gds: $(TOP_DIR)/final/final.def $(PARTITION_GDS) $(STREAM
 $(TOP_DIR)/final/layout.png: $(TOP_DIR)/final/final.def $(PICTURE_SCRIPT)
 	@$(call draw,$<,$@,900,$(PARTITION_LEF))
 
-doc/layout.png: $(TOP_DIR)/final/layout.png
+$(DOC_LAYOUT): $(TOP_DIR)/final/layout.png
 	cp $< $@
 
 # The partition's picture colours each unit's registers and marks the pins.
-doc/partition_layout.png: $(PARTITION_GDS) $(PARTITION_DIR)/final/final.def $(UNIT_PICTURE_SCRIPT)
+$(DOC_PARTITION_LAYOUT): $(PARTITION_GDS) $(PARTITION_DIR)/final/final.def $(UNIT_PICTURE_SCRIPT)
 	$(KLAYOUT_PYTHON) $(UNIT_PICTURE_SCRIPT) $(PARTITION_GDS) $(PARTITION_DIR)/final/final.def $@ \
 	  --lef $(CELL_LEFS) --units u_writer u_gather u_correlator u_rotator > $(PARTITION_DIR)/final/units.log 2>&1 \
 	  || $(call show_log,$(PARTITION_DIR)/final/units.log)
@@ -330,7 +355,7 @@ PARTITION_MODEL := $(PARTITION_VIEWS)/rud_partition
 
 define views_rules
 $(3)/inputs.sha256: $(2)/final.def $(2)/final.gds $(VIEW_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/views.tcl \
-  constraints/$(1)_views.sdc $(foreach mode,$(VIEW_MODES),constraints/$(1)_$(mode).sdc) \
+  $(wildcard constraints/$(1)*.sdc) constraints/derates.sdc \
   $(foreach model,$(4),$(model).lef $(foreach corner,$(VIEW_CORNERS),$(model)_$(corner).lib)) FORCE
 	$$(fingerprint)
 
@@ -394,16 +419,18 @@ $(CASES)/generated: $(CASES)/inputs.sha256
 	@python3 tests/cases/generate.py $(CASES) > $(CASES)/generate.log 2>&1 || $(call show_log,$(CASES)/generate.log)
 	@touch $@
 cases: $(CASES)/generated
-PARTITION_SOURCES_TOML := signoff/rud_partition.sources.toml
+PARTITION_SOURCES_TOML := signoff/rud_partition$(GRADE_SUFFIX).sources.toml
 
 $(PARTITION_SOURCES_TOML): $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan/floorplan.def flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan/floorplan.def \
 	  --instance u_chain0_sub0 --output $@
 
 signoff-partition: gds-partition views-partition $(PARTITION_SOURCES_TOML) cases
-	signoff run signoff/rud_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition --record
+	signoff run signoff/rud_partition$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition$(GRADE_SUFFIX) \
+	  --record
 signoff-top: gds-top views-top cases
-	signoff run signoff/ternion_rud.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud --record
+	signoff run signoff/ternion_rud$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud$(GRADE_SUFFIX) \
+	  --record
 
 signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \
@@ -417,4 +444,8 @@ signoff: all $(PARTITION_SOURCES_TOML)
 project-checks: $(PROJECT_CHECKS)
 
 include ci.mk
+ifeq ($(GRADE),)
 include eco/eco.mk
+include grades/grades.mk
+endif
+include grades/designs.mk

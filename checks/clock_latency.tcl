@@ -9,7 +9,7 @@ set corners {slow fast}
 # The port budgets play no part in clock arrivals, so the constraints are read as before the tree,
 # which spares the search for the mean arrival over every register.
 set clock_tree_built 0
-if {[catch {set partitions [read_flat_design $corners]; read_sdc constraints/ternion_rud_func.sdc} message]} {
+if {[catch {set partitions [read_flat_design $corners]; read_sdc [constraints_file ternion_rud func]} message]} {
   puts "FAIL clock latency: $message"
   exit 1
 }

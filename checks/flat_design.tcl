@@ -148,7 +148,7 @@ proc read_mode {mode} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  read_sdc constraints/ternion_rud_$mode.sdc
+  read_sdc [constraints_file ternion_rud $mode]
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

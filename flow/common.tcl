@@ -9,6 +9,23 @@ set site_width 0.054
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_R
 
+# SPEED GRADES
+# GRADE names a speed grade other than the 900 MHz one. Its constraints are
+# constraints/LEVEL_GRADE_MODE.sdc beside the 900 MHz grade's constraints/LEVEL_MODE.sdc, and its
+# implementation settings flow/LEVEL/grade_GRADE.tcl, which each level's setup reads last.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+proc constraints_file {level mode} {
+  if {$::grade eq ""} {
+    return constraints/${level}_${mode}.sdc
+  }
+  return constraints/${level}_${::grade}_${mode}.sdc
+}
+proc read_grade_settings {level} {
+  if {$::grade ne ""} {
+    source flow/$level/grade_$::grade.tcl
+  }
+}
+
 # SHARED POWER GRID
 # The partition's M6 straps and the top's M7 straps use this pitch, and the partition placements
 # lie a whole number of pitches apart, so that each copy meets the top's straps at the same points.

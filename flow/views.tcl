@@ -4,7 +4,7 @@
 set database $::env(VIEW_DATABASE)
 set views $::env(VIEW_FOLDER)
 set view $::env(VIEW)
-set model_sdc constraints/${design}_views.sdc
+set model_sdc [constraints_file $design views]
 if {[info exists ::env(VIEW_MODEL_SDC)]} {
   set model_sdc $::env(VIEW_MODEL_SDC)
 }

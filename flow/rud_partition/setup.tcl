@@ -2,7 +2,7 @@ set design rud_partition
 set build $::env(BUILD_DIR)
 
 # CONSTRAINTS
-set sdc constraints/rud_partition_func.sdc
+set sdc [constraints_file rud_partition func]
 
 # FLOORPLAN
 # The outline was fixed at RTL freeze, from that synthesis's cell area: 45% utilization with 8%
@@ -54,3 +54,7 @@ set limit_margin 10
 
 # FILL
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# GRADE
+# A speed grade other than the 900 MHz one overrides these settings in a file of its own.
+read_grade_settings rud_partition

@@ -8,5 +8,5 @@ read_db $database/final.odb
 if {$view_kind eq "corner"} {
   write_corner_views $design $model_sdc
 } else {
-  write_mode_views $design constraints/rud_partition_$view.sdc
+  write_mode_views $design [constraints_file rud_partition $view]
 }

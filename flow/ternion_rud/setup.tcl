@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set partition_build $::env(PARTITION_BUILD)
 
 # CONSTRAINTS
-set sdc constraints/ternion_rud_func.sdc
+set sdc [constraints_file ternion_rud func]
 
 # FLOORPLAN
 # Two rows of four partitions astride a 48 um spine, with 10 um to each die edge. The first
@@ -57,3 +57,7 @@ set partition_clock_report $partition_build/final/clock_tree.rpt
 
 # FILL
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# GRADE
+# A speed grade other than the 900 MHz one overrides these settings in a file of its own.
+read_grade_settings ternion_rud

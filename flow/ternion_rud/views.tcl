@@ -9,5 +9,5 @@ read_db $database/final.odb
 if {$view_kind eq "corner"} {
   write_corner_views $design $model_sdc
 } else {
-  write_mode_views $design constraints/ternion_rud_$view.sdc
+  write_mode_views $design [constraints_file ternion_rud $view]
 }

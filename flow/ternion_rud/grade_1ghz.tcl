@@ -1,0 +1,13 @@
+# 1 GHz GRADE OF THE TOP
+# Read last by flow/ternion_rud/setup.tcl, and by synthesis for its two settings, so the file holds
+# plain settings only. The floorplan, partition placements, pins, trunk and grid are the 900 MHz
+# grade's.
+
+# SYNTHESIS
+set synth_vts {LVT RVT}
+set synth_setup_margin 30
+
+# CLOCK TREE
+# At 900 MHz the tracking loop's CORDIC stage was launched 58 ps after its capture; the tree is held
+# to less skew.
+set clock_max_skew 30
