@@ -428,9 +428,31 @@ $(PARTITION_SOURCES_TOML): $(PARTITION_DIR)/final/final.def $(TOP_DIR)/floorplan
 signoff-partition: gds-partition views-partition $(PARTITION_SOURCES_TOML) cases
 	signoff run signoff/rud_partition$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/rud_partition$(GRADE_SUFFIX) \
 	  --record
-signoff-top: gds-top views-top cases
+signoff-top: gds-top views-top cases check-partition-power
 	signoff run signoff/ternion_rud$(GRADE_SUFFIX).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/ternion_rud$(GRADE_SUFFIX) \
 	  --record
+
+# The partition's view carries no power, so the top's configuration counts each copy at a figure
+# of its own, which must be the power that the partition's sign-off run of the same build measured.
+PARTITION_REPORT := $(SIGNOFF_DIR)/rud_partition$(GRADE_SUFFIX)/report.json
+.PHONY: check-partition-power check-partition-power-faults
+check-partition-power:
+	@python3 flow/scripts/check_partition_power.py signoff/ternion_rud$(GRADE_SUFFIX).toml $(PARTITION_REPORT)
+
+# The check is fed a report whose figure differs from the configuration's and one without the figure.
+POWER_FAULTS := $(BUILD)/power_faults
+check-partition-power-faults:
+	@mkdir -p $(POWER_FAULTS)
+	@python3 -c "import json, tomllib; counted = tomllib.load(open('signoff/ternion_rud.toml', 'rb'))['power']['macro_mw']['rud_partition']; \
+	  json.dump({'figures': {'power_mw': counted + 1.0}}, open('$(POWER_FAULTS)/other.json', 'w')); \
+	  json.dump({'figures': {}}, open('$(POWER_FAULTS)/none.json', 'w'))"
+	@missed=0; for fault in other none; do \
+	  if python3 flow/scripts/check_partition_power.py signoff/ternion_rud.toml $(POWER_FAULTS)/$$fault.json \
+	    > $(POWER_FAULTS)/$$fault.log 2>&1; then echo "missed: partition power passed the $$fault report"; missed=1; \
+	  elif grep -q "^FAIL partition power" $(POWER_FAULTS)/$$fault.log; then \
+	    echo "caught: $$(cat $(POWER_FAULTS)/$$fault.log)"; \
+	  else echo "missed: partition power failed on the $$fault report without its verdict"; missed=1; fi; \
+	done; exit $$missed
 
 signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \

@@ -257,6 +257,9 @@ equivalence-tracking-flag: $(TRACKING_FLAG_LAYOUT)/final.def $(TRACKING_FLAG_DES
 	@$(call timed,$(call prove,$(TRACKING_FLAG_EQUIVALENCE)),$(TRACKING_FLAG_EQUIVALENCE)/check.log)
 
 # SIGN-OFF
+# Each copy of the ECO partition counts the power that the ECO partition's sign-off run measured.
 signoff-tracking-flag: $(TRACKING_FLAG_LAYOUT)/final.gds $(TRACKING_FLAG_DIR)/synth/synth.v $(TRACKING_FLAG_CASES)/done
+	@python3 flow/scripts/check_partition_power.py signoff/ternion_rud_eco.toml \
+	  $(SIGNOFF_DIR)/rud_partition_eco/report.json
 	signoff run signoff/ternion_rud_eco.toml -j $(SIGNOFF_JOBS) -D partition=$(TRACKING_FLAG_PARTITION) \
 	  --out $(SIGNOFF_DIR)/ternion_rud_eco --record

@@ -53,8 +53,10 @@ max = 10
 
 # POWER
 # The chip's M8 grid feeds every M7 strap, which are the top's supply pins, so the grid is fed
-# over its pins as by default. The partition's view carries no power, so each copy counts 20.6 mW:
-# its own run's 31.0 mW less the 22.4 mW that it gave its SRAMs, plus 3 mW for each of the four.
+# over its pins as by default. The partition's view carries no power, so each copy counts the power
+# that the ECO partition's own sign-off run measures in the workload, its four SRAMs at 3 mW each
+# included (20.58 mW in run 015). Before the top's run, make checks that this figure is that run's power
+# within 0.05 mW (flow/scripts/check_partition_power.py).
 [power]
 macro_mw.rud_partition = 20.6
 
