@@ -22,7 +22,7 @@ proc constraints_file {level mode} {
 }
 proc read_grade_settings {level} {
   if {$::grade ne ""} {
-    source flow/$level/grade_$::grade.tcl
+    uplevel #0 [list source flow/$level/grade_$::grade.tcl]
   }
 }
 
@@ -159,6 +159,21 @@ proc unloaded_input {name} {
   }
   set net [[ord::get_db_block] findNet $name]
   expr {$net ne "NULL" && ![llength [$net getITerms]]}
+}
+
+# The functional constraints hold scan_en and test_mode by case analysis, which hides the slew of
+# their nets from repair, while sign-off holds those nets to Liberty's limits in every mode. A level
+# whose settings set repair_test_enables to 1 repairs the design with the two released, then holds
+# them again.
+set repair_test_enables 0
+proc repair_design_with_test_enables {args} {
+  if {$::repair_test_enables} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design {*}$args
+  if {$::repair_test_enables} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
 }
 
 proc connect_supplies {} {

@@ -11,3 +11,9 @@ set synth_setup_margin 30
 # At 900 MHz the tracking loop's CORDIC stage was launched 58 ps after its capture; the tree is held
 # to less skew.
 set clock_max_skew 30
+
+# REPAIR
+# The scan enable's buffer tree along the spine reached 348 ps of slew at SS against Liberty's
+# 320 ps in the first attempt, unseen by repair under the functional case analysis; global-route
+# repair releases it.
+set repair_test_enables 1
