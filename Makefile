@@ -401,13 +401,17 @@ check-views-faults: $(PARTITION_LEF)
 	exit $$status
 
 # SIGN-OFF
-# One whole run at a time, the partition first, since the top's levels check reads its verdict.
-# The ECO revision follows in the same order, its partition and then its top, with the
-# configurations of eco/eco.mk. Every run goes however the others end, each recording its figures
-# in runs/signoff.csv, and the project's own checks follow on both revisions, as PROJECT_CHECKS names.
+# make signoff signs off the base revision, the ECO revision (eco/eco.mk) and the 1 GHz grade
+# (grades/grades.mk) in three rounds, each with the three side by side: the three partitions, then
+# the three tops, since each top's levels check reads its own partition's verdict, and then the
+# project's own checks on each, as PROJECT_CHECKS names. A run's jobs are SIGNOFF_JOBS, five of the
+# fifteen cores for each of three. Every run goes however the others end, each recording its
+# figures in runs/signoff.csv, and each round's output is shown a run at a time.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_JOBS ?= $(THREADS)
-PROJECT_CHECKS ?= check-own check-own-eco
+SIGNOFF_JOBS ?= 5
+SIGNOFF_PARTITIONS = signoff-partition signoff-pilot-gating $(addprefix signoff-partition-,$(GRADES))
+SIGNOFF_TOPS = signoff-top signoff-tracking-flag $(addprefix signoff-top-,$(GRADES))
+PROJECT_CHECKS ?= check-own check-own-eco $(addprefix check-own-,$(GRADES))
 
 # The bench reads its vectors from build/cases, which the generator writes with the reference model.
 CASES := build/cases
@@ -456,12 +460,11 @@ check-partition-power-faults:
 
 signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-partition || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-pilot-gating || status=1; \
-	$(MAKE) --no-print-directory signoff-tracking-flag || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
-	exit $$status
+	for round in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)" "$(PROJECT_CHECKS)"; do \
+	  echo "== $$round ($$(date +%H:%M))"; \
+	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target $$round || status=1; \
+	done; \
+	echo "== end ($$(date +%H:%M))"; exit $$status
 
 project-checks: $(PROJECT_CHECKS)
 

@@ -5,8 +5,9 @@ CI_DIR := $(BUILD)/ci
 # The function lane's simulations and the layout lane's runs share the machine: ten threads and four.
 CI_FUNCTION_THREADS := 10
 CI_LAYOUT_THREADS := 4
-CI_FUNCTION_STEPS := cases model function lock-partition
-CI_LAYOUT_STEPS := place-partition equivalence-partition early-partition place-top early-top check-targets
+CI_FUNCTION_STEPS := cases model function lock-partition power-check
+CI_LAYOUT_STEPS := place-partition equivalence-partition early-partition place-top early-top check-targets \
+  early-partition-1ghz
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
 
 .PHONY: ci ci-lane equivalence-partition $(addprefix ci-,$(CI_STEPS))
@@ -113,3 +114,15 @@ ci-early-top: $(TOP_DIR)/place/place.def
 
 # TARGET FIGURES
 ci-check-targets: check-targets
+
+# PARTITION POWER AT THE TOP
+ci-power-check: check-partition-power-faults
+
+# 1 GHZ GRADE
+# The grade's partition, placed from its own synthesis and constraints, and its constraints and taps
+# judged early. The grade's top needs the grade's routed partition for its views, which is left to
+# make signoff-1ghz.
+ci-early-partition-1ghz:
+	$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz place-partition
+	signoff run signoff/rud_partition_1ghz.toml --early $(BUILD)/1ghz/rud_partition/place/place.def -j $(THREADS) \
+	  --out $(CI_DIR)/signoff/rud_partition_1ghz.early

@@ -3,7 +3,7 @@
 GRADES := 1ghz
 grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD=$(BUILD)/$(1)
 
-.PHONY: $(addprefix grade-,$(GRADES)) $(addprefix signoff-,$(GRADES)) $(addprefix signoff-partition-,$(GRADES)) \
+.PHONY: $(addprefix grade-,$(GRADES)) $(addprefix views-,$(GRADES)) $(addprefix signoff-,$(GRADES)) $(addprefix signoff-partition-,$(GRADES)) \
   $(addprefix signoff-top-,$(GRADES)) $(addprefix check-own-,$(GRADES))
 
 # make grade-1ghz builds the grade; make signoff-1ghz builds it and signs it off at both levels,
@@ -23,4 +23,9 @@ $(addprefix signoff-,$(GRADES)): signoff-%: grade-%
 	$(MAKE) --no-print-directory check-own-$* || status=1; \
 	exit $$status
 
+# make views writes each grade's views too, in its build folder.
+$(addprefix views-,$(GRADES)): views-%:
+	@$(call grade_make,$*) views
+
 all: $(addprefix grade-,$(GRADES))
+views: $(addprefix views-,$(GRADES))
