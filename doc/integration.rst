@@ -144,7 +144,7 @@ needs no reset timing beyond the block's own bound of one core period from
 the pin to the first stage.
 
 The two resets are independent and may be asserted and released in any
-order. At power-up we expect:
+order. At power-up the block expects:
 
 1. Both resets asserted, with ``clk`` and ``pclk`` running for at least
    three cycles of each.

@@ -1,8 +1,8 @@
 Release 1.0, whole sign-off from a clean checkout
 =================================================
 
-We cloned commit 736c61a, which is tagged ``1.0``, into an empty folder and
-ran ``make signoff SIGNOFF_JOBS=12`` there, with nothing built before. Make
+Commit 736c61a, which is tagged ``1.0``, was cloned into an empty folder,
+and ``make signoff SIGNOFF_JOBS=12`` ran there with nothing built before. Make
 built both levels of the base revision to GDS, the ECO revision on their
 routed databases and the views of both (15 minutes), then ran the four
 whole sign-offs one after the other and the project's own checks. Each of

@@ -21,10 +21,10 @@ name = "fakeram_256x64"
 # The partition's grid is fed where the top's M7 straps cross its M6 supply pins, the points in
 # signoff/rud_partition_1ghz.sources.toml.
 # Each SRAM counts 3 mW in all at 900 MHz, so 3.33 mW at 1 GHz. Its Liberty view gives 2.61 mW in
-# the workload at 900 MHz (2.43 internal, 0.05 switching, 0.13 leakage at TT); the internal and
-# switching parts scale with the clock, to 2.70 and 0.06 mW, so 0.44 mW is added to each.
+# the workload at 900 MHz (2.43 internal, 0.05 switching, 0.13 leakage at TT), and 2.88 mW at 1 GHz,
+# where the internal and switching parts scale with the clock (run 017), so 0.45 mW is added to each.
 [power]
-macro_mw.fakeram_256x64 = 0.44
+macro_mw.fakeram_256x64 = 0.45
 
 [[allow]]
 what = "unread_input"
