@@ -163,3 +163,75 @@ built:
 The ECO's ten flops in each partition join existing clock leaf nets, which
 raises the partition's skew and insertion by 3.4 ps each. The top's two new
 flops join scan chain 33, which grows from 1,874 to 1,876 flops.
+
+Worst paths
+-----------
+
+The runs above kept no paths in their records. The release's layouts were
+rebuilt byte for byte at commit 06ad412 on another machine, and
+``signoff run ... --only slack`` timed them again: the same slacks as the
+whole runs (+24.5 and +15.5 ps in the partition, +51.8 and +17.1 ps at the
+top). ``flow/scripts/worst_paths.py`` lists the worst path of each mode from
+those reports. The ECO revision's layouts were not timed again for this
+list; its whole runs above gave the base's setup slack at both levels and
+the base's hold slack at the top. Clock times are the latencies at the launching
+and capturing clock pins, the capture's without the period; where the two
+share a path, the timer gives the stated part of the difference back as
+common path (CRPR).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, check
+     - Slack
+     - Path
+     - Clock at launch, capture; given back
+     - What limits it
+   * - Partition, ``func`` setup, SS
+     - +24.5 ps
+     - ``u_rotator.cosine_a[10]`` to
+       ``g_rotator_a[0].u_rotate_a.u_multiply.imaginary_high[24]``
+     - 225.9 ps, 183.6 ps; 11.8 ps
+     - 997 ps of data path in 24 cells, a third in full adders and 55% of
+       the delay in RVT cells, and 30 ps of skew against it between the
+       correction gate's and the pipeline gate's branches
+   * - Partition, ``func`` hold, FF
+     - +15.5 ps
+     - ``u_correlator.pilot_sum_weighted[55]`` to ``pilot_sum_weighted[26]``
+       (scan input)
+     - 106.3 ps, 124.4 ps
+     - a scan chain's link, the flop's own clock-to-output alone, captured
+       18 ps later; the flow's hold margin of 15 ps
+   * - Partition, ``shift`` setup, SS
+     - +3,196.4 ps
+     - ``sym_start`` to ``u_gather.read_slot``
+     - port (6.5 ns budget), 184.0 ps
+     - the shift mode's port budget of 6.5 ns, against a 10 ns period
+   * - Partition, ``shift`` hold, FF
+     - +15.5 ps
+     - the ``func`` hold path
+     - as in ``func``
+     - as in ``func``
+   * - Top, ``func`` setup, SS
+     - +51.8 ps
+     - ``u_tracking_loop.u_cordic.y_2[19]`` to ``y_4[16]``
+     - 468.8 ps, 408.0 ps; 49.9 ps
+     - 989 ps of data path in 29 cells, half of its delay in full adders
+       (LVT 87%); the two clock pins share all but the last leaf, so 11 ps of
+       the 61 ps stand against it once the common path is given back
+   * - Top, ``func`` hold, FF
+     - +17.1 ps
+     - ``apb_pwdata[11]`` to ``u_control.u_apb_registers.request_data[11]``
+     - port (0 ps budget at the mean ``pclk`` arrival), 46.8 ps
+     - an input with a hold budget of 0, the port buffer and one gate; the
+       flow's hold margin of 15 ps
+   * - Top, ``shift`` setup, SS
+     - +4,078.9 ps
+     - ``apb_paddr[4]`` to ``u_control.u_apb_registers.apb_prdata[20]``
+     - port (5 ns budget), 69.9 ps
+     - the APB read decode against the 5 ns APB budget
+   * - Top, ``shift`` hold, FF
+     - +17.1 ps
+     - the ``func`` hold path
+     - as in ``func``
+     - as in ``func``

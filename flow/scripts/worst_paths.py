@@ -76,6 +76,7 @@ def parse(text):
         if match and match.group(3).startswith(end) and match.group(3).endswith(("/CLK", "/clk")):
             capture = float(match.group(2)) - period
     output_delay = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+output external delay", required_part, re.M)
+    crpr = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock reconvergence pessimism", required_part, re.M)
     if launch is None:
         raise ParseError(f"no launch point for {start}")
     kinds = collections.Counter()
@@ -87,7 +88,7 @@ def parse(text):
     return {
         "start": start, "end": end, "slack": float(slack.group(1)), "launch": launch,
         "capture": capture, "output_delay": float(output_delay.group(1)) if output_delay else None,
-        "data": arrival - launch, "cells": len(data_cells), "kinds": kinds, "vts": vts,
+        "data": arrival - launch, "crpr": float(crpr.group(1)) if crpr else 0.0, "cells": len(data_cells), "kinds": kinds, "vts": vts,
     }
 
 
@@ -99,7 +100,7 @@ def describe(item):
     top = ", ".join(f"{kind} {100 * delay / total:.0f}%" for kind, delay in item["kinds"].most_common(3))
     vts = ", ".join(f"{vt} {100 * delay / total:.0f}%" for vt, delay in item["vts"].most_common())
     return (f"{ps(item['slack'])} ps, {item['start']} to {item['end']}; launched at {ps(item['launch'])} ps, "
-            f"captured at {capture}; {ps(item['data'])} ps of data path in {item['cells']} cells "
+            f"captured at {capture}, {ps(item['crpr'])} ps given back as common path; {ps(item['data'])} ps of data path in {item['cells']} cells "
             f"({top}; {vts})")
 
 
