@@ -479,3 +479,89 @@ block, and the same drop to 0.01%. Flat across both levels, the ECO
 revision's block insertion is 440.5 ps and its skew 38.0 ps at SS, against
 436.8 ps and 34.4 ps for the base, since the partition ECO's ten flops join
 existing clock leaf nets (own checks on the layouts of run 015).
+1 GHz grade
+===========
+
+A second speed grade of the base revision runs ``clk`` at 1.000 ns. It is the
+same RTL implemented again in the same floorplan: ``make grade-1ghz`` builds
+it in ``build/1ghz/``, and ``make views`` writes its views to
+``build/1ghz/rud_partition/views/`` and ``build/1ghz/ternion_rud/views/``,
+with the same files as the 900 MHz grade's, each timing model written in a
+session with its own corner alone and checked as it is written. The ECO
+revision is a 900 MHz revision only; no 1 GHz build of it exists.
+
+The grade is not signed off. Its layouts pass every layout, timing, power
+and drop check of the sign-off command at both levels, but the locked
+testbench fails one case at 1.000 ns (signoff/pending, and run 017), so the
+command leaves its bench, gate-level, coverage and mutant checks, and the
+top's check of the partition's verdict, open.
+
+What is the same
+----------------
+
+- Outline (826.16 x 273.74 um), partition outline and placements, pins with
+  their layers, order and spans, and the 1,017 signal pins of the abstract,
+  which the view check read for both grades.
+- Supplies: the same M7 straps, fed by the chip's M8 grid, and the same
+  drop shares, 2.0% for the top and 1.0% inside each partition.
+- Port budgets in picoseconds, scan chains and their numbering, resets,
+  registers and the cycle behaviour of every port.
+- Uncertainty of 33 ps for setup and 10 ps for hold, and 5% OCV.
+
+What differs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - Partition port budgets (top's share, partition's share)
+     - 722 ps, 389 ps
+     - 650 ps, 350 ps
+   * - Setup and hold slack, partition (sign-off)
+     - +24.5 ps, +15.5 ps (run 015)
+     - +22.0 ps, +15.5 ps (run 018)
+   * - Setup and hold slack, block (sign-off)
+     - +51.8 ps, +17.1 ps (run 015)
+     - +20.1 ps, +16.7 ps (run 018)
+   * - Insertion delay at SS and FF, block (flat)
+     - 436.8 ps, 279.0 ps
+     - 446.1 ps, 286.7 ps
+   * - Insertion delay at SS and FF, from a partition's clock pin (flat)
+     - 193.4 ps, 118.2 ps
+     - 197.5 ps, 116.7 ps
+   * - Skew at SS, block and worst partition, SRAM clock pins in (flat)
+     - 34.4 ps, 14.8 ps
+     - 44.3 ps, 20.5 ps
+   * - Clock-to-output of the block's models, SS
+     - 249.5 to 916.3 ps
+     - 215.1 to 833.5 ps
+   * - Clock-to-output of the block's models, FF
+     - 125.1 to 541.0 ps
+     - 111.9 to 499.6 ps
+   * - Power in the workload at TT, each SRAM at 3 mW (900 MHz) or 3.33 mW
+     - partition 20.57 mW, block 180.55 mW
+     - partition 23.15 mW, block 202.77 mW
+   * - Drop, partition and top, worst rail
+     - 0.40% and 0.34%
+     - 0.45% and 0.38%
+   * - SLVT share over both levels, every copy counted
+     - 6.9%
+     - 7.7%
+   * - Partition utilization
+     - 46.0%
+     - 47.4%
+
+The flat figures are the project's own checks on each grade's final layouts
+(run 015 at 900 MHz, run 018 at 1 GHz). The chip clocks the block's
+neighbours at the block's mean register latency in either grade; the 1 GHz
+block's top-level registers sit 13 to 16 ps later at SS than the 900 MHz
+block's (435.1 to 446.1 ps against 418.9 to 432.8 ps).
+A chip that may take either grade uses the views of the grade it builds:
+the two grades' timing models differ, and neither grade's views time the
+other.

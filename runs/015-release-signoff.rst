@@ -172,9 +172,10 @@ rebuilt byte for byte at commit 06ad412 on another machine, and
 ``signoff run ... --only slack`` timed them again: the same slacks as the
 whole runs (+24.5 and +15.5 ps in the partition, +51.8 and +17.1 ps at the
 top). ``flow/scripts/worst_paths.py`` lists the worst path of each mode from
-those reports. The ECO revision's layouts were not timed again for this
-list; its whole runs above gave the base's setup slack at both levels and
-the base's hold slack at the top. Clock times are the latencies at the launching
+those reports. The ECO revision's layouts, timed the same way, have the
+base's worst paths in every mode at the top and for setup in the partition,
+with the same slacks and clock times within 0.1 ps; its partition's worst
+hold path is its own (last rows). Clock times are the latencies at the launching
 and capturing clock pins, the capture's without the period; where the two
 share a path, the timer gives the stated part of the difference back as
 common path (CRPR).
@@ -235,3 +236,9 @@ common path (CRPR).
      - the ``func`` hold path
      - as in ``func``
      - as in ``func``
+   * - ECO partition, ``func`` and ``shift`` hold, FF
+     - +11.9 ps
+     - ``corr_slope[5]`` to ``corr_slope_q[5]``
+     - port (0 ps budget at the mean register arrival, 109.1 ps), 137.1 ps
+     - an input with a hold budget of 0, through four buffers, captured
+       28 ps after the mean register arrival

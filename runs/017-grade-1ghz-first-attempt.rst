@@ -4,8 +4,9 @@
 The 1 GHz grade implements the base revision's RTL again at 1.000 ns in the
 900 MHz grade's floorplan, SRAM places, pins, partition placements and grid
 (``make grade-1ghz``, build folder ``build/1ghz``). This run is its first
-attempt: both levels built to GDS at commit ca6fcb6, the partition's whole
-sign-off, and a partial top run (slack, electrical, clocks, sdc).
+attempt: both levels built to GDS from the files of commit ca6fcb6, and at
+commit 2163e0a the partition's whole sign-off and a partial top run (slack,
+electrical, clocks, sdc).
 
 Paths before the run
 --------------------

@@ -24,3 +24,7 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 016,ternion_rud,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 28 of 30 and 14 of 20)
 016,rud_partition_eco,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 29 of 30 and 20 of 20)
 016,ternion_rud_eco,fac27cd,bench and mutants,,,,,,,,PARTIAL (mutants 28 of 30 and 15 of 20)
+017,rud_partition_1ghz,2163e0a,signoff,21.2,0,15.6,0,0,7389.0,19957,FAIL (bench fault at 1.000 ns: bench coverage mutants gatesim)
+017,ternion_rud_1ghz,2163e0a,signoff (slack electrical clocks sdc),18.7,0,17.1,,,,226153,PARTIAL (electrical: scan enable slew 340 ps against 320)
+018,rud_partition_1ghz,c1d1d22,signoff,22.0,0,15.5,0,0,7359.1,19957,OPEN (bench fault at 1.000 ns: bench coverage mutants gatesim)
+018,ternion_rud_1ghz,47e308e,signoff,20.1,0,16.7,0,0,5614.7,226153,OPEN (bench fault at 1.000 ns: bench coverage mutants gatesim; levels)

@@ -33,6 +33,40 @@ rud_partition,setup_slack_ns,0.024474
 rud_partition,synth_cells,42435
 rud_partition,timed_endpoints,28104
 rud_partition,wire_length_um,294940
+rud_partition_1ghz,bench_edge_residual_millidegrees,643
+rud_partition_1ghz,bench_pilot_loop_cycles,26
+rud_partition_1ghz,bench_symbol_cycles,530
+rud_partition_1ghz,bench_symbol_cycles_4x996_punctured,530
+rud_partition_1ghz,bench_symbol_cycles_mru106_26,119
+rud_partition_1ghz,bench_symbol_cycles_mru106_26_dcm,144
+rud_partition_1ghz,bench_symbol_cycles_mru484_242,425
+rud_partition_1ghz,bench_symbol_cycles_mru484_242_dcm,424
+rud_partition_1ghz,bench_symbol_cycles_mru52_26,86
+rud_partition_1ghz,bench_symbol_cycles_mru52_26_dcm,95
+rud_partition_1ghz,bench_symbol_cycles_ru106,102
+rud_partition_1ghz,bench_symbol_cycles_ru106_dcm,94
+rud_partition_1ghz,bench_symbol_cycles_ru242,165
+rud_partition_1ghz,bench_symbol_cycles_ru242_dcm,234
+rud_partition_1ghz,bench_symbol_cycles_ru26,52
+rud_partition_1ghz,bench_symbol_cycles_ru26_dcm,53
+rud_partition_1ghz,bench_symbol_cycles_ru484,363
+rud_partition_1ghz,bench_symbol_cycles_ru484_dcm,362
+rud_partition_1ghz,bench_symbol_cycles_ru52,70
+rud_partition_1ghz,bench_symbol_cycles_ru52_dcm,75
+rud_partition_1ghz,bench_symbol_cycles_ru996,530
+rud_partition_1ghz,bench_symbol_cycles_ru996_dcm,530
+rud_partition_1ghz,cell_area_um2,7359.08
+rud_partition_1ghz,core_area_um2,19647.8
+rud_partition_1ghz,die_area_um2,19956.8
+rud_partition_1ghz,excepted_endpoints,0
+rud_partition_1ghz,exceptions,4
+rud_partition_1ghz,hold_slack_ns,0.015531
+rud_partition_1ghz,period_ns,1
+rud_partition_1ghz,power_mw,23.1543
+rud_partition_1ghz,setup_slack_ns,0.022024
+rud_partition_1ghz,synth_cells,44408
+rud_partition_1ghz,timed_endpoints,28104
+rud_partition_1ghz,wire_length_um,304492
 rud_partition_eco,bench_edge_residual_millidegrees,643
 rud_partition_eco,bench_pilot_loop_cycles,26
 rud_partition_eco,bench_symbol_cycles,530
@@ -103,6 +137,41 @@ ternion_rud,setup_slack_ns,0.051783
 ternion_rud,synth_cells,21664
 ternion_rud,timed_endpoints,26260
 ternion_rud,wire_length_um,745450
+ternion_rud_1ghz,bench_edge_residual_millidegrees,643
+ternion_rud_1ghz,bench_pilot_loop_cycles,26
+ternion_rud_1ghz,bench_symbol_cycles,530
+ternion_rud_1ghz,bench_symbol_cycles_4x996_punctured,530
+ternion_rud_1ghz,bench_symbol_cycles_mru106_26,119
+ternion_rud_1ghz,bench_symbol_cycles_mru106_26_dcm,144
+ternion_rud_1ghz,bench_symbol_cycles_mru484_242,425
+ternion_rud_1ghz,bench_symbol_cycles_mru484_242_dcm,424
+ternion_rud_1ghz,bench_symbol_cycles_mru52_26,86
+ternion_rud_1ghz,bench_symbol_cycles_mru52_26_dcm,95
+ternion_rud_1ghz,bench_symbol_cycles_ru106,102
+ternion_rud_1ghz,bench_symbol_cycles_ru106_dcm,94
+ternion_rud_1ghz,bench_symbol_cycles_ru242,165
+ternion_rud_1ghz,bench_symbol_cycles_ru242_dcm,234
+ternion_rud_1ghz,bench_symbol_cycles_ru26,52
+ternion_rud_1ghz,bench_symbol_cycles_ru26_dcm,53
+ternion_rud_1ghz,bench_symbol_cycles_ru484,363
+ternion_rud_1ghz,bench_symbol_cycles_ru484_dcm,362
+ternion_rud_1ghz,bench_symbol_cycles_ru52,70
+ternion_rud_1ghz,bench_symbol_cycles_ru52_dcm,75
+ternion_rud_1ghz,bench_symbol_cycles_ru996,530
+ternion_rud_1ghz,bench_symbol_cycles_ru996_dcm,530
+ternion_rud_1ghz,cell_area_um2,5614.7
+ternion_rud_1ghz,core_area_um2,225172
+ternion_rud_1ghz,die_area_um2,226153
+ternion_rud_1ghz,excepted_endpoints,340
+ternion_rud_1ghz,exceptions,12
+ternion_rud_1ghz,hold_slack_ns,0.016714
+ternion_rud_1ghz,max_delays_ns,11
+ternion_rud_1ghz,period_ns,1
+ternion_rud_1ghz,power_mw,202.768
+ternion_rud_1ghz,setup_slack_ns,0.020057
+ternion_rud_1ghz,synth_cells,22184
+ternion_rud_1ghz,timed_endpoints,26260
+ternion_rud_1ghz,wire_length_um,731606
 ternion_rud_eco,bench_edge_residual_millidegrees,643
 ternion_rud_eco,bench_pilot_loop_cycles,26
 ternion_rud_eco,bench_symbol_cycles,530
