@@ -404,11 +404,13 @@ check-views-faults: $(PARTITION_LEF)
 # make signoff signs off the base revision, the ECO revision (eco/eco.mk) and the 1 GHz grade
 # (grades/grades.mk) in three rounds, each with the three side by side: the three partitions, then
 # the three tops, since each top's levels check reads its own partition's verdict, and then the
-# project's own checks on each, as PROJECT_CHECKS names. A run's jobs are SIGNOFF_JOBS, five of the
-# fifteen cores for each of three. Every run goes however the others end, each recording its
+# project's own checks on each, as PROJECT_CHECKS names. A run's jobs are SIGNOFF_JOBS: memory, not
+# cores, sets the figure, since each job of a partition run may hold a simulator build of the whole
+# bench of about 3 GB. Three partition runs of five jobs each reached 47.7 GB of the machine's 48
+# (record 019), so each run takes four. Every run goes however the others end, each recording its
 # figures in runs/signoff.csv, and each round's output is shown a run at a time.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
 SIGNOFF_PARTITIONS = signoff-partition signoff-pilot-gating $(addprefix signoff-partition-,$(GRADES))
 SIGNOFF_TOPS = signoff-top signoff-tracking-flag $(addprefix signoff-top-,$(GRADES))
 PROJECT_CHECKS ?= check-own check-own-eco $(addprefix check-own-,$(GRADES))
