@@ -9,7 +9,7 @@ its design at global route with ``scan_en`` and ``test_mode`` released from
 case analysis. Both levels were built again to GDS and views, the
 partition's and the top's whole sign-offs ran with the bench's fault listed
 in signoff/pending (the partition at commit c1d1d22, the top at 47e308e),
-and the project's own checks ran on the grade's layouts.
+and the project's own checks ran on the grade's layouts at c1d1d22.
 
 Flow figures
 ------------

@@ -28,3 +28,6 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 017,ternion_rud_1ghz,2163e0a,signoff (slack electrical clocks sdc),18.7,0,17.1,,,,226153,PARTIAL (electrical: scan enable slew 340 ps against 320)
 018,rud_partition_1ghz,c1d1d22,signoff,22.0,0,15.5,0,0,7359.1,19957,OPEN (bench fault at 1.000 ns: bench coverage mutants gatesim)
 018,ternion_rud_1ghz,47e308e,signoff,20.1,0,16.7,0,0,5614.7,226153,OPEN (bench fault at 1.000 ns: bench coverage mutants gatesim; levels)
+019,rud_partition,a8720db,signoff,24.5,0,15.5,0,0,7149.3,19957,PASS (side by side with 019 ECO and 1 GHz partitions)
+019,rud_partition_eco,a8720db,signoff,24.5,0,11.9,0,0,7168.3,19957,PASS
+019,rud_partition_1ghz,a8720db,signoff,22.0,0,15.5,0,0,7359.1,19957,OPEN (bench fault at 1.000 ns: bench coverage mutants gatesim)
