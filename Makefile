@@ -402,17 +402,21 @@ check-views-faults: $(PARTITION_LEF)
 
 # SIGN-OFF
 # make signoff signs off the base revision, the ECO revision (eco/eco.mk) and the 1 GHz grade
-# (grades/grades.mk) in three rounds, each with the three side by side: the three partitions, then
-# the three tops, since each top's levels check reads its own partition's verdict, and then the
-# project's own checks on each, as PROJECT_CHECKS names. A run's jobs are SIGNOFF_JOBS: memory, not
-# cores, sets the figure, since each job of a partition run may hold a simulator build of the whole
-# bench of about 3 GB. Three partition runs of five jobs each reached 47.7 GB of the machine's 48
-# (record 019), so each run takes four. Every run goes however the others end, each recording its
-# figures in runs/signoff.csv, and each round's output is shown a run at a time.
+# (grades/grades.mk) in rounds of at most two whole runs side by side, each top after its own
+# partition, since a top's levels check reads its partition's verdict, and then the project's own
+# checks on each, as PROJECT_CHECKS names, the three side by side (not yet measured so; each set
+# uses at most four threads). Memory, not cores, sets the rounds: each job of a
+# partition run may hold a simulator build of the whole bench (about 3 to 4.5 GB), and a top run's
+# own process reached 17 GB. Three partition runs of five jobs each reached 47.7 GB of the
+# machine's 48 (record 019), and of three top runs of four jobs each one was killed for memory
+# (record 020), while two tops of four jobs each stayed under 36 GB. Every run goes however the
+# others end, each recording its figures in runs/signoff.csv, and each round's output is shown a
+# run at a time.
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 4
-SIGNOFF_PARTITIONS = signoff-partition signoff-pilot-gating $(addprefix signoff-partition-,$(GRADES))
-SIGNOFF_TOPS = signoff-top signoff-tracking-flag $(addprefix signoff-top-,$(GRADES))
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ROUND_1 = signoff-partition $(addprefix signoff-partition-,$(GRADES))
+SIGNOFF_ROUND_2 = signoff-pilot-gating signoff-top
+SIGNOFF_ROUND_3 = $(addprefix signoff-top-,$(GRADES)) signoff-tracking-flag
 PROJECT_CHECKS ?= check-own check-own-eco $(addprefix check-own-,$(GRADES))
 
 # The bench reads its vectors from build/cases, which the generator writes with the reference model.
@@ -462,9 +466,9 @@ check-partition-power-faults:
 
 signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \
-	for round in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)" "$(PROJECT_CHECKS)"; do \
+	for round in "$(SIGNOFF_ROUND_1)" "$(SIGNOFF_ROUND_2)" "$(SIGNOFF_ROUND_3)" "$(PROJECT_CHECKS)"; do \
 	  echo "== $$round ($$(date +%H:%M))"; \
-	  $(MAKE) --no-print-directory -k -j 3 --output-sync=target $$round || status=1; \
+	  $(MAKE) --no-print-directory -k -j $$(echo $$round | wc -w) --output-sync=target $$round || status=1; \
 	done; \
 	echo "== end ($$(date +%H:%M))"; exit $$status
 
