@@ -404,8 +404,9 @@ check-views-faults: $(PARTITION_LEF)
 # make signoff signs off the base revision, the ECO revision (eco/eco.mk) and the 1 GHz grade
 # (grades/grades.mk) in rounds of at most two whole runs side by side, each top after its own
 # partition, since a top's levels check reads its partition's verdict, and then the project's own
-# checks on each, as PROJECT_CHECKS names, the three side by side (not yet measured so; each set
-# uses at most four threads). Memory, not cores, sets the rounds: each job of a
+# checks on each, as PROJECT_CHECKS names, one set at a time: each set times both modes of the
+# flat netlist side by side, in two sessions of 10 to 13.5 GB, and of three sets side by side three
+# such sessions were killed for memory (record 021). Memory, not cores, sets the rounds: each job of a
 # partition run may hold a simulator build of the whole bench (about 3 to 4.5 GB), and a top run's
 # own process reached 17 GB. Three partition runs of five jobs each reached 47.7 GB of the
 # machine's 48 (record 019), and of three top runs of four jobs each one was killed for memory
@@ -466,7 +467,7 @@ check-partition-power-faults:
 
 signoff: all $(PARTITION_SOURCES_TOML)
 	@status=0; \
-	for round in "$(SIGNOFF_ROUND_1)" "$(SIGNOFF_ROUND_2)" "$(SIGNOFF_ROUND_3)" "$(PROJECT_CHECKS)"; do \
+	for round in "$(SIGNOFF_ROUND_1)" "$(SIGNOFF_ROUND_2)" "$(SIGNOFF_ROUND_3)" $(PROJECT_CHECKS); do \
 	  echo "== $$round ($$(date +%H:%M))"; \
 	  $(MAKE) --no-print-directory -k -j $$(echo $$round | wc -w) --output-sync=target $$round || status=1; \
 	done; \
