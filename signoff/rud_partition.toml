@@ -66,3 +66,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
+
+# FAULTS
+# The APB bridge answers a core-side read in a short core reset at once and without an error. The
+# resets run's core-side reads set up just after a short core reset must fail on it.
+[[fault]]
+patch = "tests/faults/core_read_without_error.patch"
+fails = "bench:run/test=resets"

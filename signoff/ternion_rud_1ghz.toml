@@ -127,3 +127,10 @@ output_ns = [0.0, 5.0]
 name = "eq_*"
 modes = ["shift"]
 output_ns = [0.0, 0.400]
+
+# FAULTS
+# The APB bridge answers a core-side read in a short core reset at once and without an error. The
+# resets run's core-side reads set up just after a short core reset must fail on it.
+[[fault]]
+patch = "tests/faults/core_read_without_error.patch"
+fails = "bench:run/test=resets"
