@@ -29,7 +29,7 @@ First review
      - serious
      - References are rotated by each symbol's total correction in its data
        phase, so the loops see only the residual.
-     - bench run ``drift`` (200 symbols, bit for bit against the model; the
+     - bench run ``drift`` (340 symbols, bit for bit against the model; the
        model's convergence test gives the error bound, 0.42 degrees)
    * - 2
      - RU996 in subblock 0 only, centroid at tone -1,536, 20 ppm: every tone
@@ -252,7 +252,7 @@ on commit 2486d8e and from run 011.
      - The slope state, prediction and ``corr_slope`` are 18 bits (about
        1,250 symbols at 20 ppm); ``LOOP_SLOPE`` reads the whole slope, since
        ``LOOP_STATE`` has room for 16 bits.
-     - bench run ``limits`` (340 symbols, residual at most 0.64 degrees at
+     - bench run ``drift`` (340 symbols, residual at most 0.64 degrees at
        the band edges); the model's convergence test over 400 symbols at 20
        and 40 ppm
    * - 4
