@@ -490,11 +490,10 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-The grade is not signed off. Its layouts pass every layout, timing, power
-and drop check of the sign-off command at both levels, but the locked
-testbench fails one case at 1.000 ns (signoff/pending, and run 017), so the
-command leaves its bench, gate-level, coverage and mutant checks, and the
-top's check of the partition's verdict, open.
+Both levels of the grade pass every check of the sign-off command (run 023,
+commit 84dcb52), the testbench's reset cases at 1.000 ns included. No
+release holds it signed off yet: release 1.1 holds it open on a testbench
+fault since mended, and release 1.2 waits for its clean run.
 
 What is the same
 ----------------

@@ -46,3 +46,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 022,ternion_rud,8f30be3,signoff,51.8,0,17.1,0,0,5608.0,226153,PASS
 022,ternion_rud_1ghz,8f30be3,signoff,20.1,0,16.7,0,0,5614.7,226153,OPEN (bench fault at 1.000 ns: bench coverage mutants gatesim; levels)
 022,ternion_rud_eco,8f30be3,signoff,51.8,0,17.1,0,0,5616.4,226153,PASS (round 3 beside the 1 GHz top)
+023,rud_partition,84dcb52,signoff,24.5,0,15.5,0,0,7149.3,19957,PASS (mended bench)
+023,rud_partition_1ghz,84dcb52,signoff,22.0,0,15.5,0,0,7359.1,19957,PASS (mended bench; first PASS of the grade)
+023,rud_partition_eco,84dcb52,signoff,24.5,0,11.9,0,0,7168.3,19957,PASS (round 2 beside the base top)
+023,ternion_rud,84dcb52,signoff,51.8,0,17.1,0,0,5608.0,226153,PASS
+023,ternion_rud_1ghz,84dcb52,signoff,20.1,0,16.7,0,0,5614.7,226153,PASS (first PASS of the grade)
+023,ternion_rud_eco,84dcb52,signoff,51.8,0,17.1,0,0,5616.4,226153,PASS (round 3 beside the 1 GHz top)

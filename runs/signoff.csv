@@ -28,7 +28,7 @@ rud_partition,excepted_endpoints,0
 rud_partition,exceptions,4
 rud_partition,hold_slack_ns,0.015487
 rud_partition,period_ns,1.111
-rud_partition,power_mw,20.5674
+rud_partition,power_mw,20.5671
 rud_partition,setup_slack_ns,0.024474
 rud_partition,synth_cells,42435
 rud_partition,timed_endpoints,28104
@@ -62,7 +62,7 @@ rud_partition_1ghz,excepted_endpoints,0
 rud_partition_1ghz,exceptions,4
 rud_partition_1ghz,hold_slack_ns,0.015531
 rud_partition_1ghz,period_ns,1
-rud_partition_1ghz,power_mw,23.1543
+rud_partition_1ghz,power_mw,23.1539
 rud_partition_1ghz,setup_slack_ns,0.022024
 rud_partition_1ghz,synth_cells,44408
 rud_partition_1ghz,timed_endpoints,28104
@@ -97,7 +97,7 @@ rud_partition_eco,excepted_endpoints,0
 rud_partition_eco,exceptions,4
 rud_partition_eco,hold_slack_ns,0.011864
 rud_partition_eco,period_ns,1.111
-rud_partition_eco,power_mw,20.583
+rud_partition_eco,power_mw,20.5827
 rud_partition_eco,setup_slack_ns,0.024474
 rud_partition_eco,synth_cells,42403
 rud_partition_eco,timed_endpoints,28144
@@ -167,7 +167,7 @@ ternion_rud_1ghz,exceptions,12
 ternion_rud_1ghz,hold_slack_ns,0.016714
 ternion_rud_1ghz,max_delays_ns,11
 ternion_rud_1ghz,period_ns,1
-ternion_rud_1ghz,power_mw,202.768
+ternion_rud_1ghz,power_mw,202.767
 ternion_rud_1ghz,setup_slack_ns,0.020057
 ternion_rud_1ghz,synth_cells,22184
 ternion_rud_1ghz,timed_endpoints,26260
