@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -306,6 +307,12 @@
+@@ -307,6 +308,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  

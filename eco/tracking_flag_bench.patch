@@ -32,7 +32,7 @@
      def wait_start(self, record):
          self.emit(OP_WAIT_START, record)
  
-@@ -294,6 +305,13 @@
+@@ -295,6 +306,13 @@
      def abort(self):
          self.emit(OP_ABORT, len(self.records))
  
@@ -46,7 +46,7 @@
      # REGISTERS
      def set_registers(self, **changes):
          """Write the loop registers over APB and keep the model's copy in step."""
-@@ -346,6 +364,7 @@
+@@ -347,6 +365,7 @@
                 during_burst=None, after_signaling=None, interrupt=None, any_lanes=(), partition_status=0,
                 hidden_fields=(), early_references=None, settle=SIGNALING_SETTLE, before_signaling=None,
                 window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, lead_streams=(),
@@ -54,7 +54,7 @@
                 **scenario):
          """One packet from signaling to its last output pair, checked against the model.
  
-@@ -366,7 +385,8 @@
+@@ -367,7 +386,8 @@
          at the RU's outermost data tones from symbol 10 on, judged from the loop state read after each
          symbol. extra_events are EVENTS bits that this packet sets beyond its own drops. lead_streams
          send their tones of symbol 0 alone, ahead of the other streams, and then begin a symbol of zeros
@@ -64,7 +64,7 @@
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -378,6 +398,8 @@
+@@ -379,6 +399,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -73,7 +73,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -508,12 +530,14 @@
+@@ -509,12 +531,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
@@ -102,7 +102,7 @@
  
  # Symbol latency of each RU without and with DCM, from the specification's table "Latency of every RU"
  TABLE_LATENCY = {RU26: (52, 54), RU52: (72, 80), RU106: (104, 96), RU242: (170, 238), RU484: (366, 366),
-@@ -576,6 +576,130 @@
+@@ -607,6 +607,130 @@
                 after_signaling=offset_by_window)
      run.read(LOOP_STATE, 0, mask=0)
  
@@ -246,7 +246,7 @@
    localparam logic [1:0] LANE_NONE      = 2'd0;
 --- a/tb/ternion_rud_tb.sv
 +++ b/tb/ternion_rud_tb.sv
-@@ -259,6 +259,7 @@
+@@ -288,6 +288,7 @@
    symbol_request_t                   symbol;
    apb_operation_t                    operation;
    logic [511:0]                      reset_data;     // idle eq_data after the power-on reset
@@ -254,7 +254,7 @@
  
    function automatic string text(input int unsigned line, input int unsigned words);
      string result;
-@@ -335,6 +336,24 @@
+@@ -364,6 +365,24 @@
                                 eq_data[128*lane +: 128], reset_data[128*lane +: 128]));
          end
  
