@@ -246,6 +246,15 @@ time. Each run's ``faults`` check (base and 1 GHz) and each top's levels
 check passed, and each top's run began with the partition power check,
 which passed.
 
-Not run here: the project's own checks (``PROJECT_CHECKS`` was empty; they
-passed on these layouts in run 022), and the clean ``make signoff`` from an
-empty build folder that makes a release. Release 1.2 waits for that run.
+After run 023 the 1 GHz grade's own checks ran alone (``make
+check-own-1ghz``, 18:25 to 18:51) and passed with the figures of run 022:
+targets 29 of 29, utilization 47.4%, SLVT 7.7%, insertion 446.1 and
+197.5 ps at SS, skew 44.3 and 20.5 ps, flat setup +20.6 ps at SS, flat hold
++37.6 ps at SS and +7.7 ps at FF in ``func`` and +12.7 ps at FF in
+``shift``, 36 chains flushed, reset outputs known on the RTL and the
+netlist. ``.ci/run`` of commit 7619991 in a fresh clone with an empty HOME
+passed its twelve steps in about 14 minutes, package installation included.
+
+Not run here: the own checks of the base and ECO revisions (they passed on
+these layouts in run 022), and the clean ``make signoff`` from an empty
+build folder that makes a release. Release 1.2 waits for that run.
