@@ -330,7 +330,7 @@ bits read 0.
      - ``STATUS``
      - W1C
      - APB
-     - bit 0 ``CORE_RESET`` (1): the core was reset
+     - bit 0 ``CORE_RESET`` (0): the core was reset
    * - 0x008
      - ``EVENTS``
      - W1C
@@ -381,8 +381,8 @@ bits read 0.
        ``paddr[10:8]`` to ``pwdata[15:0]``; reads return 0 (an error while
        the core is in reset, as for every core-side address)
 
-``STATUS.CORE_RESET`` records the power-on reset of the core like any
-other, so it reads 1 after power-on. The core's flag reaches the APB side
+Every core reset sets ``STATUS.CORE_RESET``, power-on included, so the bit
+reads 1 after power-on. The core's flag reaches the APB side
 through the APB reset synchronizer and the flag's own synchronizer, so the
 bit is 1 from the fifth rising ``pclk`` edge after ``presetn`` rises. A read
 returns the bit as it stands in its setup phase: a read whose setup phase
@@ -482,7 +482,8 @@ Resets
        again.
    * - ``presetn`` alone
      - Every APB-side register returns to its reset value, and an access in
-       progress is abandoned. ``apb_pready`` is low while the APB side is in
+       progress is abandoned. ``STATUS.CORE_RESET`` then reads 0 until a core
+       reset sets it. ``apb_pready`` is low while the APB side is in
        reset. The core keeps the last configuration it received and keeps
        processing symbols.
 
