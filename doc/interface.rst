@@ -367,19 +367,23 @@ bits read 0.
      - ``LOOP_STATE``
      - RO
      - core
-     - 15:0 ``corr_phase``, 31:16 ``corr_slope[15:0]`` of the last update
+     - 15:0 ``corr_phase``, 31:16 ``corr_slope[15:0]`` of the last update,
+       0 from ``sig_done`` until the packet's first update
    * - 0x024
      - ``LOOP_SLOPE``
      - RO
      - core
-     - 17:0 ``corr_slope`` of the last update, sign-extended through bit 31
+     - 17:0 ``corr_slope`` of the last update, sign-extended through bit 31,
+       0 from ``sig_done`` until the packet's first update
    * - 0x800 to 0xFFC
      - ``CONFIG_WINDOW``
      - WO
      - core
      - a write sets configuration address ``paddr[7:2]`` of partition
        ``paddr[10:8]`` to ``pwdata[15:0]``; reads return 0 (an error while
-       the core is in reset, as for every core-side address)
+       the core is in reset, as for every core-side address). Both
+       partitions of a subblock (``s`` and ``4 + s``) must hold the same
+       descriptor.
 
 Every core reset sets ``STATUS.CORE_RESET``, power-on included, so the bit
 reads 1 after power-on. The core's flag reaches the APB side
@@ -394,8 +398,9 @@ partition status bit that rises, an unsupported allocation, a loop hold) and
 cleared by writing 1. In the ECO revision ``TRACKING_LOST`` is set when
 ``corr_phase`` moves by more than 4,096 units (22.5 degrees) between two
 compared updates of a packet (specification, "Loss-of-tracking flag (ECO
-revision)"). ``PARTITION_ERROR`` follows the partitions' sticky
-flags, which are cleared through the window (configuration address 0x3E).
+revision)"). A partition status bit that stays set does not set
+``PARTITION_ERROR`` again. The status bits are cleared through the window
+(configuration address 0x3E).
 
 Requests that meet
 ==================
