@@ -230,6 +230,8 @@ so the port carries the RU itself. Unused codes are ignored.
      - 6:0
      - pilot-sequence offset ``z``
 
+Bits outside those listed are ignored.
+
 .. list-table:: RU kinds
    :header-rows: 1
 
@@ -290,7 +292,8 @@ gives RU242, and none leaves the subblock inactive. Any other pattern, an
 RU outside the bandwidth (subblocks 0 and 1 at 160 MHz, subblock 0 at
 80 MHz), an index out of range, or an unsupported kind or bandwidth is
 unsupported: every subblock is inactive and
-``EVENTS.ALLOCATION_ERROR`` is set.
+``EVENTS.ALLOCATION_ERROR`` is set. Puncturing bits of subblocks outside
+the RU are ignored.
 
 Equalizer lanes
 ---------------
