@@ -133,7 +133,8 @@ Block ports (``ternion_rud``)
      - out
      - 4
      - clk
-     - first and last pair of a symbol on lane ``s``
+     - first and last pair of a symbol on lane ``s``, low without
+       ``eq_valid[s]``
    * - ``eq_data``
      - out
      - 512
@@ -493,7 +494,8 @@ Resets
        progress is abandoned. ``STATUS.CORE_RESET`` then reads 0 until a core
        reset sets it. ``apb_pready`` is low while the APB side is in
        reset. The core keeps the last configuration it received and keeps
-       processing symbols.
+       processing symbols. A core-side write that the APB side took before
+       it saw the reset may still take effect.
 
 Partition ports (``rud_partition``)
 ===================================
@@ -627,7 +629,8 @@ are ignored. Tone indices are 0 to 1023.
 Segments are ascending and do not overlap. The partition sets status bit 2
 when a symbol's data tones do not number ``N_SD``, when more than 16 pilots
 are correlated, or when ``N_SD`` exceeds 980; the symbol is still written
-and read.
+and read. The count is checked at tone 1023, so a symbol that is cut short,
+or dropped before that tone, sets no status bit for its count.
 
 Partition timing
 ----------------
