@@ -433,8 +433,9 @@ the pilot-reference bus, and the rotated file that it reads. A reference
 write sets the entry in both files. After every correction the partition
 rotates each loaded entry below the slot's count of correlated pilots by the
 prediction ``P`` for the next symbol (see `Pilot sums and tracking loops`_)
-at the pilot's tone and writes the result to the rotated file, one entry a
-cycle, off the loop path. An inactive slot rotates nothing. The pilots of
+at the pilot's tone in the slot just read and writes the result to the
+rotated file, one entry a cycle, off the loop path. An inactive slot
+rotates nothing. The pilots of
 the next symbol are then correlated against references that already include
 the predicted correction, so the loops see only the residual. The partition
 keeps the last two corrections it received for the prediction; the first
@@ -595,7 +596,8 @@ first correction of a packet both sides set ``Q`` equal to the new ``C``.
    otherwise the signs flip. ``A`` = 8192, 4836, 2555, 1297, 651, 326, 163,
    81, 41, 20, 10, 5. The angle, modulo 2^16 and read as signed, is the
    phase error ``e_p`` at the pilot centroid, against the prediction.
-4. Slope and centroid. ``G = X1 * conj(X0)``. The magnitude estimate is
+4. Slope and centroid. ``G = X1 * conj(X0)``, with ``X0`` from step 2,
+   before the negation of step 3. The magnitude estimate is
    ``M = max + (min >>> 2) + (min >>> 3)`` of ``|X0.I|`` and ``|X0.Q|``. With
    ``L`` the bit length of ``M`` and ``u = floor(M * 32 / 2^L)`` (16 to 31),
    ``RT[u] = round(2^22 / u^2)``. The centroid is ``kc = sat12((G.I * RT[u])
@@ -610,7 +612,8 @@ first correction of a packet both sides set ``Q`` equal to the new ``C``.
 5. Filters. Each loop keeps an integrator ``f`` of 24 bits (8 fractional).
    For error ``e`` and gains ``KP``, ``KI`` (16-bit unsigned registers):
    ``f = sat24(f + ((KI * e) >>> 8))`` and ``delta = ((KP * e) >>> 16) + (f
-   >>> 8)``. The integrator saturates rather than wraps. With the
+   >>> 8)``, where ``delta`` uses the updated ``f``. The integrator
+   saturates rather than wraps. With the
    prediction above, the integrator is needed only against a bias, and its
    gains reset to 0.
 6. New slope. ``C.slope = sat18(P.slope + delta_s)``, and ``delta_s'`` is the
@@ -694,8 +697,9 @@ same bounds after 7 symbols.
      - 1.0 degree
      - 0.6 degrees
 
-The bench's drift runs add noise and a small slope integrator gain. From
-symbol 10 on, the RMS error of each symbol stays within 1.5 degrees for
+The bench's drift runs add Gaussian noise with a standard deviation of 0.01
+of the unit tone amplitude in each of I and Q, and set the slope ``KI`` to 64.
+From symbol 10 on, the RMS error of each symbol stays within 1.5 degrees for
 4x996 and 2.5 degrees for RU996 in subblock 0.
 
 RU decode
