@@ -45,25 +45,39 @@ module rud_gather_walker (
     logic [9:0] index;
   } location_t;
 
-  // Steps of at most 40 carry at most twice past 20.
-  function automatic tone_t step(tone_t tone, logic [5:0] increment);
+  localparam tone_t ONE_TONE = '{group: 6'd0, offset: 5'd1};
+
+  // Increments come split into groups of 20, so a step carries at most once.
+  function automatic tone_t step(tone_t tone, tone_t increment);
     tone_t result;
     logic [5:0] sum;
-    sum = 6'(tone.offset) + increment;
-    if (sum >= 6'd40) begin
-      result.group = tone.group + 6'd2;
-      result.offset = 5'(sum - 6'd40);
-    end else if (sum >= 6'd20) begin
-      result.group = tone.group + 6'd1;
+    sum = 6'(tone.offset) + 6'(increment.offset);
+    if (sum >= 6'd20) begin
+      result.group = tone.group + increment.group + 6'd1;
       result.offset = 5'(sum - 6'd20);
     end else begin
-      result.group = tone.group;
+      result.group = tone.group + increment.group;
       result.offset = 5'(sum);
     end
     return result;
   endfunction
 
-  // Steps of 9 or 18 carry at most once past 18.
+  // A value of 0 to 63 in groups of 20
+  function automatic tone_t split(logic [5:0] value);
+    tone_t result;
+    if (value >= 6'd60) begin
+      result = '{group: 6'd3, offset: 5'(value - 6'd60)};
+    end else if (value >= 6'd40) begin
+      result = '{group: 6'd2, offset: 5'(value - 6'd40)};
+    end else if (value >= 6'd20) begin
+      result = '{group: 6'd1, offset: 5'(value - 6'd20)};
+    end else begin
+      result = '{group: 6'd0, offset: 5'(value)};
+    end
+    return result;
+  endfunction
+
+  // Steps of at most 18 carry at most once past 18.
   function automatic chunk_tone_t advance(chunk_tone_t tone, logic [4:0] increment);
     chunk_tone_t result;
     logic [5:0] sum;
@@ -101,11 +115,21 @@ module rud_gather_walker (
   tone_t      partner;
   tone_t      partner_base;
   logic [9:0] row;
-  logic [4:0] column;
+  tone_t      column_next;                // top tone of the next column
   logic       last_row;
   logic       next_to_last_row;
   logic [8:0] generated;
   logic       nine;                       // chunks-of-nine bank rule
+  tone_t      distance_step;              // t(n+1) - t(n) within a column
+  tone_t      pair_step;                  // from one pair's first tone to the next
+
+  // STEPS OF THE WALK
+  // The steps are registered at the start to keep the D_TM multiplexers off the walk's path.
+  tone_t distance_step_next;
+  tone_t pair_step_next;
+
+  assign distance_step_next = split(6'(distance));
+  assign pair_step_next = dcm ? distance_step_next : split(6'(distance) + 6'(distance));
 
   // HALF OF N_SD IN GROUPS OF 20
   // floor(x/20) is floor(floor(x/4) * 205 / 1024), exact for x below 512.
@@ -115,10 +139,7 @@ module rud_gather_walker (
   assign half_tone.offset = 5'(pair_total - 9'(half_tone.group) * 9'd20);
 
   // CURRENT PAIR
-  tone_t column_next;
   tone_t tone1;
-
-  assign column_next = '{group: 6'd0, offset: column + 5'd1};
 
   always_comb begin
     if (dcm) begin
@@ -126,7 +147,7 @@ module rud_gather_walker (
     end else if (last_row) begin
       tone1 = column_next;
     end else begin
-      tone1 = step(tone0, 6'(distance));
+      tone1 = step(tone0, distance_step);
     end
   end
 
@@ -134,22 +155,22 @@ module rud_gather_walker (
 
   // CHUNK FORM OF THE WALK
   // The chunks-of-nine rule holds only without DCM and with D_TM = 9, so this copy of the walk
-  // steps by 9 and 18 and ignores the DCM partner.
+  // takes the low bits of the steps, 9 and 18, and ignores the DCM partner.
   chunk_tone_t chunk_tone0;
   chunk_tone_t chunk_column_next;
   chunk_tone_t chunk_tone1;
   chunk_tone_t chunk_tone0_next;
 
-  assign chunk_column_next = '{chunk: 6'd0, position: column + 5'd1};
-  assign chunk_tone1 = last_row ? chunk_column_next : advance(chunk_tone0, 5'd9);
+  assign chunk_column_next = '{chunk: 6'd0, position: column_next.offset};
+  assign chunk_tone1 = last_row ? chunk_column_next : advance(chunk_tone0, distance_step.offset);
 
   always_comb begin
     if (last_row) begin
-      chunk_tone0_next = advance(chunk_column_next, 5'd9);
+      chunk_tone0_next = advance(chunk_column_next, distance_step.offset);
     end else if (next_to_last_row) begin
       chunk_tone0_next = chunk_column_next;
     end else begin
-      chunk_tone0_next = '{chunk: chunk_tone0.chunk + 6'd1, position: chunk_tone0.position};
+      chunk_tone0_next = advance(chunk_tone0, pair_step.offset);
     end
   end
 
@@ -161,23 +182,22 @@ module rud_gather_walker (
   logic       column_change;
 
   always_comb begin
-    tone0_next = step(tone0, 6'(distance) + 6'(distance));
-    partner_next = step(partner, 6'(distance));
+    tone0_next = step(tone0, pair_step);
+    partner_next = step(partner, distance_step);
     partner_base_next = partner_base;
     row_next = row + 10'd2;
     column_change = 1'b0;
     if (dcm) begin
-      tone0_next = step(tone0, 6'(distance));
       row_next = row + 10'd1;
       if (last_row) begin
         tone0_next = column_next;
-        partner_base_next = step(partner_base, 6'd1);
+        partner_base_next = step(partner_base, ONE_TONE);
         partner_next = partner_base_next;
         row_next = '0;
         column_change = 1'b1;
       end
     end else if (last_row) begin
-      tone0_next = step(column_next, 6'(distance));
+      tone0_next = step(column_next, distance_step);
       row_next = 10'd1;
       column_change = 1'b1;
     end else if (next_to_last_row) begin
@@ -193,12 +213,14 @@ module rud_gather_walker (
       partner <= half_tone;
       partner_base <= half_tone;
       row <= '0;
-      column <= '0;
+      column_next <= ONE_TONE;
       last_row <= rows == 10'd1;
       next_to_last_row <= rows == 10'd2;
       generated <= '0;
       chunk_tone0 <= '0;
       nine <= !dcm && distance == 5'd9;
+      distance_step <= distance_step_next;
+      pair_step <= pair_step_next;
     end else if (load) begin
       tone0 <= tone0_next;
       chunk_tone0 <= chunk_tone0_next;
@@ -206,7 +228,7 @@ module rud_gather_walker (
       partner_base <= partner_base_next;
       row <= row_next;
       if (column_change) begin
-        column <= column + 5'd1;
+        column_next <= step(column_next, ONE_TONE);
       end
       last_row <= row_next == rows - 10'd1;
       next_to_last_row <= row_next == rows - 10'd2;
