@@ -124,12 +124,24 @@ module rud_gather_walker (
   tone_t      pair_step;                  // from one pair's first tone to the next
 
   // STEPS OF THE WALK
-  // The steps are registered at the start to keep the D_TM multiplexers off the walk's path.
+  // With R = 1 and no DCM, t(n) = n whatever D_TM is, so the walk runs as one column of step 1. The
+  // steps are registered at the start to keep the D_TM multiplexers off the walk's path.
+  logic  single_row;
   tone_t distance_step_next;
   tone_t pair_step_next;
 
-  assign distance_step_next = split(6'(distance));
-  assign pair_step_next = dcm ? distance_step_next : split(6'(distance) + 6'(distance));
+  assign single_row = !dcm && rows == 10'd1;
+
+  always_comb begin
+    distance_step_next = split(6'(distance));
+    pair_step_next = split(6'(distance) + 6'(distance));
+    if (dcm) begin
+      pair_step_next = distance_step_next;
+    end else if (single_row) begin
+      distance_step_next = ONE_TONE;
+      pair_step_next = '{group: 6'd0, offset: 5'd2};
+    end
+  end
 
   // HALF OF N_SD IN GROUPS OF 20
   // floor(x/20) is floor(floor(x/4) * 205 / 1024), exact for x below 512.
@@ -155,7 +167,7 @@ module rud_gather_walker (
 
   // CHUNK FORM OF THE WALK
   // The chunks-of-nine rule holds only without DCM and with D_TM = 9, so this copy of the walk
-  // takes the low bits of the steps, 9 and 18, and ignores the DCM partner.
+  // takes the low bits of the steps (9 and 18, or 1 and 2 in a single row) and ignores the DCM partner.
   chunk_tone_t chunk_tone0;
   chunk_tone_t chunk_column_next;
   chunk_tone_t chunk_tone1;
@@ -214,7 +226,7 @@ module rud_gather_walker (
       partner_base <= half_tone;
       row <= '0;
       column_next <= ONE_TONE;
-      last_row <= rows == 10'd1;
+      last_row <= rows == 10'd1 && !single_row;
       next_to_last_row <= rows == 10'd2;
       generated <= '0;
       chunk_tone0 <= '0;
