@@ -425,6 +425,20 @@ Reads go into a read-ahead buffer of four pairs. Data reads start right
 after the pilot reads and stop when the buffer is full. The buffer is
 drained one pair a cycle once the correction has arrived.
 
+The output runs at full rate, one pair a cycle from the first corrected
+pair to the last, for the descriptors of RU996: ``N_SD`` = 980 with
+``D_TM`` = 20 and ``R`` = 49 without DCM, or ``D_TM`` = 14 and ``R`` = 35
+with DCM. The reference model proves that each of their pairs takes one
+read cycle, and an RTL assertion checks the rate. Every other descriptor may
+take two-cycle pairs, and the output then pauses whenever the buffer runs
+empty. For the RUs in `Latency of every RU`_ the symbol latency stays within
+the limit of 540 cycles. That rule covers those RUs only. Other values that
+the configuration map accepts are read in the same order and give correct
+pairs, but the limit does not apply to them. With ``N_SD`` = 980,
+``D_TM`` = 14 and ``R`` = 70 without DCM, for example, 336 of the 490 pairs
+take two cycles and the symbol latency is 866 cycles by the rule of that
+section.
+
 Pilot correlator
 ----------------
 

@@ -383,7 +383,14 @@ module rud_gather (
   assign assertions_armed = &reset_history;
 
   // ASSERTIONS
+  // Full rate is proven for RU996's descriptors only, whose pairs all take one read cycle. Other
+  // descriptors can take two-cycle pairs, which may leave the read-ahead buffer empty while draining.
   logic draining;
+  logic full_rate;
+
+  assign full_rate = parameter_active && parameter_data_tones == 10'd980
+                  && (parameter_dcm ? parameter_distance == 5'd14 && parameter_rows == 10'd35
+                                    : parameter_distance == 5'd20 && parameter_rows == 10'd49);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -403,6 +410,6 @@ module rud_gather (
   a_pilot_reads: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n) pilot_read_last == $past(start_accept, 7));
 
   a_full_rate: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
-    !(draining && parameter_active && parameter_data_tones == 10'd980) || pair_valid);
+    !(draining && full_rate) || pair_valid);
 
 endmodule
