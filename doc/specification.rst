@@ -407,8 +407,10 @@ first tone. Without DCM and with an odd ``R``, a pair straddles two columns
 at every even column ``j``: its second tone is ``j+1``, whose word was read
 at the top of column ``j``. The gather keeps that half-word in a save
 register when it reads tone ``j``, and takes the straddling pair's second
-tone from there. For RU996 this leaves every one of the 490 pairs in one
-cycle, which the reference model proves for both modes.
+tone from there. With ``R`` = 1, ``t(n) = n``, so both tones of every pair
+share one word and no pair uses the save register. For RU996 this leaves
+every one of the 490 pairs in one cycle, which the reference model proves
+for both modes.
 
 Without DCM and with ``D_TM`` = 9 (RU242 and MRU484+242), ``R`` is even and
 pair ``m`` is data tones ``t`` and ``t + 9`` with ``t mod 18`` below 9. Each
