@@ -34,6 +34,11 @@ module rud_gather_walker (
   } tone_t;
 
   typedef struct packed {
+    logic [1:0] group;                    // step of 20*group + offset tones
+    logic [4:0] offset;
+  } increment_t;
+
+  typedef struct packed {
     logic [5:0] chunk;                    // tone t = 18*chunk + position
     logic [4:0] position;
   } chunk_tone_t;
@@ -45,34 +50,34 @@ module rud_gather_walker (
     logic [9:0] index;
   } location_t;
 
-  localparam tone_t ONE_TONE = '{group: 6'd0, offset: 5'd1};
+  localparam increment_t ONE_STEP = '{group: 2'd0, offset: 5'd1};
 
   // Increments come split into groups of 20, so a step carries at most once.
-  function automatic tone_t step(tone_t tone, tone_t increment);
+  function automatic tone_t step(tone_t tone, increment_t increment);
     tone_t result;
     logic [5:0] sum;
     sum = 6'(tone.offset) + 6'(increment.offset);
     if (sum >= 6'd20) begin
-      result.group = tone.group + increment.group + 6'd1;
+      result.group = tone.group + 6'(increment.group) + 6'd1;
       result.offset = 5'(sum - 6'd20);
     end else begin
-      result.group = tone.group + increment.group;
+      result.group = tone.group + 6'(increment.group);
       result.offset = 5'(sum);
     end
     return result;
   endfunction
 
   // A value of 0 to 63 in groups of 20
-  function automatic tone_t split(logic [5:0] value);
-    tone_t result;
+  function automatic increment_t split(logic [5:0] value);
+    increment_t result;
     if (value >= 6'd60) begin
-      result = '{group: 6'd3, offset: 5'(value - 6'd60)};
+      result = '{group: 2'd3, offset: 5'(value - 6'd60)};
     end else if (value >= 6'd40) begin
-      result = '{group: 6'd2, offset: 5'(value - 6'd40)};
+      result = '{group: 2'd2, offset: 5'(value - 6'd40)};
     end else if (value >= 6'd20) begin
-      result = '{group: 6'd1, offset: 5'(value - 6'd20)};
+      result = '{group: 2'd1, offset: 5'(value - 6'd20)};
     end else begin
-      result = '{group: 6'd0, offset: 5'(value)};
+      result = '{group: 2'd0, offset: 5'(value)};
     end
     return result;
   endfunction
@@ -120,15 +125,15 @@ module rud_gather_walker (
   logic       next_to_last_row;
   logic [8:0] generated;
   logic       nine;                       // chunks-of-nine bank rule
-  tone_t      distance_step;              // t(n+1) - t(n) within a column
-  tone_t      pair_step;                  // from one pair's first tone to the next
+  increment_t distance_step;              // t(n+1) - t(n) within a column
+  increment_t pair_step;                  // from one pair's first tone to the next
 
   // STEPS OF THE WALK
   // With R = 1 and no DCM, t(n) = n whatever D_TM is, so the walk runs as one column of step 1. The
   // steps are registered at the start to keep the D_TM multiplexers off the walk's path.
-  logic  single_row;
-  tone_t distance_step_next;
-  tone_t pair_step_next;
+  logic       single_row;
+  increment_t distance_step_next;
+  increment_t pair_step_next;
 
   assign single_row = !dcm && rows == 10'd1;
 
@@ -138,8 +143,8 @@ module rud_gather_walker (
     if (dcm) begin
       pair_step_next = distance_step_next;
     end else if (single_row) begin
-      distance_step_next = ONE_TONE;
-      pair_step_next = '{group: 6'd0, offset: 5'd2};
+      distance_step_next = ONE_STEP;
+      pair_step_next = '{group: 2'd0, offset: 5'd2};
     end
   end
 
@@ -203,7 +208,7 @@ module rud_gather_walker (
       row_next = row + 10'd1;
       if (last_row) begin
         tone0_next = column_next;
-        partner_base_next = step(partner_base, ONE_TONE);
+        partner_base_next = step(partner_base, ONE_STEP);
         partner_next = partner_base_next;
         row_next = '0;
         column_change = 1'b1;
@@ -225,7 +230,7 @@ module rud_gather_walker (
       partner <= half_tone;
       partner_base <= half_tone;
       row <= '0;
-      column_next <= ONE_TONE;
+      column_next <= '{group: 6'd0, offset: 5'd1};
       last_row <= rows == 10'd1 && !single_row;
       next_to_last_row <= rows == 10'd2;
       generated <= '0;
@@ -240,7 +245,7 @@ module rud_gather_walker (
       partner_base <= partner_base_next;
       row <= row_next;
       if (column_change) begin
-        column_next <= step(column_next, ONE_TONE);
+        column_next <= step(column_next, ONE_STEP);
       end
       last_row <= row_next == rows - 10'd1;
       next_to_last_row <= row_next == rows - 10'd2;
