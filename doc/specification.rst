@@ -407,8 +407,10 @@ first tone. Without DCM and with an odd ``R``, a pair straddles two columns
 at every even column ``j``: its second tone is ``j+1``, whose word was read
 at the top of column ``j``. The gather keeps that half-word in a save
 register when it reads tone ``j``, and takes the straddling pair's second
-tone from there. For RU996 this leaves every one of the 490 pairs in one
-cycle, which the reference model proves for both modes.
+tone from there. With ``R`` = 1, ``t(n) = n``, so both tones of every pair
+share one word and no pair uses the save register. For RU996 this leaves
+every one of the 490 pairs in one cycle, which the reference model proves
+for both modes.
 
 Without DCM and with ``D_TM`` = 9 (RU242 and MRU484+242), ``R`` is even and
 pair ``m`` is data tones ``t`` and ``t + 9`` with ``t mod 18`` below 9. Each
@@ -424,6 +426,20 @@ Each tone carries its 320 MHz tone index ``k``, from the breakpoint table.
 Reads go into a read-ahead buffer of four pairs. Data reads start right
 after the pilot reads and stop when the buffer is full. The buffer is
 drained one pair a cycle once the correction has arrived.
+
+The output runs at full rate, one pair a cycle from the first corrected
+pair to the last, for the descriptors of RU996: ``N_SD`` = 980 with
+``D_TM`` = 20 and ``R`` = 49 without DCM, or ``D_TM`` = 14 and ``R`` = 35
+with DCM. The reference model proves that each of their pairs takes one
+read cycle, and an RTL assertion checks the rate. Every other descriptor may
+take two-cycle pairs, and the output then pauses whenever the buffer runs
+empty. For the RUs in `Latency of every RU`_ the symbol latency stays within
+the limit of 540 cycles. That rule covers those RUs only. Other values that
+the configuration map accepts are read in the same order and give correct
+pairs, but the limit does not apply to them. With ``N_SD`` = 980,
+``D_TM`` = 14 and ``R`` = 70 without DCM, for example, 336 of the 490 pairs
+take two cycles and the symbol latency is 866 cycles by the rule of that
+section.
 
 Pilot correlator
 ----------------
