@@ -34,6 +34,7 @@ module rud_sequencer (
   logic [7:0]       stream_busy;                // inside a symbol, between fft_sop and its last tone
   logic [7:0]       stream_orphan;              // the symbol lacks its fft_sop, so its tones are discarded
   logic [7:0]       stream_last;                // the next tone ends the symbol
+  logic [7:0]       stream_stray;               // the symbol began with a tone without fft_sop
   logic [1:0]       stream_position [STREAMS];
   logic [9:0]       stream_count [STREAMS];
 
@@ -42,6 +43,8 @@ module rud_sequencer (
   logic             current_slot;
   logic             next_named;
   logic             next_slot;
+  logic             after_named;
+  logic             after_slot;
   logic             last_slot;                  // slot named most recently
   logic [1:0]       slot_pending;               // named, and its start or drop not yet sent
   logic             reading_valid;              // a started slot that may still be read
@@ -52,6 +55,7 @@ module rud_sequencer (
   logic             doomed_current;             // a fault was seen in this symbol before it was collected
   logic             doomed_next;
   logic             doomed_after_next;
+  logic             current_ended;              // an active stream has sent the collected symbol's last tone
   logic             skew_running;
   logic [8:0]       skew_count;
   logic             skew_expired;
@@ -60,31 +64,50 @@ module rud_sequencer (
   logic [1:0] new_position [STREAMS];
   logic [7:0] begins;
   logic [7:0] continues;
+  logic [7:0] holds;
+  logic [7:0] skips;
+  logic [7:0] beyond;
   logic [7:0] cut_short;
   logic [7:0] missing_sop;
   logic [7:0] delivered;
   logic [7:0] fault_current;
   logic [7:0] fault_next;
-  logic [7:0] fault_after_next;
+  logic [7:0] fault_after_direct;
 
+  // Streams are matched to symbols by time. Once an active stream has sent
+  // the collected symbol's last tone, a stream that has not begun it could
+  // not end 1,024 tones within the skew bound, so its next symbol is the one
+  // after. An fft_sop that cuts short a symbol opened by a tone without
+  // fft_sop begins that same symbol, which the stray tone has already cost.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      new_position[p] = (stream_position[p] == AFTER_NEXT) ? AFTER_NEXT : stream_position[p] + 2'd1;
       begins[p] = tone_valid[p] & tone_sop[p];
       continues[p] = tone_valid[p] & ~tone_sop[p];
-      cut_short[p] = stream_active[p] & begins[p] & stream_busy[p];
+      holds[p] = stream_busy[p] & stream_stray[p] & (stream_position[p] != BEHIND);
+      skips[p] = current_ended & (stream_position[p] == BEHIND);
+      if (holds[p]) begin
+        new_position[p] = stream_position[p];
+      end else if (skips[p]) begin
+        new_position[p] = NEXT;
+      end else begin
+        new_position[p] = (stream_position[p] == AFTER_NEXT) ? AFTER_NEXT : stream_position[p] + 2'd1;
+      end
+      beyond[p] = begins[p] & (stream_position[p] == AFTER_NEXT) & ~holds[p];
+      cut_short[p] = stream_active[p] & begins[p] & stream_busy[p] & ~holds[p];
       missing_sop[p] = stream_active[p] & continues[p] & ~stream_busy[p];
     end
   end
 
   // A cut counts against the stream's own symbol, a missing fft_sop against
-  // the one after it. Faults of a symbol behind the collected one are void.
+  // the one after it, and a skip against the collected one. Faults of a
+  // symbol behind the collected one are void.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       delivered[p] = stream_position[p][1] | ((stream_position[p] == CURRENT) & (~stream_busy[p] | (continues[p] & stream_last[p])));
-      fault_current[p] = (cut_short[p] & (stream_position[p] == CURRENT)) | (missing_sop[p] & (stream_position[p] == BEHIND));
-      fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & (stream_position[p] == CURRENT));
-      fault_after_next[p] = (stream_active[p] & begins[p] & stream_position[p][1]) | (missing_sop[p] & stream_position[p][1]);
+      fault_current[p] = (cut_short[p] & (stream_position[p] == CURRENT)) | (missing_sop[p] & (stream_position[p] == BEHIND))
+                       | (stream_active[p] & begins[p] & skips[p]);
+      fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & ((stream_position[p] == CURRENT) | skips[p]));
+      fault_after_direct[p] = (stream_active[p] & beyond[p]) | (missing_sop[p] & stream_position[p][1]);
     end
   end
 
@@ -126,7 +149,7 @@ module rud_sequencer (
   assign any_delivered = |(delivered & stream_active);
 
   // A drop of a symbol without a slot names one that no other symbol holds.
-  assign drop_slot = flush_next ? flush_slot : (current_named | ~next_named) ? current_slot : ~next_slot;
+  assign drop_slot = flush_next ? flush_slot : (current_named | ~slot_pending[current_slot]) ? current_slot : ~current_slot;
 
   // SLOT NAMING
   // A symbol takes its slot at the first fft_sop of an active stream: a slot
@@ -139,14 +162,27 @@ module rud_sequencer (
   logic       none_free;
   logic [7:0] enters_current;
   logic [7:0] enters_next;
+  logic [7:0] enters_after;
+  logic [7:0] fault_after_next;
   logic [7:0] suppress;
+  logic       release_next;
+  logic       release_after;
+  logic       after_open;
+  logic       after_granted;
   logic       name_current;
   logic       name_next;
+  logic       name_after;
   logic       any_last;
+
+  // A symbol after the collected one gives up its slot in the cycle in which
+  // its drop is decided, although its sym_drop waits for its turn.
+  assign release_next = next_named & (|fault_next);
+  assign release_after = after_named & (|fault_after_direct);
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      slot_free[s] = ~(reading_valid & (reading_slot == 1'(s))) & (~slot_pending[s] | (drop & (drop_slot == 1'(s))));
+      slot_free[s] = ~(reading_valid & (reading_slot == 1'(s)))
+                   & (~slot_pending[s] | (drop & (drop_slot == 1'(s))) | (release_next & (next_slot == 1'(s))));
     end
   end
 
@@ -154,23 +190,38 @@ module rud_sequencer (
   assign none_free = ~|slot_free;
   assign any_last = |(stream_active & continues & stream_busy & stream_last);
 
+  // The symbol after next takes a slot only once the drop of the next one
+  // is decided, and only while the collected symbol holds its own, so that
+  // one symbol at most is named in a cycle.
+  assign after_open = current_named & (doomed_next | (|fault_next));
+  assign after_granted = after_named | (after_open & ~none_free);
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      enters_current[p] = begins[p] & (start_pending | (new_position[p] == CURRENT));
+      enters_next[p] = begins[p] & ~start_pending & (new_position[p] == NEXT);
+      enters_after[p] = begins[p] & ~start_pending & (new_position[p] == AFTER_NEXT) & ~beyond[p];
+      fault_after_next[p] = fault_after_direct[p] | (stream_active[p] & enters_after[p] & ~after_granted);
+    end
+  end
+
   // A symbol that is dropped by the cycle of a stream's fft_sop is not
   // forwarded on that stream, so that a partition never starts writing a
   // symbol whose drop follows one cycle behind. A drop one cycle after an
   // fft_sop of the same slot is then always the previous symbol's.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      enters_current[p] = begins[p] & (start_pending | (new_position[p] == CURRENT));
-      enters_next[p] = begins[p] & ~start_pending & (new_position[p] == NEXT);
       suppress[p] = ~start_pending & begins[p]
                   & ((enters_current[p] & (current_dropped | drop))
                    | (enters_next[p] & (doomed_next | (|fault_next) | (~next_named & none_free)))
-                   | (new_position[p] == AFTER_NEXT));
+                   | (enters_after[p] & (doomed_after_next | (|fault_after_direct) | ~after_granted))
+                   | beyond[p]);
     end
   end
 
   assign name_current = ~current_named & (|(stream_active & enters_current & ~suppress));
   assign name_next = ~next_named & (|(stream_active & enters_next & ~suppress));
+  assign name_after = ~after_named & (|(stream_active & enters_after & ~suppress));
 
   // FORWARDED TONES
   // Tones of a stream that lacks its fft_sop stop here, and so do those of a
@@ -178,7 +229,9 @@ module rud_sequencer (
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       forward_valid[p] = tone_valid[p] & ((tone_sop[p] & ~suppress[p]) | (~tone_sop[p] & stream_busy[p] & ~stream_orphan[p]));
-      if (enters_next[p]) begin
+      if (enters_after[p]) begin
+        forward_slot[p] = after_named ? after_slot : candidate;
+      end else if (enters_next[p]) begin
         forward_slot[p] = next_named ? next_slot : candidate;
       end else begin
         forward_slot[p] = (current_named & ~start_pending) ? current_slot : candidate;
@@ -202,6 +255,7 @@ module rud_sequencer (
       stream_busy <= '0;
       stream_orphan <= '0;
       stream_last <= '0;
+      stream_stray <= '0;
       for (int p = 0; p < STREAMS; p++) begin
         stream_position[p] <= BEHIND;
         stream_count[p] <= '0;
@@ -221,11 +275,13 @@ module rud_sequencer (
           stream_busy[p] <= 1'b1;
           stream_orphan[p] <= suppress[p];
           stream_last[p] <= 1'b0;
+          stream_stray[p] <= 1'b0;
           stream_count[p] <= 10'd1;
         end else if (continues[p] && stream_busy[p]) begin
           stream_busy[p] <= ~stream_last[p];
           stream_orphan[p] <= (stream_orphan[p] | start_pending) & ~stream_last[p];
           stream_last[p] <= (stream_count[p] == LAST_BUT_ONE);
+          stream_stray[p] <= stream_stray[p] & ~stream_last[p];
           stream_count[p] <= stream_count[p] + 10'd1;
         end else if (start_pending) begin
           stream_orphan[p] <= stream_busy[p];
@@ -233,6 +289,7 @@ module rud_sequencer (
           stream_busy[p] <= 1'b1;
           stream_orphan[p] <= 1'b1;
           stream_last[p] <= 1'b0;
+          stream_stray[p] <= 1'b1;
           stream_count[p] <= 10'd1;
         end
       end
@@ -289,6 +346,12 @@ module rud_sequencer (
     if (drop) begin
       pending_cleared[drop_slot] = 1'b0;
     end
+    if (release_next) begin
+      pending_cleared[next_slot] = 1'b0;
+    end
+    if (release_after || (start_pending && after_named)) begin
+      pending_cleared[after_slot] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -297,23 +360,28 @@ module rud_sequencer (
       current_slot <= 1'b0;
       next_named <= 1'b0;
       next_slot <= 1'b1;
+      after_named <= 1'b0;
+      after_slot <= 1'b0;
       last_slot <= 1'b1;
       slot_pending <= '0;
       reading_valid <= 1'b0;
       reading_slot <= 1'b0;
     end else begin
       slot_pending <= pending_cleared;
-      if (name_current || name_next) begin
+      if (name_current || name_next || name_after) begin
         slot_pending[candidate] <= 1'b1;
         last_slot <= candidate;
       end
 
+      // The symbol after next was left unnamed at a packet start, so its
+      // slot is released there without a command and counts in neither packet.
       if (start_pending) begin
         current_named <= name_current;
         current_slot <= candidate;
         next_named <= 1'b0;
+        after_named <= 1'b0;
       end else if (advance && !flush_next) begin
-        current_named <= next_named | name_next;
+        current_named <= (next_named & ~release_next) | name_next;
         if (name_next) begin
           current_slot <= candidate;
         end else if (next_named) begin
@@ -321,7 +389,13 @@ module rud_sequencer (
         end else begin
           current_slot <= (current_dropped | drop) ? current_slot : ~current_slot;
         end
-        next_named <= 1'b0;
+        next_named <= (after_named & ~release_after) | name_after;
+        if (name_after) begin
+          next_slot <= candidate;
+        end else if (after_named) begin
+          next_slot <= after_slot;
+        end
+        after_named <= 1'b0;
       end else begin
         if (name_current) begin
           current_named <= 1'b1;
@@ -330,6 +404,14 @@ module rud_sequencer (
         if (name_next) begin
           next_named <= 1'b1;
           next_slot <= candidate;
+        end else if (release_next) begin
+          next_named <= 1'b0;
+        end
+        if (name_after) begin
+          after_named <= 1'b1;
+          after_slot <= candidate;
+        end else if (release_after) begin
+          after_named <= 1'b0;
         end
       end
 
@@ -345,6 +427,26 @@ module rud_sequencer (
   // SKEW BOUND
   // The count starts with the first active stream's last tone. At 257 cycles
   // the symbol is dropped, even if the last stream ends in that cycle.
+  logic [7:0] ends_current;
+  logic [7:0] ends_next;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      ends_current[p] = stream_active[p] & continues[p] & stream_busy[p] & stream_last[p] & (stream_position[p] == CURRENT);
+      ends_next[p] = stream_active[p] & continues[p] & stream_busy[p] & stream_last[p] & (stream_position[p] == NEXT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_pending || flush_next) begin
+      current_ended <= 1'b0;
+    end else if (advance) begin
+      current_ended <= |ends_next;
+    end else begin
+      current_ended <= current_ended | (|ends_current);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skew_running <= 1'b0;
@@ -403,9 +505,19 @@ module rud_sequencer (
 
   // At most one symbol is named in a cycle, and a started slot is one that was named.
   a_one_naming: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
-    !(name_current && name_next));
+    $onehot0({name_current, name_next, name_after}));
   a_start_named: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !complete || (current_named && slot_pending[current_slot]));
+
+  // A symbol whose drop is decided holds no slot, only one symbol waits
+  // beyond the collected one with a slot, and a drop without a slot finds
+  // one that no symbol holds.
+  a_decided_unnamed: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    !(next_named && doomed_next) && !(after_named && doomed_after_next));
+  a_one_waiting: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    !(next_named && after_named));
+  a_unheld_drop_slot: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    !(drop && !flush_next && !current_named && slot_pending[drop_slot]));
 
   // The skew count stays within its bound, with the expiry flag in agreement.
   logic skew_settled;
