@@ -160,6 +160,13 @@ FFT streams
   comes with the first tone.
 - The FFT delivers the eight streams aligned. The last tones of one symbol
   on any two active streams lie at most 256 cycles apart.
+- Streams are matched to symbols by time. An ``fft_sop`` that comes after
+  another active stream has sent the last tone of the symbol being
+  collected begins the symbol after it, if its own stream has not begun
+  that symbol. A tone between symbols drops its stream's next symbol, and
+  the stream's following ``fft_sop``, which comes with the other streams'
+  ``fft_sop`` of that symbol, begins the same symbol (specification,
+  "Symbols and slots").
 - A symbol is dropped in every partition, and ``EVENTS.SYMBOL_DROPPED`` is
   set, when a stream cuts it short, lacks its ``fft_sop``, or breaks the
   skew bound (specification, "Symbols and slots"). Every other symbol is
@@ -430,14 +437,17 @@ Requests that meet
        symbol count does not move.
    * - ``sym_drop`` for the slot being read
      - The symbol count moves on, and the slot and its read are left alone.
-       The sequencer sends it only for a symbol that found no free slot.
+       The sequencer sends it only for a symbol that holds no slot when its
+       drop is sent: one that found no free slot, or one whose slot a later
+       symbol took after the drop was decided.
    * - ``sym_drop`` for the other slot while the gather is reading
      - Normal: the writer stops writing that slot and the symbol count
        moves on. A drop can come at any time while the next symbol is being
        collected.
    * - ``sym_drop`` in the cycle after an ``fft_sop`` of the same slot
      - The drop is the previous symbol's: the symbol count moves on, and
-       the new symbol is written.
+       the new symbol is written. A drop decided earlier and sent later
+       never names a slot that a later symbol holds.
    * - ``sym_start`` and ``sym_drop`` in the same cycle
      - Never sent. If they come, the start wins.
    * - ``sig_valid`` and ``sig_done`` in the same cycle

@@ -242,6 +242,12 @@ names the slot of each symbol. Each partition has two slots.
 - A symbol takes its slot at the first ``fft_sop`` of an active stream. The
   slot travels with ``fft_sop`` as ``fft_slot`` and with ``sym_start`` and
   ``sym_drop`` as ``sym_slot``.
+- Streams are matched to symbols by time. An ``fft_sop`` normally begins the
+  symbol after the one that its stream began last. Once an active stream has
+  sent the last tone of the symbol being collected, a stream that has not
+  begun that symbol could no longer deliver its 1,024 tones within the skew
+  bound. Its next ``fft_sop`` therefore begins the symbol after the collected
+  one, and the collected symbol is dropped for lacking that stream.
 - The slot is one that holds no other symbol and is not being read. When
   both are free the symbol takes the one not named last, so symbols
   alternate between the slots in normal operation. A drop frees its slot in
@@ -256,15 +262,28 @@ names the slot of each symbol. Each partition has two slots.
   status bit, when a stream cuts it short (a new ``fft_sop`` before 1,024
   tones), when a stream lacks its ``fft_sop`` (a tone arrives on a stream
   that is between symbols), or when the last active stream's last tone comes
-  more than 256 cycles after the first active stream's last tone.
-  ``sym_drop`` is sent one cycle after the fault is seen, like
-  ``sym_start``. A partition that is still writing the dropped slot ignores
-  the symbol's remaining tones. Tones of a stream that lacks its ``fft_sop``
-  are not forwarded, and neither are those of a symbol that was already
-  dropped when the stream began it.
+  more than 256 cycles after the first active stream's last tone. The drop
+  is decided in the cycle in which the fault is seen. ``sym_drop`` is sent
+  one cycle after that, like ``sym_start``, or, for a symbol whose
+  predecessor is not yet started or dropped, one cycle after that
+  predecessor's command. A partition that is still writing the dropped slot
+  ignores the symbol's remaining tones. Tones of a stream that lacks its
+  ``fft_sop`` are not forwarded, and neither are those of a symbol that was
+  already dropped when the stream began it.
+- A tone between symbols costs its stream's next symbol once. The tone
+  drops that symbol, and the stream's following ``fft_sop``, which comes
+  with the other streams' ``fft_sop`` of the same symbol, begins that same
+  symbol rather than a later one. The stream stays in step with the others.
+- A drop that is sent after a later symbol has taken the dropped symbol's
+  slot names a slot that no symbol holds, normally the one being read, so
+  that it stops no write. A partition that still receives tones of the
+  dropped symbol writes them into the old slot until its own ``fft_sop`` of
+  the later symbol begins that slot again.
 - A symbol that begins on a stream while the two symbols before it are
-  still being collected finds no free slot and is dropped. With single
-  faults this does not happen.
+  still being collected takes a slot only when the drop of the symbol
+  before it is already decided and the collected symbol has been named.
+  Otherwise it finds no free slot and is dropped. With single faults this
+  does not happen.
 - Symbols are started or dropped exactly once each, in order, and every
   start and every drop advances the symbol count of the pilot polarity by
   one. ``sym_first`` marks the first data symbol of a packet, started or
@@ -302,9 +321,12 @@ The partition protects its slots on its own as well:
   the state of the symbol being read.
 - A ``sym_drop`` that names the slot being read counts in the symbol
   sequence and leaves that slot alone.
+- A ``sym_drop`` belongs to the oldest symbol that is neither started nor
+  dropped, and it stops only a write of the slot that it names.
 - A ``sym_drop`` in the cycle after an ``fft_sop`` of the same slot belongs
   to the symbol before it, which the sequencer dropped in the cycle that it
-  named the slot again. It counts, and leaves the new write alone.
+  named the slot again. It counts, and leaves the new write alone. A drop
+  sent in any later cycle never names a slot that a later symbol holds.
 - A ``sym_start`` while the gather is still reading sets status bit 0 and
   is ignored, and the symbol count does not move.
 
