@@ -35,6 +35,7 @@ module rud_sequencer (
   logic [7:0]       stream_orphan;              // the symbol lacks its fft_sop, so its tones are discarded
   logic [7:0]       stream_last;                // the next tone ends the symbol
   logic [7:0]       stream_stray;               // the symbol began with a tone without fft_sop
+  logic [7:0]       stream_short;               // at most 256 tones of the symbol sent
   logic [1:0]       stream_position [STREAMS];
   logic [9:0]       stream_count [STREAMS];
 
@@ -69,6 +70,8 @@ module rud_sequencer (
   logic [7:0] beyond;
   logic [7:0] cut_short;
   logic [7:0] missing_sop;
+  logic [7:0] started_early;
+  logic [7:0] rematch;
   logic [7:0] delivered;
   logic [7:0] fault_current;
   logic [7:0] fault_next;
@@ -79,6 +82,10 @@ module rud_sequencer (
   // not end 1,024 tones within the skew bound, so its next symbol is the one
   // after. An fft_sop that cuts short a symbol opened by a tone without
   // fft_sop begins that same symbol, which the stray tone has already cost.
+  // A stream counted in the collected symbol that has sent at most 256 of
+  // its tones by then has skipped it and begun the one after early, so it is
+  // moved on to that one. A stream that lags has sent 768 or more within the
+  // skew bound, and one that lags by up to 767 tones costs its symbol only.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       begins[p] = tone_valid[p] & tone_sop[p];
@@ -95,18 +102,22 @@ module rud_sequencer (
       beyond[p] = begins[p] & (stream_position[p] == AFTER_NEXT) & ~holds[p];
       cut_short[p] = stream_active[p] & begins[p] & stream_busy[p] & ~holds[p];
       missing_sop[p] = stream_active[p] & continues[p] & ~stream_busy[p];
+      started_early[p] = current_ended & stream_active[p] & stream_busy[p] & stream_short[p] & (stream_position[p] == CURRENT);
+      rematch[p] = started_early[p] & ~begins[p];
     end
   end
 
   // A cut counts against the stream's own symbol, a missing fft_sop against
-  // the one after it, and a skip against the collected one. Faults of a
-  // symbol behind the collected one are void.
+  // the one after it, and a skip against the collected one. A re-match costs
+  // both, since the stream has written tones of the later symbol into the
+  // collected one's slot. Faults of a symbol behind the collected one are void.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       delivered[p] = stream_position[p][1] | ((stream_position[p] == CURRENT) & (~stream_busy[p] | (continues[p] & stream_last[p])));
       fault_current[p] = (cut_short[p] & (stream_position[p] == CURRENT)) | (missing_sop[p] & (stream_position[p] == BEHIND))
-                       | (stream_active[p] & begins[p] & skips[p]);
-      fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & ((stream_position[p] == CURRENT) | skips[p]));
+                       | (stream_active[p] & begins[p] & skips[p]) | rematch[p];
+      fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & ((stream_position[p] == CURRENT) | skips[p]))
+                    | rematch[p];
       fault_after_direct[p] = (stream_active[p] & beyond[p]) | (missing_sop[p] & stream_position[p][1]);
     end
   end
@@ -244,7 +255,13 @@ module rud_sequencer (
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      moved_position[p] = (begins[p] | (continues[p] & ~stream_busy[p])) ? new_position[p] : stream_position[p];
+      if (rematch[p]) begin
+        moved_position[p] = NEXT;
+      end else if (begins[p] | (continues[p] & ~stream_busy[p])) begin
+        moved_position[p] = new_position[p];
+      end else begin
+        moved_position[p] = stream_position[p];
+      end
     end
   end
 
@@ -256,6 +273,7 @@ module rud_sequencer (
       stream_orphan <= '0;
       stream_last <= '0;
       stream_stray <= '0;
+      stream_short <= '0;
       for (int p = 0; p < STREAMS; p++) begin
         stream_position[p] <= BEHIND;
         stream_count[p] <= '0;
@@ -276,12 +294,14 @@ module rud_sequencer (
           stream_orphan[p] <= suppress[p];
           stream_last[p] <= 1'b0;
           stream_stray[p] <= 1'b0;
+          stream_short[p] <= 1'b1;
           stream_count[p] <= 10'd1;
         end else if (continues[p] && stream_busy[p]) begin
           stream_busy[p] <= ~stream_last[p];
           stream_orphan[p] <= (stream_orphan[p] | start_pending) & ~stream_last[p];
           stream_last[p] <= (stream_count[p] == LAST_BUT_ONE);
           stream_stray[p] <= stream_stray[p] & ~stream_last[p];
+          stream_short[p] <= ~stream_count[p][9] & ~stream_count[p][8];
           stream_count[p] <= stream_count[p] + 10'd1;
         end else if (start_pending) begin
           stream_orphan[p] <= stream_busy[p];
@@ -290,6 +310,7 @@ module rud_sequencer (
           stream_orphan[p] <= 1'b1;
           stream_last[p] <= 1'b0;
           stream_stray[p] <= 1'b1;
+          stream_short[p] <= 1'b1;
           stream_count[p] <= 10'd1;
         end
       end
@@ -518,6 +539,10 @@ module rud_sequencer (
     !(next_named && after_named));
   a_unheld_drop_slot: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !(drop && !flush_next && !current_named && slot_pending[drop_slot]));
+
+  // A stream that has begun the following symbol early is moved on at once.
+  a_rematch_at_once: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    !(|(started_early & $past(started_early))));
 
   // The skew count stays within its bound, with the expiry flag in agreement.
   logic skew_settled;
