@@ -248,6 +248,17 @@ names the slot of each symbol. Each partition has two slots.
   begun that symbol could no longer deliver its 1,024 tones within the skew
   bound. Its next ``fft_sop`` therefore begins the symbol after the collected
   one, and the collected symbol is dropped for lacking that stream.
+- By the cycle in which the first active stream sends the collected
+  symbol's last tone, a stream within the skew bound has sent at least 768
+  of its tones. A stream that is counted in the collected symbol but has
+  sent no more than 256 has skipped it and begun the following symbol
+  early. In the next cycle it is counted in the following symbol, and both
+  symbols are dropped, the collected one for lacking the stream and the
+  following one because the stream's first tones of it were written into
+  the collected symbol's slot. The stream is in step again from the symbol
+  after, so a skip with a lead of up to 256 cycles costs two symbols. A
+  stream that has sent more than 256 tones stays in the collected symbol,
+  so a lag past the skew bound of up to 767 tones costs that symbol only.
 - The slot is one that holds no other symbol and is not being read. When
   both are free the symbol takes the one not named last, so symbols
   alternate between the slots in normal operation. A drop frees its slot in
