@@ -274,13 +274,17 @@ names the slot of each symbol. Each partition has two slots.
   tones), when a stream lacks its ``fft_sop`` (a tone arrives on a stream
   that is between symbols), or when the last active stream's last tone comes
   more than 256 cycles after the first active stream's last tone. The drop
-  is decided in the cycle in which the fault is seen. ``sym_drop`` is sent
-  one cycle after that, like ``sym_start``, or, for a symbol whose
-  predecessor is not yet started or dropped, one cycle after that
-  predecessor's command. A partition that is still writing the dropped slot
-  ignores the symbol's remaining tones. Tones of a stream that lacks its
-  ``fft_sop`` are not forwarded, and neither are those of a symbol that was
-  already dropped when the stream began it.
+  is decided in the cycle in which the fault is seen. For the symbol being
+  collected, ``sym_drop`` is sent one cycle after that, like ``sym_start``.
+  The sequencer moves on to the next symbol when every active stream has
+  delivered the collected one or begun a later one, or when the skew bound
+  runs out, even if the collected symbol is already dropped. A drop decided
+  earlier for the next symbol is sent two cycles after that, which is one
+  cycle after the ``sym_start`` of a complete predecessor. A partition that
+  is still writing the dropped slot ignores the symbol's remaining tones.
+  Tones of a stream that lacks its ``fft_sop`` are not forwarded, and
+  neither are those of a symbol that was already dropped when the stream
+  began it.
 - A tone between symbols costs its stream's next symbol once. The tone
   drops that symbol, and the stream's following ``fft_sop``, which comes
   with the other streams' ``fft_sop`` of the same symbol, begins that same
