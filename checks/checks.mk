@@ -4,10 +4,11 @@ CHECKS := $(BUILD)/checks
 CHECK_THREADS := 3
 
 .PHONY: check-own check-own-eco check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift \
-  check-reset-outputs check-faults-own
+  check-reset-outputs check-assertions check-faults-own
 
-# All six run to the end in one pass over the same layouts, whichever of them fails.
-OWN_CHECKS := check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift check-reset-outputs
+# All seven run to the end in one pass over the same layouts, whichever of them fails.
+OWN_CHECKS := check-targets check-vt-mix check-clock-latency check-flat-timing check-scan-shift check-reset-outputs \
+  check-assertions
 check-own:
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
@@ -157,6 +158,30 @@ CHECK_SYNTH_FILES := $(CHECK_TOP_SYNTH) $(CHECK_PARTITION_SYNTH) $(CHECK_CELL_MO
 check-reset-outputs: $(CHECK_CELL_MODELS)
 	@status=0; ( $(call reset_outputs,rtl,$(CHECK_RTL),$(CHECKS)/reset) ) || status=1; \
 	  ( $(call reset_outputs,netlist,$(CHECK_SYNTH_FILES),$(CHECKS)/reset) ) || status=1; exit $$status
+
+# 7. RTL ASSERTIONS IN THE TESTBENCH
+# Every bench run on the base RTL with its assertions on. A run passes only on exit status 0, no
+# failed assertion or error, and BENCH PASS as its verdict. The kit's SRAM model ORs each write into
+# the old word, so the bench reads its own.
+ASSERTION_CHECKS := $(CHECKS)/assertions
+ASSERTION_RUNS := $(patsubst +test=%,%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))"))
+ASSERTION_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+ASSERTION_FILES := +incdir+rtl $(filter-out %.svh,$(TOP_SOURCES)) checks/sram_model.v checks/clock_gate_model.v \
+  $(ASSERTION_BENCH)
+
+ASSERTION_RESULTS := $(addprefix $(ASSERTION_CHECKS)/,$(addsuffix .result,$(ASSERTION_RUNS)))
+
+$(ASSERTION_RESULTS): $(ASSERTION_CHECKS)/%.result: cases FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ASSERTION_FILES) > $(@D)/$*.f
+	@$(call simulate_bench,$(@D)/$*.f,ternion_rud_tb,ternion_rud,+test=$* +cases=$(CASES),$(@D)/$*.log,1); \
+	  status=$$?; failed=$$(grep -c "^ERROR" $(@D)/$*.log); verdict=$$(grep "^BENCH " $(@D)/$*.log | tail -n 1); \
+	  if [ $$status = 0 ] && [ $$failed = 0 ] && [ "$$verdict" = "BENCH PASS" ]; then echo "PASS $*" > $@; \
+	  else echo "FAIL $*: exit status $$status, $$failed errors and failed assertions, $${verdict:-no verdict}" > $@; \
+	  grep -m 3 "^ERROR\|^MISMATCH" $(@D)/$*.log | sed 's/^/  /' >> $@; fi; cat $@
+
+check-assertions: $(ASSERTION_RESULTS)
+	@if grep -q "^FAIL" $^; then echo "check-assertions: FAIL"; exit 1; fi; echo "check-assertions: PASS"
 
 # BAD INPUTS
 # Each check is run on an input with a known fault and must fail on the item that the pattern names,
