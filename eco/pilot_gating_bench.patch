@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -307,6 +308,12 @@
+@@ -320,6 +321,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  
@@ -20,21 +20,23 @@
 +
      # EXPECTED OUTPUT
      def add_record(self, result, packet_number, symbol_number, words, measure=False, any_lanes=(),
-                    latency=None):
+                    latency=None, exact_latency=None):
 --- a/tests/cases/runs.py
 +++ b/tests/cases/runs.py
-@@ -1,4 +1,8 @@
+@@ -1,6 +1,9 @@
 +import contextlib
 +
 +import vectors
  from model import decode, make_packet
-+from model.partition import classify, gated
+ from model.gather_schedule import LAST_TONE_TO_LAST_PILOT, OUTPUT_PIPELINE, PILOT_LOOP
+-from model.partition import read_order
++from model.partition import classify, gated, read_order
  from model.scenario import signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -183,6 +187,97 @@
-     run.packet("RU2x996 1 at 20 ppm beside a window RU of twelve pilot gaps", RU2X996, 1, symbols=4, seed=411,
-                cpe_degrees=20.0, drift_ppm=20.0, noise=0.01, window_words={0: gaps})
+@@ -268,6 +271,97 @@
+         run.packet(f"RU996 1 segment ending in {name}", RU996, 1, symbols=symbols, seed=seed, cpe_degrees=-25.0,
+                    noise=0.01, window_words={1: words}, window=(0, 1023))
  
 +    pilot_gating(run)
 +

@@ -1,8 +1,8 @@
 diff --git a/model/partition.py b/model/partition.py
-index 19caf84..e05c5d3 100644
+index adc0f6e..cb20622 100644
 --- a/model/partition.py
 +++ b/model/partition.py
-@@ -163,8 +163,16 @@ def pair_order(n_sd, d_tm, rows, dcm):
+@@ -164,8 +164,16 @@ def pair_order(n_sd, d_tm, rows, dcm):
  
  # PILOT CORRELATOR
  
@@ -19,7 +19,7 @@ index 19caf84..e05c5d3 100644
          self.loaded = [(0, 0)] * MAX_PILOTS
          self.rotated = [(0, 0)] * MAX_PILOTS
          self.correction = (0, 0)
-@@ -205,7 +213,7 @@ class Correlator:
+@@ -206,7 +214,7 @@ class Correlator:
                  sign = pilot_sign(symbol_count, state.z, c)
                  plain = ((sign * (x_i * f_i + x_q * f_q)) >> 13, (sign * (x_q * f_i - x_i * f_q)) >> 13)
                  weighted = ((sign * (x_i * w_i + x_q * w_q)) >> 9, (sign * (x_q * w_i - x_i * w_q)) >> 9)

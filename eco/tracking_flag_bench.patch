@@ -17,7 +17,7 @@
  
  CORE_SIDE = (EVENTS, PARTITION_STATUS, LOOP_CONTROL, PHASE_GAIN, SLOPE_GAIN, HOLD_FLOOR, LOOP_STATE, LOOP_SLOPE)
  APB_SIDE = (ID, STATUS)
-@@ -269,6 +272,14 @@
+@@ -278,6 +281,14 @@
          """eq_data of the idle port: kept after the power-on reset, else compared with the kept value."""
          self.emit(OP_RESET_DATA, int(keep))
  
@@ -32,7 +32,7 @@
      def wait_start(self, record):
          self.emit(OP_WAIT_START, record)
  
-@@ -295,6 +306,13 @@
+@@ -308,6 +319,13 @@
      def abort(self):
          self.emit(OP_ABORT, len(self.records))
  
@@ -46,25 +46,25 @@
      # REGISTERS
      def set_registers(self, **changes):
          """Write the loop registers over APB and keep the model's copy in step."""
-@@ -347,6 +365,7 @@
+@@ -363,7 +381,7 @@
                 during_burst=None, after_signaling=None, interrupt=None, any_lanes=(), partition_status=0,
                 hidden_fields=(), early_references=None, settle=SIGNALING_SETTLE, before_signaling=None,
                 window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, lead_streams=(),
-+               stimulus=None,
-                **scenario):
+-               own_from=None, exact_latency=None, window=WINDOW, **scenario):
++               own_from=None, exact_latency=None, window=WINDOW, stimulus=None, **scenario):
          """One packet from signaling to its last output pair, checked against the model.
  
-@@ -367,7 +386,8 @@
-         at the RU's outermost data tones from symbol 10 on, judged from the loop state read after each
-         symbol. extra_events are EVENTS bits that this packet sets beyond its own drops. lead_streams
-         send their tones of symbol 0 alone, ahead of the other streams, and then begin a symbol of zeros
--        five cycles after the others begin symbol 0.
-+        five cycles after the others begin symbol 0. stimulus(packet, kind, index, scenario) changes the
-+        received symbols before the model sees them.
+         fields limits the signaling fields that are written (the others keep their value in the design
+@@ -392,6 +410,8 @@
+         of the symbol. exact_latency is {symbol: (first, last)}: that symbol's first pair must leave
+         exactly first cycles after its last tone, and its last pair within last. window gives the tones
+         that the streams carry, the others being zero.
++        stimulus(packet, kind, index, scenario) changes the received symbols before the model sees
++        them.
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -379,6 +399,8 @@
+@@ -403,6 +423,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -73,7 +73,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -509,12 +531,14 @@
+@@ -544,12 +566,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
@@ -91,18 +91,18 @@
  
 --- a/tests/cases/runs.py
 +++ b/tests/cases/runs.py
-@@ -9,8 +9,8 @@
+@@ -10,8 +10,8 @@
  
  from vectors import (ALLOCATION_ERROR, APB_SIDE, CONFIG_WINDOW, CORE_SIDE, ERROR_ANY, ERROR_NO, ERROR_YES, EVENTS,
                       HOLD_FLOOR, ID, ID_VALUE, LOOP_CONTROL, LOOP_HOLD, LOOP_SLOPE, LOOP_STATE, PARTITION_ERROR,
 -                     PARTITION_STATUS, PHASE_GAIN, SLOPE_GAIN, STATUS, STATUS_CLEAR, SYMBOL_DROPPED, WAIT_ANY,
--                     WAIT_SOME, Fault, register_words)
+-                     WAIT_SOME, ERROR_ZERO, Fault, register_words)
 +                     PARTITION_STATUS, PHASE_GAIN, SIGNALING_SETTLE, SLOPE_GAIN, STATUS, STATUS_CLEAR, SYMBOL_DROPPED,
-+                     TRACKING_LOST, WAIT_ANY, WAIT_SOME, Fault, register_words)
++                     TRACKING_LOST, WAIT_ANY, WAIT_SOME, ERROR_ZERO, Fault, register_words)
  
  # Symbol latency of each RU without and with DCM, from the specification's table "Latency of every RU"
  TABLE_LATENCY = {RU26: (52, 54), RU52: (72, 80), RU106: (104, 96), RU242: (170, 238), RU484: (366, 366),
-@@ -607,6 +607,130 @@
+@@ -713,6 +713,130 @@
                 after_signaling=offset_by_window)
      run.read(LOOP_STATE, 0, mask=0)
  

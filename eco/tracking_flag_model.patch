@@ -40,10 +40,10 @@ index 5334b1b..7575d14 100644
          if self.corrected:
              self.older_phase = self.corr_phase
 diff --git a/model/ternion.py b/model/ternion.py
-index 6b5dd3d..9240074 100644
+index c62b4dc..7277775 100644
 --- a/model/ternion.py
 +++ b/model/ternion.py
-@@ -47,6 +47,7 @@ class SymbolResult:
+@@ -48,6 +48,7 @@ class SymbolResult:
      e_p: int = None
      e_s: int = None
      kc: int = None
@@ -51,7 +51,7 @@ index 6b5dd3d..9240074 100644
      corr_phase: int = None
      corr_slope: int = None
      lanes: list = None          # 4 x None or (pairs, 8)
-@@ -172,7 +173,7 @@ class Model:
+@@ -175,7 +176,7 @@ class Model:
                  lanes[s] = np.concatenate([outputs[s], outputs[s + LANES]], axis=1)
  
          return SymbolResult(False, m, m % 2 if slot is None else slot, sums, s0, s1, detection.hold, detection.e_p, detection.e_s,
@@ -61,7 +61,7 @@ index 6b5dd3d..9240074 100644
  
  def run(packets, registers=None):
 diff --git a/tests/model/test_run.py b/tests/model/test_run.py
-index 1e4b4ae..f858774 100644
+index 4a1d23c..c9dafff 100644
 --- a/tests/model/test_run.py
 +++ b/tests/model/test_run.py
 @@ -105,6 +105,57 @@ def test_loops_predict_and_coast_on_the_prediction():
