@@ -34,7 +34,7 @@
  from model.scenario import signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -268,6 +271,97 @@
+@@ -271,6 +274,97 @@
          run.packet(f"RU996 1 segment ending in {name}", RU996, 1, symbols=symbols, seed=seed, cpe_degrees=-25.0,
                     noise=0.01, window_words={1: words}, window=(0, 1023))
  
