@@ -1,5 +1,5 @@
 diff --git a/rtl/rud_control.sv b/rtl/rud_control.sv
-index 7336289..6c5a022 100644
+index 662c980..108e471 100644
 --- a/rtl/rud_control.sv
 +++ b/rtl/rud_control.sv
 @@ -36,6 +36,8 @@ module rud_control (
@@ -11,7 +11,7 @@ index 7336289..6c5a022 100644
  
    // EVENTS
    input  logic        symbol_dropped,
-@@ -150,6 +152,8 @@ module rud_control (
+@@ -147,6 +149,8 @@ module rud_control (
      .loop_hold              (loop_hold),
      .corr_phase             (corr_phase),
      .corr_slope             (corr_slope),
@@ -21,10 +21,10 @@ index 7336289..6c5a022 100644
      .window_write_partition (window_write_partition),
      .window_write_address   (window_write_address),
 diff --git a/rtl/rud_core_registers.sv b/rtl/rud_core_registers.sv
-index 4719451..a601c06 100644
+index 71c0a9f..4fd333f 100644
 --- a/rtl/rud_core_registers.sv
 +++ b/rtl/rud_core_registers.sv
-@@ -33,6 +33,8 @@ module rud_core_registers (
+@@ -32,6 +32,8 @@ module rud_core_registers (
    input  logic        loop_hold,                // with corr_valid
    input  logic [15:0] corr_phase,
    input  logic [17:0] corr_slope,
@@ -33,7 +33,7 @@ index 4719451..a601c06 100644
  
    // CONFIGURATION WINDOW
    output logic        window_write_valid,
-@@ -192,18 +194,36 @@ module rud_core_registers (
+@@ -190,18 +192,36 @@ module rud_core_registers (
    assign slope_kp = slope_gain[15:0];
    assign slope_ki = slope_gain[31:16];
  
@@ -74,7 +74,7 @@ index 4719451..a601c06 100644
  
    // A new event wins over a clear in the same cycle.
    always_ff @(posedge clk) begin
-@@ -225,7 +245,7 @@ module rud_core_registers (
+@@ -223,7 +243,7 @@ module rud_core_registers (
      read_value = '0;
      if (!window_access) begin
        case (captured_address[8:0])

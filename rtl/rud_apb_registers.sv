@@ -19,8 +19,7 @@ module rud_apb_registers (
   output logic        request_write,
   output logic [31:0] request_data,
   input  logic        acknowledge,              // clk domain
-  input  logic        acknowledge_error,        // held while acknowledge is high
-  input  logic [31:0] acknowledge_data,
+  input  logic [31:0] acknowledge_data,         // held from acknowledge until the next request
 
   // CORE RESET
   input  logic        core_reset_flag,          // clk domain
@@ -89,9 +88,18 @@ module rud_apb_registers (
   state_t state;
   logic   decide;
   logic   complete;
+  logic   request_delayed;
+  logic   flag_delayed;
+  logic   flag_busy;
 
   assign decide = (state == IDLE && apb_psel) || state == HOLD;
   assign complete = (state == RESPOND) & apb_psel & apb_penable;
+
+  // A request is raised only after the flag and its acknowledge have been low
+  // for two cycles. An acknowledge of an earlier flag could otherwise reach a
+  // core that has just been reset again, and let it answer a request that this
+  // side then ends with an error.
+  assign flag_busy = flag_seen | core_reset_acknowledge | flag_delayed;
 
   // APB-side registers answer at once. A core-side access waits for the
   // handshake, or gets an error at once while the core is seen in reset.
@@ -108,7 +116,7 @@ module rud_apb_registers (
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b0;
         apb_prdata <= local_value;
-      end else if (!settle[1] || acknowledge_seen) begin
+      end else if (!settle[1] || acknowledge_seen || (core_running && flag_busy)) begin
         state <= HOLD;
       end else if (!core_running) begin
         state <= RESPOND;
@@ -120,11 +128,26 @@ module rud_apb_registers (
         request <= 1'b1;
       end
     end else if (state == REQUEST) begin
-      if (acknowledge_seen) begin
+      // The core does not answer a request that it sees before this side has
+      // acknowledged its reset flag. A flag seen in the request's first cycle
+      // was set before the request, so the request is dropped and raised again
+      // once the flag's handshake is over. A later flag means that the core was
+      // reset while the request was pending, which ends the access in an error.
+      if (flag_seen) begin
+        request <= 1'b0;
+        if (request_delayed) begin
+          state <= RESPOND;
+          apb_pready <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata <= '0;
+        end else begin
+          state <= HOLD;
+        end
+      end else if (acknowledge_seen) begin
         state <= RESPOND;
         request <= 1'b0;
         apb_pready <= 1'b1;
-        apb_pslverr <= acknowledge_error;
+        apb_pslverr <= 1'b0;
         apb_prdata <= acknowledge_data;
       end
     end else if (complete) begin
@@ -144,13 +167,23 @@ module rud_apb_registers (
     end
   end
 
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      request_delayed <= 1'b0;
+    end else begin
+      request_delayed <= request;
+    end
+  end
+
   // STATUS AND THE CORE RESET FLAG
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       core_reset <= 1'b0;
       core_reset_acknowledge <= 1'b0;
+      flag_delayed <= 1'b0;
     end else begin
       core_reset_acknowledge <= flag_seen;
+      flag_delayed <= core_reset_acknowledge;
       if (flag_seen) begin
         core_reset <= 1'b1;
       end else if (complete && apb_pwrite && word == STATUS && apb_pwdata[0]) begin
@@ -180,5 +213,8 @@ module rud_apb_registers (
   // ASSERTIONS
   a_request_held: assert property (@(posedge pclk) disable iff (!assertions_armed || !rst_n)
     !($past(request) && request && request_address != $past(request_address)));
+
+  a_error_without_data: assert property (@(posedge pclk) disable iff (!assertions_armed || !rst_n)
+    !(apb_pready && apb_pslverr && apb_prdata != '0));
 
 endmodule

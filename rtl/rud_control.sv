@@ -91,7 +91,6 @@ module rud_control (
   logic        request_write;
   logic [31:0] request_data;
   logic        acknowledge;
-  logic        acknowledge_error;
   logic [31:0] acknowledge_data;
   logic        core_reset_flag;
   logic        core_reset_acknowledge;
@@ -117,7 +116,6 @@ module rud_control (
     .request_write          (request_write),
     .request_data           (request_data),
     .acknowledge            (acknowledge),
-    .acknowledge_error      (acknowledge_error),
     .acknowledge_data       (acknowledge_data),
     .core_reset_flag        (core_reset_flag),
     .core_reset_acknowledge (core_reset_acknowledge),
@@ -132,7 +130,6 @@ module rud_control (
     .request_write          (request_write),
     .request_data           (request_data),
     .acknowledge            (acknowledge),
-    .acknowledge_error      (acknowledge_error),
     .acknowledge_data       (acknowledge_data),
     .core_reset_flag        (core_reset_flag),
     .core_reset_acknowledge (core_reset_acknowledge),

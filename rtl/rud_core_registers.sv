@@ -9,8 +9,7 @@ module rud_core_registers (
   input  logic        request_write,
   input  logic [31:0] request_data,
   output logic        acknowledge,
-  output logic        acknowledge_error,        // held while acknowledge is high
-  output logic [31:0] acknowledge_data,
+  output logic [31:0] acknowledge_data,         // held from acknowledge until the next request
 
   // CORE RESET FLAG
   output logic        core_reset_flag,
@@ -75,20 +74,19 @@ module rud_core_registers (
   end
 
   // REQUEST FROM BEFORE RESET
-  // The synchronizer reads low for two cycles after reset whatever the
-  // request is, so a request is taken as new only once it has settled.
-  logic [1:0] settle;
-  logic       stale;
+  // A request seen before the APB side has acknowledged the core reset flag
+  // may be one that the core answered before its reset, or one that the APB
+  // side ends with an error when it sees the flag. It is never answered: the
+  // core waits for the request to fall. The acknowledge passes the same
+  // synchronizer as the request, so it also shows that the request's copy has
+  // settled after reset.
+  logic stale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      settle <= '0;
       stale <= 1'b1;
-    end else begin
-      settle <= {settle[0], 1'b1};
-      if (settle[1] && !request_seen) begin
-        stale <= 1'b0;
-      end
+    end else if (flag_acknowledged && !request_seen) begin
+      stale <= 1'b0;
     end
   end
 
@@ -108,7 +106,7 @@ module rud_core_registers (
   logic        window_access;
   logic        register_write;
 
-  assign capture = (state == IDLE) & request_seen & ~acknowledge;
+  assign capture = (state == IDLE) & request_seen & ~acknowledge & ~stale;
   assign window_access = captured_address[9];
   assign register_write = (state == ACCESS) & ~stale & captured_write & ~window_access;
 
@@ -238,11 +236,11 @@ module rud_core_registers (
     end
   end
 
-  // The answer stays unchanged while acknowledge is high.
+  // Loaded only for a captured request and kept through a core reset, so the
+  // answer stays unchanged until the APB side has dropped its request.
   always_ff @(posedge clk) begin
     if (state == ACCESS) begin
       acknowledge_data <= read_value;
-      acknowledge_error <= stale;
     end
   end
 

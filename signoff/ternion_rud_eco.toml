@@ -97,13 +97,13 @@ reason = "the register handshake's request and acknowledge, the core reset flag 
 scheme = "qualified"
 from = ["u_control.u_apb_registers.request_write", "u_control.u_apb_registers.request_address", "u_control.u_apb_registers.request_data"]
 to = ["u_control.u_core_registers.captured_write", "u_control.u_core_registers.captured_address", "u_control.u_core_registers.captured_data"]
-reason = "the APB side holds the access from its request until the acknowledge, and the core captures it only after the synchronized request"
+reason = "the APB side changes the access only while its request is low, and the core captures it only after the synchronized request, never one that it sees before the APB side has acknowledged a core reset, since such a request can fall without an acknowledge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_core_registers.acknowledge_data", "u_control.u_core_registers.acknowledge_error"]
-to = ["u_control.u_apb_registers.apb_prdata", "u_control.u_apb_registers.apb_pslverr"]
-reason = "the core holds the read data and error from its acknowledge until the next request, and the APB side reads them only after the synchronized acknowledge"
+from = ["u_control.u_core_registers.acknowledge_data"]
+to = ["u_control.u_apb_registers.apb_prdata"]
+reason = "the core loads the read data only when it answers and holds it, through a core reset too, until it captures the next request after seeing this one low; the APB side reads it only after the synchronized acknowledge, while its request is still high"
 
 # PORT BUDGETS IN SHIFT MODE
 # The functional budgets are the specification's (signoff/ternion_rud.limits.toml);
