@@ -113,7 +113,7 @@ Block ports (``ternion_rud``)
      - out
      - 32
      - pclk
-     - read data
+     - read data, 0 with ``apb_pslverr``
    * - ``apb_pready``
      - out
      - 1
@@ -123,7 +123,7 @@ Block ports (``ternion_rud``)
      - out
      - 1
      - pclk
-     - transfer failed, nothing changed
+     - transfer failed
    * - ``eq_valid``
      - out
      - 4
@@ -311,7 +311,10 @@ APB registers
 APB-side registers answer with no wait state. Core-side registers take the
 handshake and answer with ``apb_pready`` low for a few ``pclk`` cycles.
 Addresses not listed read 0 and ignore writes, without an error. Reserved
-bits read 0.
+bits read 0. Every transfer completes exactly once. A transfer that
+completes with ``apb_pslverr = 1`` returns ``apb_prdata = 0`` and changes
+nothing, except a write that a core reset interrupts after the core has
+answered it (see "Requests that meet").
 
 .. list-table::
    :header-rows: 1
@@ -448,19 +451,27 @@ Requests that meet
    * - An APB access to a core-side register while the core is in reset
      - Completes with ``apb_pslverr = 1`` and changes nothing.
    * - An APB access to a core-side register pending when the core is reset
-     - If the core had not yet answered, it answers with an error
-       acknowledge after its reset and does not write, and the access
-       completes with ``apb_pslverr = 1``. If the core had already answered,
-       the access completes without an error, and the reset then returns the
-       register to its reset value. ``STATUS.CORE_RESET`` records the reset
-       in both cases.
+     - If the APB side takes the core's answer before it learns of the reset
+       through the core reset flag, the access completes with that answer
+       (a read returns the register's value, without an error), and the
+       reset then returns the register to its reset value. Otherwise, and
+       also when both arrive in the same ``pclk`` cycle, the access completes
+       with ``apb_pslverr = 1``, whether or not the core had answered. A
+       write that the core had answered may have landed, and the reset then
+       returns the register to its reset value. The core does not answer the
+       access after its reset. ``STATUS.CORE_RESET`` records the reset in
+       both cases.
    * - An APB access in the first cycle after ``presetn`` rises
      - ``apb_pready`` stays low while the APB side leaves reset (two
        ``pclk`` cycles), then the access completes normally.
    * - A core-side access in the first cycles after ``rst_n`` rises
      - The APB side still sees the core in reset for two or three ``pclk``
-       cycles and answers with ``apb_pslverr = 1``; after that the access
-       completes normally.
+       cycles and answers with ``apb_pslverr = 1``. After that the access
+       waits until the handshake of the core reset flag is over, which
+       takes a few ``pclk`` cycles, and then completes normally. This holds
+       too after a reset so short that the APB side never sees the core in
+       reset, for an access set up one and a half ``pclk`` cycles or more
+       after ``rst_n`` falls.
 
 Resets
 ======

@@ -737,10 +737,14 @@ handshake. The crossings are:
      - each side
      - the other
      - two-flop synchronizer
-   * - address, write data, read data
-     - held by request or acknowledge
-     - the other side
-     - qualified by the synchronized handshake
+   * - address, write data
+     - held while the request is high
+     - core side
+     - qualified by the synchronized request
+   * - read data
+     - held from the answer until the next request
+     - APB side
+     - qualified by the synchronized acknowledge
    * - core reset flag and its acknowledge
      - each side
      - the other
@@ -755,6 +759,21 @@ sets ``STATUS.CORE_RESET`` when it sees the flag, and acknowledges. The core
 clears the flag when it sees the acknowledge. Every core reset is recorded
 that way, however short, even one that the ``pclk`` synchronizer never
 samples.
+
+The core answers each request once. It loads its read data register only
+when it answers, and the register keeps its value through a core reset
+until the core captures the next request, which it does only after it has
+seen the request low. The core reset cuts the acknowledge, so the APB side
+can still take an answer whose acknowledge it has already synchronized.
+After a core reset the core captures no request until the APB side has
+acknowledged the flag and the request has been low. The APB side, in turn,
+ends a pending request with an error when it sees the flag. A flag that it
+sees in the request's first cycle was set before the request was raised,
+so the request is dropped and raised again once the flag's handshake is
+over, and the access completes normally. A request is raised only after the
+flag and its acknowledge have been low for two cycles, so that the
+acknowledge of an earlier flag cannot let a core that has just been reset
+again answer a request that the APB side then ends with an error.
 
 Output pipelines
 ----------------
