@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -320,6 +321,12 @@
+@@ -325,6 +326,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  
@@ -20,7 +20,7 @@
 +
      # EXPECTED OUTPUT
      def add_record(self, result, packet_number, symbol_number, words, measure=False, any_lanes=(),
-                    latency=None, exact_latency=None):
+                    latency=None, exact_latency=None, groups=(0, 1, 2, 3)):
 --- a/tests/cases/runs.py
 +++ b/tests/cases/runs.py
 @@ -1,6 +1,9 @@
