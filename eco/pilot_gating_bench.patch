@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -325,6 +326,12 @@
+@@ -331,6 +332,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  
@@ -34,7 +34,7 @@
  from model.scenario import signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -271,6 +274,97 @@
+@@ -279,6 +282,97 @@
          run.packet(f"RU996 1 segment ending in {name}", RU996, 1, symbols=symbols, seed=seed, cpe_degrees=-25.0,
                     noise=0.01, window_words={1: words}, window=(0, 1023))
  
