@@ -8,7 +8,7 @@
  ID_VALUE = 0x5255_0100
  
  SYMBOL_DROPPED = 1
-@@ -331,6 +332,12 @@
+@@ -339,6 +340,12 @@
      def window_write(self, partition, address, value, **options):
          self.write(CONFIG_WINDOW | partition << 8 | address << 2, value, **options)
  

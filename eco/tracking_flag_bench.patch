@@ -17,7 +17,7 @@
  
  CORE_SIDE = (EVENTS, PARTITION_STATUS, LOOP_CONTROL, PHASE_GAIN, SLOPE_GAIN, HOLD_FLOOR, LOOP_STATE, LOOP_SLOPE)
  APB_SIDE = (ID, STATUS)
-@@ -289,6 +292,14 @@
+@@ -297,6 +300,14 @@
          """eq_data of the idle port: kept after the power-on reset, else compared with the kept value."""
          self.emit(OP_RESET_DATA, int(keep))
  
@@ -32,7 +32,7 @@
      def wait_start(self, record):
          self.emit(OP_WAIT_START, record)
  
-@@ -319,6 +330,13 @@
+@@ -327,6 +338,13 @@
      def abort(self):
          self.emit(OP_ABORT, len(self.records))
  
@@ -46,7 +46,7 @@
      # REGISTERS
      def set_registers(self, **changes):
          """Write the loop registers over APB and keep the model's copy in step."""
-@@ -374,7 +392,7 @@
+@@ -382,7 +400,7 @@
                 during_burst=None, after_signaling=None, interrupt=None, any_lanes=(), partition_status=0,
                 hidden_fields=(), early_references=None, settle=SIGNALING_SETTLE, before_signaling=None,
                 window_words=None, silent_streams=(), latency=None, edge_limit=None, extra_events=0, lead_streams=(),
@@ -55,7 +55,7 @@
          """One packet from signaling to its last output pair, checked against the model.
  
          fields limits the signaling fields that are written (the others keep their value in the design
-@@ -405,6 +423,8 @@
+@@ -413,6 +431,8 @@
          of the symbol. exact_latency is {symbol: (first, last)}: that symbol's first pair must leave
          exactly first cycles after its last tone, and its last pair within last. window gives the tones
          that the streams carry, the others being zero.
@@ -64,7 +64,7 @@
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -419,6 +439,8 @@
+@@ -427,6 +447,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -73,7 +73,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -564,12 +586,14 @@
+@@ -572,12 +594,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
