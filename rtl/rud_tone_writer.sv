@@ -311,6 +311,7 @@ module rud_tone_writer (
   logic [31:0] data_low;
   logic [31:0] pilot_low;
   logic        data_word;
+  logic        data_last_odd;
   logic        pilot_word;
   logic        data_bank;
   logic [7:0]  data_address;
@@ -318,8 +319,12 @@ module rud_tone_writer (
   logic        chunk_bank;
   logic [7:0]  chunk_address;
 
-  assign data_word = data_tone && data_count[0] && data_group < 6'(MAX_DATA_TONES / 20);
-  assign pilot_word = correlated && pilot_number[0] && pilot_number < 5'(MAX_PILOTS);
+  // A word is written at its second tone. Data tone N_SD - 1 of an odd N_SD writes its word alone,
+  // and every correlated pilot writes its word, so that no tone is left waiting for a second half.
+  // An even pilot's copy in bits 63:32 is overwritten by the next pilot if there is one.
+  assign data_last_odd = descriptor_data_tones[0] && data_count[10:1] == 10'(descriptor_data_tones[9:1]);
+  assign data_word = data_tone && (data_count[0] || data_last_odd) && data_group < 6'(MAX_DATA_TONES / 20);
+  assign pilot_word = correlated && pilot_number < 5'(MAX_PILOTS);
   assign data_pair = data_offset[4:1];
   assign chunk_bank = data_chunk[0] ^ (data_position >= 5'd10);
   assign chunk_address = 8'({data_chunk[5:1], 3'b000}) + 8'(data_chunk[5:1]) + 8'(data_position[4:1]);
@@ -351,12 +356,12 @@ module rud_tone_writer (
       write_slot <= symbol_slot;
       write_bank <= data_bank;
       write_address <= data_address;
-      write_data <= {tone_data, data_low};
+      write_data <= {tone_data, data_count[0] ? data_low : tone_data};
     end else if (pilot_word) begin
       write_slot <= symbol_slot;
       write_bank <= pilot_number[3];
       write_address <= {6'b111110, pilot_number[2:1]};
-      write_data <= {tone_data, pilot_low};
+      write_data <= {tone_data, pilot_number[0] ? pilot_low : tone_data};
     end
   end
 
