@@ -242,6 +242,7 @@ module rud_partition #(
     .write_bank    (write_bank),
     .write_address (write_address),
     .write_data    (write_data),
+    .reading       (reading),
     .read_slot     (read_slot),
     .read_enable   (read_enable),
     .read_address0 (read_address0),
