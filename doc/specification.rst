@@ -343,11 +343,15 @@ data tone ``d``.
 
 - Data word ``w = floor(d/2)`` holds tones ``2w`` (bits 31:0) and ``2w+1``
   (bits 63:32). The partition writes a word when its second tone arrives.
+  With an odd ``N_SD``, data tone ``N_SD - 1`` writes its word alone.
 - Data word ``w`` is placed by one of the three bank rules in the table
   below, chosen by the DCM bit and ``D_TM`` that the slot latched at
   ``fft_sop``, so that writing and reading a slot use the same rule.
 - Correlated pilot ``c`` is in bank ``floor(c/8)`` at address ``248 +
-  floor((c mod 8)/2)``, bits 31:0 for even ``c`` and 63:32 for odd.
+  floor((c mod 8)/2)``, bits 31:0 for even ``c`` and 63:32 for odd. Every
+  correlated pilot writes its word, so the last pilot of an odd count is
+  stored too. An even pilot's word carries a copy of its sample in bits
+  63:32 until the next pilot is written.
 - Slot ``s`` is SRAM ``2s`` (bank 0) and SRAM ``2s+1`` (bank 1).
 - The breakpoint table gives the tone index of each data tone: entry ``e``
   holds the first data index ``D[e]`` after a gap (a segment start or a
@@ -380,6 +384,18 @@ Under chunks of nine, word ``w`` is at position ``j = w mod 9`` of chunk
 alternating five, groups of ten data tones alternate between the banks, so
 DCM partners (``N_SD/2`` apart) lie in opposite banks when ``N_SD/2`` is an
 odd multiple of 10, as for RU996.
+
+Each SRAM has a single port, which the gather's reads keep. A write to
+the slot being read waits in one of two held entries and is written in the
+first cycle in which that slot is not read. A read of a held word, or of
+the word that the writer presents in the cycle after the read, takes that
+word instead of the SRAM's. The last tone of a symbol reaches the input
+register one cycle before ``sym_start`` at the latest and is written two
+cycles later, and an ``fft_sop`` that names the slot being read is
+refused. So only the writes of the last two tones can fall in the read of
+their slot, in its first two cycles, and two entries always suffice. The
+pilot reads and the data reads keep their cycles. On a flagged slot
+collision the write takes the port and the read is lost.
 
 The largest RU uses 490 data words and four pilot words, 249 of the 256
 words in each bank. Under chunks of nine the highest data address is 179
