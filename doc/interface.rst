@@ -659,7 +659,9 @@ or dropped before that tone, sets no status bit for its count.
 Partition timing
 ----------------
 
-- A tone in the input register is written within three cycles.
+- A tone in the input register is written within three cycles. A word of
+  the slot being read waits until the reads of that slot end, and reads
+  take it from where it waits.
 - The first pilot read is in the cycle after ``sym_start`` reaches the input
   register. Pilot sums leave five cycles after the last pilot read.
 - ``corr_valid`` may come at any time after ``pilot_sum_valid``. The first
