@@ -42,7 +42,7 @@ index 640f691..7e69b8a 100644
      .status_event   ({corr_unexpected, descriptor_event, collision_event, overrun_event}),
      .status         (status)
    );
-@@ -324,6 +326,7 @@ module rud_partition #(
+@@ -325,6 +327,7 @@ module rud_partition #(
      .pilot_sample_index    (pilot_sample_index),
      .pilot_sample_lane0    (pilot_sample_lane0),
      .pilot_sample_lane1    (pilot_sample_lane1),
