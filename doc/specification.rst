@@ -1441,8 +1441,9 @@ RTL freeze
 
 The RTL was frozen at commit d1a9dbf. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
-message. The third review's cases (design review, "Third review") and the
-sign-off's register matching gave the only changes since, each with its
+message. The third review's cases (design review, "Third review"), the
+sign-off's register matching and the faults that verification through the
+ports found after release 1.1 gave the only changes since, each with its
 failing test or report in its commit:
 
 .. list-table::
@@ -1470,9 +1471,37 @@ failing test or report in its commit:
    * - 2486d8e
      - ``LOOP_SLOPE`` register
      - bench run ``limits``, which read a wrapped slope from ``LOOP_STATE``
+   * - f99eada, 5e5a7e9
+     - Streams matched to symbols by time; a drop decided when its fault is
+       seen frees its slot at once; a stream that skipped a symbol is
+       re-matched
+     - bench run ``faults``: a symbol cut while an earlier one waits for a
+       lagging stream, a stream that misses a symbol, a tone between
+       symbols, a skipped symbol with the stream then ahead
+   * - 5f88a9f
+     - Every correlated pilot, and the last data tone of an odd ``N_SD``,
+       writes its word
+     - bench run ``pilots``: one, three and fifteen correlated pilots
+   * - 463a5f7
+     - A write to the slot being read waits, and reads keep the SRAM port
+     - bench run ``pilots`` and ``a_single_access``: a descriptor whose
+       last word is completed by tone 1022 or 1023
+   * - f4202ec, a497f7d, 6135bb0
+     - Gather walk for ``D_TM`` 21 to 31 and for R = 1 without DCM
+     - bench run ``sweep_large``: window descriptors with ``D_TM`` 21 to 31
+       and R = 1
+   * - 2d215bb
+     - ``a_full_rate`` limited to RU996's descriptors
+     - bench run ``limits`` under ``check-assertions``: ``N_SD`` 980 with
+       ``D_TM`` 14 and R 70
+   * - 04355ba
+     - Register handshake across a short core reset
+     - bench run ``resets``: a core reset swept over a core-side read and
+       write
 
-The base revision's RTL is that of commit 2486d8e, which run 011 built and
-signed off. The ECO revision's changes are patches on it (`Pilot gating (ECO
+Run 011 built and signed off the RTL of commit 2486d8e, and releases 1.0
+to 1.2 carry it. The changes from f99eada on are laid out from run 025.
+The ECO revision's changes are patches on the base RTL (`Pilot gating (ECO
 revision)`_, `Loss-of-tracking flag (ECO revision)`_).
 
 Loss-of-tracking flag (ECO revision)
