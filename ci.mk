@@ -5,7 +5,7 @@ CI_DIR := $(BUILD)/ci
 # The function lane's simulations and the layout lane's runs share the machine: ten threads and four.
 CI_FUNCTION_THREADS := 10
 CI_LAYOUT_THREADS := 4
-CI_FUNCTION_STEPS := cases model function lock-partition power-check
+CI_FUNCTION_STEPS := cases model function assertions lock-partition power-check
 CI_LAYOUT_STEPS := place-partition equivalence-partition early-partition place-top early-top check-targets \
   early-partition-1ghz
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS)
@@ -66,6 +66,10 @@ ci-model:
 ci-function:
 	signoff run signoff/ternion_rud.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_DIR)/signoff/ternion_rud
+
+# The bench again in the simulator, with the RTL's assertions on, one run a job.
+ci-assertions:
+	@$(MAKE) --no-print-directory -j $(THREADS) check-assertions
 
 ci-lock-partition:
 	signoff run signoff/rud_partition.toml --only lock --out $(CI_DIR)/signoff/rud_partition
