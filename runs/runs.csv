@@ -52,3 +52,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 023,ternion_rud,84dcb52,signoff,51.8,0,17.1,0,0,5608.0,226153,PASS
 023,ternion_rud_1ghz,84dcb52,signoff,20.1,0,16.7,0,0,5614.7,226153,PASS (first PASS of the grade)
 023,ternion_rud_eco,84dcb52,signoff,51.8,0,17.1,0,0,5616.4,226153,PASS (round 3 beside the 1 GHz top)
+025,rud_partition,cc6e672,final (flow report),21.5,0,16.4,0,0,,19957,not run (mended RTL; sign-off next)
+025,ternion_rud,cc6e672,final (flow report),49.0,0,17.8,0,0,,226153,not run (mended RTL)
+025,rud_partition_eco,cc6e672,final (flow report),21.3,0,16.4,0,0,,19957,not run (117 cells added)
+025,ternion_rud_eco,cc6e672,final (flow report),49.0,0,17.8,0,0,,226153,not run (59 cells added)
+025,rud_partition_1ghz,cc6e672,final (flow report),20.4,0,16.1,0,0,,19957,not run (utilization 48.65% against 45 +/- 3%)
+025,ternion_rud_1ghz,cc6e672,final (flow report),10.3,0,18.3,0,0,,226153,not run (mended RTL)
