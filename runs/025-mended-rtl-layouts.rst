@@ -69,7 +69,11 @@ grade fails one::
 At release 1.2 the same check read 47.4% for the grade and 46.0% for the
 900 MHz partition, which now reads 47.05% (flow report). The mends add 2.1%
 of synthesized cell area at 900 MHz and 2.9% at 1 GHz, where repair adds
-more. This miss is open.
+more. The grade synthesizes against 30 ps more uncertainty than its
+constraints; with 15 ps (a scratch copy of commit 2fdced7, placement of the
+1 GHz partition alone) synthesis gave 6,529.2 um2 where it gave 6,566.5, and
+placement 46.53% where it gave 46.60%, so the margin is not what holds the
+area, and the setting is unchanged. This miss is open.
 
 Bench and function checks
 -------------------------
