@@ -100,11 +100,22 @@ figure, on this loaded machine; they took 19.0 to 20.2 s before the new
 cases at a load average of 8 to 11, and were not measured again at that
 load.
 
+The three new survivors then got a case each (commits 6500806, 05a2a99 and
+09a0faf): a 4x996 symbol cut on seven streams while the first lags (15), a
+drop that names the slot that partitions 3 and 7 still write while it is
+read (109), and a pilot word and a data word held together while the next
+symbol writes the other slot (108). Each case fails on its mutant applied
+by hand to a copy of the RTL and passes on the design; the mutant draw was
+not run again. Line 100 of rud_sequencer.sv reads a stream's position twice,
+and the case for 15 catches the stuck bit in the increment only. The whole
+bench passes with them (81 s for the twelve runs, beside the sign-off run's
+rounds and the CI layout steps).
+
 Open
 ----
 
 - Sign-off of every revision and grade at both levels on these layouts.
 - The 1 GHz partition's utilization, 48.65% against 45 +/- 3%.
-- The three new mutant survivors need cases, or an argument where the logic
-  masks them.
+- A fresh mutant draw of every configuration on the mended RTL, and a case
+  for the compare reading of survivor 15.
 - The bench's run time against the aim of 40 s.
