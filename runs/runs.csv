@@ -52,6 +52,12 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 023,ternion_rud,84dcb52,signoff,51.8,0,17.1,0,0,5608.0,226153,PASS
 023,ternion_rud_1ghz,84dcb52,signoff,20.1,0,16.7,0,0,5614.7,226153,PASS (first PASS of the grade)
 023,ternion_rud_eco,84dcb52,signoff,51.8,0,17.1,0,0,5616.4,226153,PASS (round 3 beside the 1 GHz top)
+024,rud_partition,569a0cc,signoff,24.5,0,15.5,0,0,7149.3,19957,PASS (clean make signoff, round 1 beside the mends' work)
+024,rud_partition_1ghz,569a0cc,signoff,22.0,0,15.5,0,0,7359.1,19957,PASS (round 1)
+024,rud_partition_eco,569a0cc,signoff,24.5,0,11.9,0,0,7168.3,19957,PASS (round 2)
+024,ternion_rud,569a0cc,signoff,51.8,0,17.1,0,0,5608.0,226153,PASS (round 2)
+024,ternion_rud_1ghz,569a0cc,signoff,,,,,,,226153,not run (make signoff stopped at round 3)
+024,ternion_rud_eco,569a0cc,signoff,,,,,,,226153,not run (make signoff stopped at round 3)
 025,rud_partition,cc6e672,final (flow report),21.5,0,16.4,0,0,,19957,not run (mended RTL; sign-off next)
 025,ternion_rud,cc6e672,final (flow report),49.0,0,17.8,0,0,,226153,not run (mended RTL)
 025,rud_partition_eco,cc6e672,final (flow report),21.3,0,16.4,0,0,,19957,not run (117 cells added)
