@@ -16,7 +16,7 @@ global_route -congestion_report_file $build/grt/congestion.rpt
 # TIMING REPAIR ON GLOBAL ROUTES
 # Slew and load keep 10% in hand, since sign-off's extraction reads some long nets 5% slower.
 estimate_parasitics -global_routing
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_design_with_test_enables -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

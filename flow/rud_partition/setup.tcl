@@ -52,6 +52,12 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 15
 set limit_margin 10
 
+# REPAIR
+# On the mended RTL's layout the scan enable's repair buffers reached 380 ps of slew at SS
+# against Liberty's 320 ps, unseen by repair under the functional case analysis; global-route
+# repair releases it, as at the top.
+set repair_test_enables 1
+
 # FILL
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 
