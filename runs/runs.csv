@@ -64,3 +64,6 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 025,ternion_rud_eco,cc6e672,final (flow report),49.0,0,17.8,0,0,,226153,not run (59 cells added)
 025,rud_partition_1ghz,cc6e672,final (flow report),20.4,0,16.1,0,0,,19957,not run (utilization 48.65% against 45 +/- 3%)
 025,ternion_rud_1ghz,cc6e672,final (flow report),10.3,0,18.3,0,0,,226153,not run (mended RTL)
+026,rud_partition,cc6e672,signoff,31.8,0,15.8,0,0,7309.4,19957,FAIL (electrical: scan enable slew on 22 pins; record without --record)
+026,rud_partition_1ghz,cc6e672,signoff,28.4,0,15.6,0,0,7559.9,19957,FAIL (record without --record; every other check passed)
+026,rud_partition,2cae232,electrical slack power,31.5,0,15.8,,,,19957,PARTIAL (scan enable released for repair; 21.005 mW)

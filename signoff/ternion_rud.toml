@@ -28,10 +28,10 @@ lib = { slow = "build/rud_partition/views/rud_partition_slow.lib", fast = "build
 # The chip's M8 grid feeds every M7 strap, which are the top's supply pins, so the grid is fed
 # over its pins as by default. The partition's view carries no power, so each copy counts the power
 # that the partition's own sign-off run measures in the workload, its four SRAMs at 3 mW each
-# included (20.57 mW in run 015). Before the top's run, make checks that this figure is that run's power
+# included (21.005 mW for the mended RTL's partition, record 026). Before the top's run, make checks that this figure is that run's power
 # within 0.05 mW (flow/scripts/check_partition_power.py).
 [power]
-macro_mw.rud_partition = 20.6
+macro_mw.rud_partition = 21.0
 
 [[allow]]
 what = "unread_input"

@@ -28,10 +28,10 @@ lib = { slow = "build/1ghz/rud_partition/views/rud_partition_slow.lib", fast = "
 # The chip's M8 grid feeds every M7 strap, which are the top's supply pins, so the grid is fed
 # over its pins as by default. The partition's view carries no power, so each copy counts the power
 # that the grade's partition run measures in the workload at 1 GHz, its four SRAMs at 3.33 mW each
-# included (23.15 mW in run 018). Before the top's run, make checks that this figure is that run's power within 0.05 mW
+# included (23.53 mW for the mended RTL's partition, record 026). Before the top's run, make checks that this figure is that run's power within 0.05 mW
 # (flow/scripts/check_partition_power.py).
 [power]
-macro_mw.rud_partition = 23.2
+macro_mw.rud_partition = 23.5
 
 [[allow]]
 what = "unread_input"
