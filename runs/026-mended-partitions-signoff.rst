@@ -82,9 +82,14 @@ Top
 A partial run of the mended top on the layout of record 025 (``--only
 design,crossings,equiv,rtl,electrical,slack,clocks,sdc,constrained,exceptions``,
 four jobs) passed design, equivalence, the rtl check and crossings, where
-the register handshake changed, and the electrical and slack checks, with
-hold +14.0 ps at FF as the first figure of its hold report. Its other checks
-were not run.
+the register handshake changed, and the electrical, slack, clocks, sdc,
+constrained and exceptions checks, ten of ten, in 46 minutes::
+
+  SIGNOFF PARTIAL ternion_rud (not signed off): 10 passed; not run: lock, bench, coverage, mutants, gatesim, size, structure, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, rebuilt, levels, goals, faults, record
+
+Setup is +57.8 ps at SS (release 1.2: +51.8 ps) and hold +14.0 ps at FF
+(+17.1 ps), on the partition views of record 025. Its other checks were not
+run.
 
 Open
 ----

@@ -67,3 +67,4 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 026,rud_partition,cc6e672,signoff,31.8,0,15.8,0,0,7309.4,19957,FAIL (electrical: scan enable slew on 22 pins; record without --record)
 026,rud_partition_1ghz,cc6e672,signoff,28.4,0,15.6,0,0,7559.9,19957,FAIL (record without --record; every other check passed)
 026,rud_partition,2cae232,electrical slack power,31.5,0,15.8,,,,19957,PARTIAL (scan enable released for repair; 21.005 mW)
+026,ternion_rud,cc6e672,signoff (10 checks),57.8,0,14.0,,,,226153,PARTIAL (design equiv rtl crossings electrical slack clocks sdc constrained exceptions passed)
