@@ -13,3 +13,10 @@ set synth_setup_margin 30
 # The registers behind the rotator's correction gate were clocked 42 ps after those behind its
 # pipeline gate, against the multiply that runs from one to the other; the tree is held to less skew.
 set clock_max_skew 25
+
+# HOLD REPAIR
+# The grade's LVT registers and cells are faster at FF, so many more paths sit within a few
+# picoseconds of the constraints' 10 ps hold uncertainty. Repair aims 5 ps above it, where the
+# 900 MHz grade aims 15 ps; the buffers of the wider aim would take the routed partition past
+# the floorplan's 48% utilization.
+set hold_margin 5
