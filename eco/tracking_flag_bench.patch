@@ -55,7 +55,7 @@
          """One packet from signaling to its last output pair, checked against the model.
  
          fields limits the signaling fields that are written (the others keep their value in the design
-@@ -413,6 +431,8 @@
+@@ -415,6 +433,8 @@
          of the symbol. exact_latency is {symbol: (first, last)}: that symbol's first pair must leave
          exactly first cycles after its last tone, and its last pair within last. window gives the tones
          that the streams carry, the others being zero.
@@ -64,7 +64,7 @@
          """
          faults = [f if isinstance(f, Fault) else Fault(*f) for f in faults]
          symbols = scenario.get("symbols", 4)
-@@ -427,6 +447,8 @@
+@@ -434,6 +454,8 @@
          overrides = {b: descriptor_from_words(words) for b, words in window_words.items()}
          with window_descriptors(overrides):
              packet = make_packet(kind, index, dropped=dropped, **scenario)
@@ -73,7 +73,7 @@
          early_references = early_references or {}
          for m, (_, writes) in early_references.items():
              if m in packet.reference_updates or m == 0:
-@@ -572,12 +594,14 @@
+@@ -579,12 +601,14 @@
              events |= LOOP_HOLD
          if partition_status:
              events |= PARTITION_ERROR
@@ -102,7 +102,7 @@
  
  # Symbol latency of each RU without and with DCM, from the specification's table "Latency of every RU"
  TABLE_LATENCY = {RU26: (52, 54), RU52: (72, 80), RU106: (104, 96), RU242: (170, 238), RU484: (366, 366),
-@@ -753,6 +753,130 @@
+@@ -775,6 +775,130 @@
                 after_signaling=offset_by_window)
      run.read(LOOP_STATE, 0, mask=0)
  
