@@ -217,6 +217,10 @@ The clock reaches the block's registers as below, from the ``clk`` pin. The
 figures are from the project's flat clock check on the final layouts of
 both levels (the top with its middle straps, as signed off in run 013),
 which times both levels together with the parasitics of every placement.
+The check has not been run on the 900 MHz layouts of the mended RTL (run
+027), whose clock trees were built again; their clock tree stage reports a
+mean register latency at SS of 202.3 ps in the partition and 444.6 ps at
+the top.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +427,10 @@ revision should note the following:
 Timing differences
 ------------------
 
-The partition's flow figures are from the pilot gating ECO on the final base
-(run 009). The block's are from the tracking flag ECO, first on the top of
-run 010, before the middle straps, and again by ``make`` at commit 453b8a7 on
-the rebuilt top. The models are those of the final views of both revisions,
-which ``make views`` wrote at commit 453b8a7.
+The figures are from the layouts of run 027 (commit 91f1fff): the flow's
+final reports of the pilot gating ECO on the routed base partition and of
+the tracking flag ECO on the routed base top, and the models of both
+revisions' final views.
 
 .. list-table::
    :header-rows: 1
@@ -436,49 +439,39 @@ which ``make views`` wrote at commit 453b8a7.
      - Base revision
      - ECO revision
    * - Partition setup slack at SS, flow
-     - 17.18 ps
-     - 17.18 ps
+     - 21.71 ps
+     - 20.90 ps
    * - Partition hold slack at FF, flow
-     - 16.15 ps
-     - 14.29 ps
-   * - Partition register skew at SS
-     - 16.4 ps
-     - 19.5 ps
+     - 16.07 ps
+     - 16.07 ps
    * - Partition clock to output at SS, model
-     - 298.9 to 399.2 ps
-     - 298.9 to 399.3 ps
-   * - Block setup slack at SS, flow, run 010
-     - 38.28 ps
-     - 34.65 ps
-   * - Block hold slack at FF, flow, run 010
-     - 17.68 ps
-     - 17.68 ps
-   * - Block setup slack at SS, flow, rebuilt top
-     - 45.94 ps
-     - 45.94 ps
-   * - Block hold slack at FF, flow, rebuilt top
-     - 17.86 ps
-     - 17.86 ps
+     - 274.8 to 380.4 ps
+     - 274.8 to 380.4 ps
+   * - Partition clock to output at FF, model
+     - 146.7 to 206.9 ps
+     - 146.7 to 207.0 ps
+   * - Block setup slack at SS, flow
+     - 68.52 ps
+     - 68.52 ps
+   * - Block hold slack at FF, flow
+     - 18.07 ps
+     - 18.07 ps
    * - Block clock to output at SS, model
-     - 249.5 to 916.3 ps
-     - 249.5 to 916.4 ps
+     - 270.7 to 884.7 ps
+     - 270.7 to 884.7 ps
    * - Block clock to output at FF, model
-     - 125.1 to 541.0 ps
-     - 125.1 to 541.1 ps
+     - 142.8 to 522.1 ps
+     - 142.8 to 522.1 ps
 
 The models of both levels differ by at most 0.1 ps, and the abstracts have
 the same outline, 1,017 signal pins and supply straps, so the chip can take
-either revision's views in the same place. On the top of run 010 the
-block's setup slack at SS fell by 3.6 ps on the tracking loop's path from
-``corr_phase[1]`` into the prediction, which the flag's gates load. On the
-rebuilt top the flag leaves it at 45.94 ps. The ECO on the rebuilt top again
-added 61 cells and moved none. The ECO revision's whole sign-off passed at
-both levels in run 015, with the same setup slack at SS as the base, hold
-slack at FF of +11.9 ps in the partition (base +15.5 ps) and +17.1 ps in the
-block, and the same drop to 0.01%. Flat across both levels, the ECO
-revision's block insertion is 440.5 ps and its skew 38.0 ps at SS, against
-436.8 ps and 34.4 ps for the base, since the partition ECO's ten flops join
-existing clock leaf nets (own checks on the layouts of run 015).
+either revision's views in the same place. The tracking flag ECO added 59
+cells and moved none, and leaves the block's flow slack as it was. The ECO
+revision's partition passed its whole sign-off in run 027 with the base's
+setup and hold slack, +31.5 ps and +15.8 ps, and 21.02 mW against the
+base's 21.01 mW. The ECO revision's top has not been signed off on these
+layouts.
+
 1 GHz grade
 ===========
 
@@ -490,10 +483,12 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-Both levels of the grade pass every check of the sign-off command (run 023,
-commit 84dcb52), the testbench's reset cases at 1.000 ns included. No
-release holds it signed off yet: release 1.1 holds it open on a testbench
-fault since mended, and release 1.2 waits for its clean run.
+On the mended RTL (run 027, commit 91f1fff) the grade's partition passes
+every check of the sign-off command, and its top fails one, setup at SS by
+1.9 ps on three ``sig_value`` input paths, so the grade is not signed off.
+Its partition's hold repair aims 5 ps above the hold uncertainty, where the
+900 MHz grade aims 15 ps, and signs off at +8.3 ps of hold slack at FF. The
+figures below name their run.
 
 What is the same
 ----------------
@@ -523,11 +518,11 @@ What differs
      - 722 ps, 389 ps
      - 650 ps, 350 ps
    * - Setup and hold slack, partition (sign-off)
-     - +24.5 ps, +15.5 ps (run 015)
-     - +22.0 ps, +15.5 ps (run 018)
+     - +31.5 ps, +15.8 ps (run 027)
+     - +23.7 ps, +8.3 ps (run 027)
    * - Setup and hold slack, block (sign-off)
-     - +51.8 ps, +17.1 ps (run 015)
-     - +20.1 ps, +16.7 ps (run 018)
+     - +82.5 ps, +17.7 ps (run 027)
+     - -1.9 ps, fails; +17.7 ps (run 027)
    * - Insertion delay at SS and FF, block (flat)
      - 436.8 ps, 279.0 ps
      - 446.1 ps, 286.7 ps
@@ -552,9 +547,9 @@ What differs
    * - SLVT share over both levels, every copy counted
      - 6.9%
      - 7.7%
-   * - Partition utilization
-     - 46.0%
-     - 47.4%
+   * - Partition utilization (run 027)
+     - 47.04%
+     - 47.84%
 
 The flat figures are the project's own checks on each grade's final layouts
 (run 015 at 900 MHz, run 018 at 1 GHz). The chip clocks the block's

@@ -68,3 +68,11 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 026,rud_partition_1ghz,cc6e672,signoff,28.4,0,15.6,0,0,7559.9,19957,FAIL (record without --record; every other check passed)
 026,rud_partition,2cae232,electrical slack power,31.5,0,15.8,,,,19957,PARTIAL (scan enable released for repair; 21.005 mW)
 026,ternion_rud,cc6e672,signoff (10 checks),57.8,0,14.0,,,,226153,PARTIAL (design equiv rtl crossings electrical slack clocks sdc constrained exceptions passed)
+027,rud_partition_1ghz,9ec6148,final (flow report; scratch build with hold margin 10 ps),21.6,0,10.1,0,0,,19957,not signed off (utilization 47.99%)
+027,rud_partition_1ghz,9ec6148,final (flow report; scratch build with hold margin 5 ps as in 91f1fff),16.8,0,7.6,0,0,,19957,not signed off (utilization 47.84%; power-only run 23.493 mW)
+027,rud_partition,91f1fff,signoff,31.5,0,15.8,0,0,7309.1,19957,PASS (round 1)
+027,rud_partition_1ghz,91f1fff,signoff,23.7,0,8.3,0,0,7433.4,19957,PASS (round 1)
+027,rud_partition_eco,91f1fff,signoff,31.5,0,15.8,0,0,7328.1,19957,PASS (round 2)
+027,ternion_rud,91f1fff,signoff,82.5,0,17.7,0,0,5729.1,226153,PASS (round 2)
+027,ternion_rud_1ghz,91f1fff,signoff,-1.9,-3.5,17.7,0,0,5769.8,226153,FAIL (slack: setup at SS on three sig_value input paths)
+027,ternion_rud_eco,91f1fff,final (flow report),68.5,0,18.1,0,0,,226153,not signed off (run not started)

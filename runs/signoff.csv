@@ -21,18 +21,18 @@ rud_partition,bench_symbol_cycles_ru52,70
 rud_partition,bench_symbol_cycles_ru52_dcm,75
 rud_partition,bench_symbol_cycles_ru996,530
 rud_partition,bench_symbol_cycles_ru996_dcm,530
-rud_partition,cell_area_um2,7149.33
+rud_partition,cell_area_um2,7309.09
 rud_partition,core_area_um2,19647.8
 rud_partition,die_area_um2,19956.8
 rud_partition,excepted_endpoints,0
 rud_partition,exceptions,4
-rud_partition,hold_slack_ns,0.015487
+rud_partition,hold_slack_ns,0.015785
 rud_partition,period_ns,1.111
-rud_partition,power_mw,20.5671
-rud_partition,setup_slack_ns,0.024474
-rud_partition,synth_cells,42435
-rud_partition,timed_endpoints,28104
-rud_partition,wire_length_um,294940
+rud_partition,power_mw,21.0053
+rud_partition,setup_slack_ns,0.03152
+rud_partition,synth_cells,43411
+rud_partition,timed_endpoints,28856
+rud_partition,wire_length_um,310472
 rud_partition_1ghz,bench_edge_residual_millidegrees,643
 rud_partition_1ghz,bench_pilot_loop_cycles,26
 rud_partition_1ghz,bench_symbol_cycles,530
@@ -55,18 +55,18 @@ rud_partition_1ghz,bench_symbol_cycles_ru52,70
 rud_partition_1ghz,bench_symbol_cycles_ru52_dcm,75
 rud_partition_1ghz,bench_symbol_cycles_ru996,530
 rud_partition_1ghz,bench_symbol_cycles_ru996_dcm,530
-rud_partition_1ghz,cell_area_um2,7359.08
+rud_partition_1ghz,cell_area_um2,7433.41
 rud_partition_1ghz,core_area_um2,19647.8
 rud_partition_1ghz,die_area_um2,19956.8
 rud_partition_1ghz,excepted_endpoints,0
 rud_partition_1ghz,exceptions,4
-rud_partition_1ghz,hold_slack_ns,0.015531
+rud_partition_1ghz,hold_slack_ns,0.008347
 rud_partition_1ghz,period_ns,1
-rud_partition_1ghz,power_mw,23.1539
-rud_partition_1ghz,setup_slack_ns,0.022024
-rud_partition_1ghz,synth_cells,44408
-rud_partition_1ghz,timed_endpoints,28104
-rud_partition_1ghz,wire_length_um,304492
+rud_partition_1ghz,power_mw,23.4928
+rud_partition_1ghz,setup_slack_ns,0.023652
+rud_partition_1ghz,synth_cells,46370
+rud_partition_1ghz,timed_endpoints,28856
+rud_partition_1ghz,wire_length_um,314121
 rud_partition_eco,bench_edge_residual_millidegrees,643
 rud_partition_eco,bench_pilot_loop_cycles,26
 rud_partition_eco,bench_symbol_cycles,530
@@ -89,19 +89,19 @@ rud_partition_eco,bench_symbol_cycles_ru52,70
 rud_partition_eco,bench_symbol_cycles_ru52_dcm,75
 rud_partition_eco,bench_symbol_cycles_ru996,530
 rud_partition_eco,bench_symbol_cycles_ru996_dcm,530
-rud_partition_eco,cell_area_um2,7168.32
+rud_partition_eco,cell_area_um2,7328.07
 rud_partition_eco,core_area_um2,19647.8
 rud_partition_eco,die_area_um2,19956.8
 rud_partition_eco,eco_cells,117
 rud_partition_eco,excepted_endpoints,0
 rud_partition_eco,exceptions,4
-rud_partition_eco,hold_slack_ns,0.011864
+rud_partition_eco,hold_slack_ns,0.015785
 rud_partition_eco,period_ns,1.111
-rud_partition_eco,power_mw,20.5827
-rud_partition_eco,setup_slack_ns,0.024474
-rud_partition_eco,synth_cells,42403
-rud_partition_eco,timed_endpoints,28144
-rud_partition_eco,wire_length_um,296415
+rud_partition_eco,power_mw,21.0205
+rud_partition_eco,setup_slack_ns,0.03152
+rud_partition_eco,synth_cells,43879
+rud_partition_eco,timed_endpoints,28896
+rud_partition_eco,wire_length_um,311994
 ternion_rud,bench_edge_residual_millidegrees,643
 ternion_rud,bench_pilot_loop_cycles,26
 ternion_rud,bench_symbol_cycles,530
@@ -124,19 +124,19 @@ ternion_rud,bench_symbol_cycles_ru52,70
 ternion_rud,bench_symbol_cycles_ru52_dcm,75
 ternion_rud,bench_symbol_cycles_ru996,530
 ternion_rud,bench_symbol_cycles_ru996_dcm,530
-ternion_rud,cell_area_um2,5608.02
+ternion_rud,cell_area_um2,5729.08
 ternion_rud,core_area_um2,225172
 ternion_rud,die_area_um2,226153
-ternion_rud,excepted_endpoints,340
+ternion_rud,excepted_endpoints,336
 ternion_rud,exceptions,12
-ternion_rud,hold_slack_ns,0.017123
+ternion_rud,hold_slack_ns,0.017745
 ternion_rud,max_delays_ns,11.111
 ternion_rud,period_ns,1.111
-ternion_rud,power_mw,180.551
-ternion_rud,setup_slack_ns,0.051783
-ternion_rud,synth_cells,21664
-ternion_rud,timed_endpoints,26260
-ternion_rud,wire_length_um,745450
+ternion_rud,power_mw,183.577
+ternion_rud,setup_slack_ns,0.082491
+ternion_rud,synth_cells,22098
+ternion_rud,timed_endpoints,26332
+ternion_rud,wire_length_um,757615
 ternion_rud_1ghz,bench_edge_residual_millidegrees,643
 ternion_rud_1ghz,bench_pilot_loop_cycles,26
 ternion_rud_1ghz,bench_symbol_cycles,530
@@ -159,19 +159,19 @@ ternion_rud_1ghz,bench_symbol_cycles_ru52,70
 ternion_rud_1ghz,bench_symbol_cycles_ru52_dcm,75
 ternion_rud_1ghz,bench_symbol_cycles_ru996,530
 ternion_rud_1ghz,bench_symbol_cycles_ru996_dcm,530
-ternion_rud_1ghz,cell_area_um2,5614.7
+ternion_rud_1ghz,cell_area_um2,5769.8
 ternion_rud_1ghz,core_area_um2,225172
 ternion_rud_1ghz,die_area_um2,226153
-ternion_rud_1ghz,excepted_endpoints,340
+ternion_rud_1ghz,excepted_endpoints,336
 ternion_rud_1ghz,exceptions,12
-ternion_rud_1ghz,hold_slack_ns,0.016714
+ternion_rud_1ghz,hold_slack_ns,0.017715
 ternion_rud_1ghz,max_delays_ns,11
 ternion_rud_1ghz,period_ns,1
-ternion_rud_1ghz,power_mw,202.767
-ternion_rud_1ghz,setup_slack_ns,0.020057
-ternion_rud_1ghz,synth_cells,22184
-ternion_rud_1ghz,timed_endpoints,26260
-ternion_rud_1ghz,wire_length_um,731606
+ternion_rud_1ghz,power_mw,205.234
+ternion_rud_1ghz,setup_slack_ns,-0.001923
+ternion_rud_1ghz,synth_cells,23170
+ternion_rud_1ghz,timed_endpoints,26332
+ternion_rud_1ghz,wire_length_um,735997
 ternion_rud_eco,bench_edge_residual_millidegrees,643
 ternion_rud_eco,bench_pilot_loop_cycles,26
 ternion_rud_eco,bench_symbol_cycles,530
