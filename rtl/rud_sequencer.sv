@@ -23,10 +23,11 @@ module rud_sequencer (
   localparam logic [8:0] SKEW_LIMIT = 9'd256;
 
   // A stream's latest symbol, counted from the symbol being collected
-  localparam logic [1:0] BEHIND = 2'd0;
-  localparam logic [1:0] CURRENT = 2'd1;
-  localparam logic [1:0] NEXT = 2'd2;
-  localparam logic [1:0] AFTER_NEXT = 2'd3;
+  localparam logic [8:0] BEHIND = 9'd0;
+  localparam logic [8:0] CURRENT = 9'd1;
+  localparam logic [8:0] NEXT = 9'd2;
+  localparam logic [8:0] AFTER_NEXT = 9'd3;
+  localparam logic [8:0] FARTHEST = 9'd511;
 
   // STATE
   logic             start_pending;              // packet start, registered at the west end
@@ -36,7 +37,8 @@ module rud_sequencer (
   logic [7:0]       stream_last;                // the next tone ends the symbol
   logic [7:0]       stream_stray;               // the symbol began with a tone without fft_sop
   logic [7:0]       stream_short;               // at most 256 tones of the symbol sent
-  logic [1:0]       stream_position [STREAMS];
+  logic [7:0]       stream_late;                // began its symbol after another stream had sent 256 tones of it
+  logic [8:0]       stream_position [STREAMS];
   logic [9:0]       stream_count [STREAMS];
 
   logic             collect_first;
@@ -46,6 +48,7 @@ module rud_sequencer (
   logic             next_slot;
   logic             after_named;
   logic             after_slot;
+  logic [8:0]       after_position;             // latest symbol begun past the next one
   logic             last_slot;                  // slot named most recently
   logic [1:0]       slot_pending;               // named, and its start or drop not yet sent
   logic             reading_valid;              // a started slot that may still be read
@@ -62,47 +65,75 @@ module rud_sequencer (
   logic             skew_expired;
 
   // STREAM EVENTS
-  logic [1:0] new_position [STREAMS];
+  logic [8:0] new_position [STREAMS];
   logic [7:0] begins;
   logic [7:0] continues;
+  logic [7:0] moves;
   logic [7:0] holds;
   logic [7:0] skips;
+  logic [7:0] at_after;
   logic [7:0] beyond;
   logic [7:0] cut_short;
   logic [7:0] missing_sop;
+  logic [7:0] deep_current;
+  logic [7:0] deep_next;
   logic [7:0] started_early;
   logic [7:0] rematch;
   logic [7:0] delivered;
   logic [7:0] fault_current;
   logic [7:0] fault_next;
   logic [7:0] fault_after_direct;
+  logic [7:0] opens_after_stray;
+  logic       extend;
+  logic [8:0] after_target;                     // the latest symbol past the next one, after this cycle
 
   // Streams are matched to symbols by time. Once an active stream has sent
   // the collected symbol's last tone, a stream that has not begun it could
   // not end 1,024 tones within the skew bound, so its next symbol is the one
   // after. An fft_sop that cuts short a symbol opened by a tone without
   // fft_sop begins that same symbol, which the stray tone has already cost.
-  // A stream counted in the collected symbol that has sent at most 256 of
-  // its tones by then has skipped it and begun the one after early, so it is
-  // moved on to that one. A stream that lags has sent 768 or more within the
-  // skew bound, and one that lags by up to 767 tones costs its symbol only.
+  // A stream that began the collected symbol after another active stream had
+  // sent more than 256 of its tones, and has itself sent at most 256 by then,
+  // has skipped it and begun the one after early, so it is moved on to that
+  // one. A stream that began it in time and was cut stays, and its next
+  // fft_sop decides the cut.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       begins[p] = tone_valid[p] & tone_sop[p];
       continues[p] = tone_valid[p] & ~tone_sop[p];
+      moves[p] = begins[p] | (continues[p] & ~stream_busy[p]);
       holds[p] = stream_busy[p] & stream_stray[p] & (stream_position[p] != BEHIND);
       skips[p] = current_ended & (stream_position[p] == BEHIND);
+      at_after[p] = moves[p] & ~holds[p] & (stream_position[p] == after_position);
+      deep_current[p] = stream_active[p] & (stream_position[p] == CURRENT) & (~stream_busy[p] | ~stream_short[p]);
+      deep_next[p] = stream_active[p] & (stream_position[p] == NEXT) & (~stream_busy[p] | ~stream_short[p]);
+    end
+  end
+
+  // A stream that begins a symbol past the latest one opens it as the new
+  // latest, and the symbols between the next one and it are all dropped,
+  // since that stream cut each of them. Past the farthest position a stream
+  // is held and its tones are refused.
+  assign extend = ~start_pending & (after_position != FARTHEST) & (|(stream_active & at_after));
+  assign after_target = extend ? after_position + 9'd1 : after_position;
+
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
       if (holds[p]) begin
         new_position[p] = stream_position[p];
       end else if (skips[p]) begin
         new_position[p] = NEXT;
+      end else if (at_after[p] & ~extend) begin
+        new_position[p] = stream_position[p];
       end else begin
-        new_position[p] = (stream_position[p] == AFTER_NEXT) ? AFTER_NEXT : stream_position[p] + 2'd1;
+        new_position[p] = stream_position[p] + 9'd1;
       end
-      beyond[p] = begins[p] & (stream_position[p] == AFTER_NEXT) & ~holds[p];
+      beyond[p] = begins[p] & at_after[p] & ~extend;
+      opens_after_stray[p] = extend & stream_active[p] & at_after[p] & ~begins[p];
       cut_short[p] = stream_active[p] & begins[p] & stream_busy[p] & ~holds[p];
       missing_sop[p] = stream_active[p] & continues[p] & ~stream_busy[p];
-      started_early[p] = current_ended & stream_active[p] & stream_busy[p] & stream_short[p] & (stream_position[p] == CURRENT);
+      started_early[p] = current_ended & stream_active[p] & stream_busy[p] & stream_short[p] & stream_late[p]
+                       & (stream_position[p] == CURRENT);
       rematch[p] = started_early[p] & ~begins[p];
     end
   end
@@ -110,15 +141,18 @@ module rud_sequencer (
   // A cut counts against the stream's own symbol, a missing fft_sop against
   // the one after it, and a skip against the collected one. A re-match costs
   // both, since the stream has written tones of the later symbol into the
-  // collected one's slot. Faults of a symbol behind the collected one are void.
+  // collected one's slot. Faults of a symbol behind the collected one, and of
+  // one already dropped between the next and the latest, are void.
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
-      delivered[p] = stream_position[p][1] | ((stream_position[p] == CURRENT) & (~stream_busy[p] | (continues[p] & stream_last[p])));
+      delivered[p] = (stream_position[p] >= NEXT)
+                   | ((stream_position[p] == CURRENT) & (~stream_busy[p] | (continues[p] & stream_last[p])));
       fault_current[p] = (cut_short[p] & (stream_position[p] == CURRENT)) | (missing_sop[p] & (stream_position[p] == BEHIND))
                        | (stream_active[p] & begins[p] & skips[p]) | rematch[p];
       fault_next[p] = (cut_short[p] & (stream_position[p] == NEXT)) | (missing_sop[p] & ((stream_position[p] == CURRENT) | skips[p]))
                     | rematch[p];
-      fault_after_direct[p] = (stream_active[p] & beyond[p]) | (missing_sop[p] & stream_position[p][1]);
+      fault_after_direct[p] = (stream_active[p] & beyond[p])
+                            | (missing_sop[p] & (stream_position[p] >= NEXT) & (stream_position[p] + 9'd1 == after_position));
     end
   end
 
@@ -148,7 +182,7 @@ module rud_sequencer (
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       past_behind[p] = stream_position[p] != BEHIND;
-      past_current[p] = stream_position[p][1];
+      past_current[p] = stream_position[p] >= NEXT;
     end
   end
 
@@ -174,12 +208,14 @@ module rud_sequencer (
   logic [7:0] enters_current;
   logic [7:0] enters_next;
   logic [7:0] enters_after;
+  logic [7:0] enters_between;
   logic [7:0] fault_after_next;
   logic [7:0] suppress;
   logic       release_next;
   logic       release_after;
   logic       after_open;
   logic       after_granted;
+  logic       after_doomed;
   logic       name_current;
   logic       name_next;
   logic       name_after;
@@ -188,12 +224,13 @@ module rud_sequencer (
   // A symbol after the collected one gives up its slot in the cycle in which
   // its drop is decided, although its sym_drop waits for its turn.
   assign release_next = next_named & (|fault_next);
-  assign release_after = after_named & (|fault_after_direct);
+  assign release_after = after_named & (extend | (|fault_after_direct));
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       slot_free[s] = ~(reading_valid & (reading_slot == 1'(s)))
-                   & (~slot_pending[s] | (drop & (drop_slot == 1'(s))) | (release_next & (next_slot == 1'(s))));
+                   & (~slot_pending[s] | (drop & (drop_slot == 1'(s))) | (release_next & (next_slot == 1'(s)))
+                      | (release_after & (after_slot == 1'(s))));
     end
   end
 
@@ -201,18 +238,22 @@ module rud_sequencer (
   assign none_free = ~|slot_free;
   assign any_last = |(stream_active & continues & stream_busy & stream_last);
 
-  // The symbol after next takes a slot only once the drop of the next one
-  // is decided, and only while the collected symbol holds its own, so that
-  // one symbol at most is named in a cycle.
-  assign after_open = current_named & (doomed_next | (|fault_next));
-  assign after_granted = after_named | (after_open & ~none_free);
+  // The latest symbol past the next one takes a slot only once the drop of
+  // the symbol before it is decided, and only while the collected symbol
+  // holds its own, so that one symbol at most is named in a cycle. The
+  // symbols between the next one and the latest are dropped already.
+  assign after_open = current_named & (extend | (after_position != AFTER_NEXT) | doomed_next | (|fault_next));
+  assign after_granted = (after_named & ~extend) | (after_open & ~none_free);
+  assign after_doomed = extend ? |opens_after_stray : (doomed_after_next | (|fault_after_direct));
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
       enters_current[p] = begins[p] & (start_pending | (new_position[p] == CURRENT));
       enters_next[p] = begins[p] & ~start_pending & (new_position[p] == NEXT);
-      enters_after[p] = begins[p] & ~start_pending & (new_position[p] == AFTER_NEXT) & ~beyond[p];
-      fault_after_next[p] = fault_after_direct[p] | (stream_active[p] & enters_after[p] & ~after_granted);
+      enters_after[p] = begins[p] & ~start_pending & (new_position[p] == after_target) & ~beyond[p];
+      enters_between[p] = begins[p] & ~start_pending & (new_position[p] >= AFTER_NEXT) & (new_position[p] < after_target);
+      fault_after_next[p] = (extend ? opens_after_stray[p] : fault_after_direct[p])
+                          | (stream_active[p] & enters_after[p] & ~after_granted);
     end
   end
 
@@ -225,14 +266,14 @@ module rud_sequencer (
       suppress[p] = ~start_pending & begins[p]
                   & ((enters_current[p] & (current_dropped | drop))
                    | (enters_next[p] & (doomed_next | (|fault_next) | (~next_named & none_free)))
-                   | (enters_after[p] & (doomed_after_next | (|fault_after_direct) | ~after_granted))
-                   | beyond[p]);
+                   | (enters_after[p] & (after_doomed | ~after_granted))
+                   | beyond[p] | enters_between[p]);
     end
   end
 
   assign name_current = ~current_named & (|(stream_active & enters_current & ~suppress));
   assign name_next = ~next_named & (|(stream_active & enters_next & ~suppress));
-  assign name_after = ~after_named & (|(stream_active & enters_after & ~suppress));
+  assign name_after = (~after_named | extend) & (|(stream_active & enters_after & ~suppress));
 
   // FORWARDED TONES
   // Tones of a stream that lacks its fft_sop stop here, and so do those of a
@@ -241,7 +282,7 @@ module rud_sequencer (
     for (int p = 0; p < STREAMS; p++) begin
       forward_valid[p] = tone_valid[p] & ((tone_sop[p] & ~suppress[p]) | (~tone_sop[p] & stream_busy[p] & ~stream_orphan[p]));
       if (enters_after[p]) begin
-        forward_slot[p] = after_named ? after_slot : candidate;
+        forward_slot[p] = (after_named & ~extend) ? after_slot : candidate;
       end else if (enters_next[p]) begin
         forward_slot[p] = next_named ? next_slot : candidate;
       end else begin
@@ -251,13 +292,17 @@ module rud_sequencer (
   end
 
   // STREAM UPDATE
-  logic [1:0] moved_position [STREAMS];
+  logic [8:0] moved_position [STREAMS];
+  logic [7:0] begins_late;
 
   always_comb begin
     for (int p = 0; p < STREAMS; p++) begin
+      begins_late[p] = ~start_pending
+                     & (((new_position[p] == CURRENT) & (|(deep_current & ~(8'd1 << p))))
+                      | ((new_position[p] == NEXT) & (|(deep_next & ~(8'd1 << p)))));
       if (rematch[p]) begin
         moved_position[p] = NEXT;
-      end else if (begins[p] | (continues[p] & ~stream_busy[p])) begin
+      end else if (moves[p]) begin
         moved_position[p] = new_position[p];
       end else begin
         moved_position[p] = stream_position[p];
@@ -274,6 +319,7 @@ module rud_sequencer (
       stream_last <= '0;
       stream_stray <= '0;
       stream_short <= '0;
+      stream_late <= '0;
       for (int p = 0; p < STREAMS; p++) begin
         stream_position[p] <= BEHIND;
         stream_count[p] <= '0;
@@ -285,7 +331,7 @@ module rud_sequencer (
         if (start_pending) begin
           stream_position[p] <= begins[p] ? CURRENT : BEHIND;
         end else if (advance && moved_position[p] != BEHIND) begin
-          stream_position[p] <= moved_position[p] - 2'd1;
+          stream_position[p] <= moved_position[p] - 9'd1;
         end else begin
           stream_position[p] <= moved_position[p];
         end
@@ -295,6 +341,7 @@ module rud_sequencer (
           stream_last[p] <= 1'b0;
           stream_stray[p] <= 1'b0;
           stream_short[p] <= 1'b1;
+          stream_late[p] <= begins_late[p];
           stream_count[p] <= 10'd1;
         end else if (continues[p] && stream_busy[p]) begin
           stream_busy[p] <= ~stream_last[p];
@@ -311,6 +358,7 @@ module rud_sequencer (
           stream_last[p] <= 1'b0;
           stream_stray[p] <= 1'b1;
           stream_short[p] <= 1'b1;
+          stream_late[p] <= 1'b0;
           stream_count[p] <= 10'd1;
         end
       end
@@ -320,7 +368,15 @@ module rud_sequencer (
   // COLLECTOR UPDATE
   // A packet start is applied at the end of its cycle, so that it stays off
   // the decision path. Tones of the old packet in that cycle are judged as
-  // before it.
+  // before it. When the collected symbol moves on, the latest symbol becomes
+  // the next one if it was just past it, and otherwise the first of the
+  // dropped symbols between them does.
+  logic after_is_third;
+  logic doomed_after_kept;
+
+  assign after_is_third = after_target == AFTER_NEXT;
+  assign doomed_after_kept = (doomed_after_next & ~extend) | (|fault_after_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       collect_first <= 1'b1;
@@ -328,6 +384,7 @@ module rud_sequencer (
       doomed_current <= 1'b0;
       doomed_next <= 1'b0;
       doomed_after_next <= 1'b0;
+      after_position <= AFTER_NEXT;
       flush_next <= 1'b0;
       flush_slot <= 1'b0;
     end else if (start_pending) begin
@@ -336,20 +393,23 @@ module rud_sequencer (
       doomed_current <= 1'b0;
       doomed_next <= 1'b0;
       doomed_after_next <= 1'b0;
+      after_position <= AFTER_NEXT;
       flush_next <= next_begun;
       flush_slot <= next_named ? next_slot : ~drop_slot;
     end else if (advance && !flush_next) begin
       collect_first <= 1'b0;
       current_dropped <= 1'b0;
       doomed_current <= doomed_next | (|fault_next);
-      doomed_next <= doomed_after_next | (|fault_after_next);
-      doomed_after_next <= 1'b0;
+      doomed_next <= after_is_third ? doomed_after_kept : 1'b1;
+      doomed_after_next <= after_is_third ? 1'b0 : doomed_after_kept;
+      after_position <= after_is_third ? AFTER_NEXT : after_target - 9'd1;
       flush_next <= 1'b0;
     end else begin
       current_dropped <= current_dropped | fault_drop;
       doomed_current <= flush_next & (doomed_current | (|fault_current));
       doomed_next <= doomed_next | (|fault_next);
-      doomed_after_next <= doomed_after_next | (|fault_after_next);
+      doomed_after_next <= doomed_after_kept;
+      after_position <= after_target;
       flush_next <= 1'b0;
     end
   end
@@ -410,13 +470,23 @@ module rud_sequencer (
         end else begin
           current_slot <= (current_dropped | drop) ? current_slot : ~current_slot;
         end
-        next_named <= (after_named & ~release_after) | name_after;
-        if (name_after) begin
-          next_slot <= candidate;
-        end else if (after_named) begin
-          next_slot <= after_slot;
+        if (after_is_third) begin
+          next_named <= (after_named & ~release_after) | name_after;
+          if (name_after) begin
+            next_slot <= candidate;
+          end else if (after_named) begin
+            next_slot <= after_slot;
+          end
+          after_named <= 1'b0;
+        end else begin
+          next_named <= 1'b0;
+          if (name_after) begin
+            after_named <= 1'b1;
+            after_slot <= candidate;
+          end else if (release_after) begin
+            after_named <= 1'b0;
+          end
         end
-        after_named <= 1'b0;
       end else begin
         if (name_current) begin
           current_named <= 1'b1;
@@ -446,7 +516,8 @@ module rud_sequencer (
   end
 
   // SKEW BOUND
-  // The count starts with the first active stream's last tone. At 257 cycles
+  // The count starts when an active stream has delivered the collected
+  // symbol, by its last tone or by beginning a later symbol. At 257 cycles
   // the symbol is dropped, even if the last stream ends in that cycle.
   logic [7:0] ends_current;
   logic [7:0] ends_next;
@@ -539,6 +610,21 @@ module rud_sequencer (
     !(next_named && after_named));
   a_unheld_drop_slot: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
     !(drop && !flush_next && !current_named && slot_pending[drop_slot]));
+
+  // No active stream is counted past the latest symbol.
+  logic within_latest;
+
+  always_comb begin
+    within_latest = 1'b1;
+    for (int p = 0; p < STREAMS; p++) begin
+      if (stream_active[p] && stream_position[p] > after_position) begin
+        within_latest = 1'b0;
+      end
+    end
+  end
+
+  a_within_latest: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
+    within_latest);
 
   // A stream that has begun the following symbol early is moved on at once.
   a_rematch_at_once: assert property (@(posedge clk) disable iff (!assertions_armed || !rst_n)
