@@ -17,8 +17,9 @@ report_corner_slacks $build/eco/before.rpt
 
 # ECO ROUNDS
 # Each round repairs on extracted wires, routes the changed nets again and keeps the round only if
-# it gained; the hold margin is the one that the tree stage aimed at.
-repair_routed_timing -hold_margin $hold_margin \
+# it gained; the hold margin is the one that the tree stage aimed at, and a grade may ask for setup
+# slack in hand.
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
   -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 connect_supplies

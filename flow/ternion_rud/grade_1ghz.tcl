@@ -17,3 +17,9 @@ set clock_max_skew 30
 # 320 ps in the first attempt, unseen by repair under the functional case analysis; global-route
 # repair releases it.
 set repair_test_enables 1
+
+# TIMING ECO
+# In run 027 sign-off's setup slack at SS on the routed top was 1.9 ps short on three sig_value
+# input paths through hold buffers, where the flow's own report on the same layout gave +2.3 ps.
+# The ECO aims 8 ps above the constraints to cover that difference in extraction.
+set eco_setup_margin 8

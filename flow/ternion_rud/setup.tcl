@@ -50,6 +50,7 @@ set trunk_layers M6-M7
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 15
 set limit_margin 10
+set eco_setup_margin 0
 
 # The top's registers are delayed to the partitions' mean register latency, which the partition's
 # final clock report gives.
