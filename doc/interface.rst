@@ -164,9 +164,11 @@ FFT streams
 - Streams are matched to symbols by time. An ``fft_sop`` that comes after
   another active stream has sent the last tone of the symbol being
   collected begins the symbol after it, if its own stream has not begun
-  that symbol. A stream that has begun the collected symbol but sent no
-  more than 256 of its tones by then has skipped it, so that symbol and
-  the next are dropped and the stream is in step from the one after. A
+  that symbol. A stream that began the collected symbol after another
+  active stream had sent more than 256 of its tones, and that has sent no
+  more than 256 of its own by then, has skipped it, so that symbol and the
+  next are dropped and the stream is in step from the one after. A stream
+  that began the symbol with the others and was cut stays in it. A
   tone between symbols drops its stream's next symbol, and the stream's
   following ``fft_sop``, which comes with the other streams' ``fft_sop`` of
   that symbol, begins the same symbol (specification, "Symbols and

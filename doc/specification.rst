@@ -250,15 +250,19 @@ names the slot of each symbol. Each partition has two slots.
   one, and the collected symbol is dropped for lacking that stream.
 - By the cycle in which the first active stream sends the collected
   symbol's last tone, a stream within the skew bound has sent at least 768
-  of its tones. A stream that is counted in the collected symbol but has
-  sent no more than 256 has skipped it and begun the following symbol
-  early. In the next cycle it is counted in the following symbol, and both
-  symbols are dropped, the collected one for lacking the stream and the
-  following one because the stream's first tones of it were written into
-  the collected symbol's slot. The stream is in step again from the symbol
-  after, so a skip with a lead of up to 256 cycles costs two symbols. A
-  stream that has sent more than 256 tones stays in the collected symbol,
-  so a lag past the skew bound of up to 767 tones costs that symbol only.
+  of its tones. A stream whose ``fft_sop`` came after another active stream
+  had sent more than 256 tones of the collected symbol, and which has itself
+  sent no more than 256 by then, has skipped that symbol and begun the
+  following one early. In the next cycle it is counted in the following
+  symbol, and both symbols are dropped, the collected one for lacking the
+  stream and the following one because the stream's first tones of it were
+  written into the collected symbol's slot. The stream is in step again
+  from the symbol after, so a skip with a lead of up to 256 cycles costs two
+  symbols. A stream that has sent more than 256 tones stays in the
+  collected symbol, so a lag past the skew bound of up to 767 tones costs
+  that symbol only. A stream that began the collected symbol within 256
+  tones of the others and was then cut also stays in it, and its next
+  ``fft_sop`` drops the collected symbol as a cut and begins the next one.
 - The slot is one that holds no other symbol and is not being read. When
   both are free the symbol takes the one not named last, so symbols
   alternate between the slots in normal operation. A drop frees its slot in
@@ -273,7 +277,11 @@ names the slot of each symbol. Each partition has two slots.
   status bit, when a stream cuts it short (a new ``fft_sop`` before 1,024
   tones), when a stream lacks its ``fft_sop`` (a tone arrives on a stream
   that is between symbols), or when the last active stream's last tone comes
-  more than 256 cycles after the first active stream's last tone. The drop
+  more than 256 cycles after the first active stream's last tone. The skew
+  count starts with the first active stream's last tone of the collected
+  symbol, or in the cycle after an active stream's ``fft_sop`` of a later
+  symbol if that comes first, and the symbol is dropped when the count
+  passes 256. The drop
   is decided in the cycle in which the fault is seen. For the symbol being
   collected, ``sym_drop`` is sent one cycle after that, like ``sym_start``.
   The sequencer moves on to the next symbol when every active stream has
@@ -294,11 +302,17 @@ names the slot of each symbol. Each partition has two slots.
   that it stops no write. A partition that still receives tones of the
   dropped symbol writes them into the old slot until its own ``fft_sop`` of
   the later symbol begins that slot again.
-- A symbol that begins on a stream while the two symbols before it are
-  still being collected takes a slot only when the drop of the symbol
-  before it is already decided and the collected symbol has been named.
-  Otherwise it finds no free slot and is dropped. With single faults this
-  does not happen.
+- While the collected symbol waits for a lagging stream, a stream that
+  cuts its symbols can run several symbols ahead. Each cut symbol is
+  dropped when its cut is seen, and its ``sym_drop`` follows in order once
+  the symbols before it are started or dropped. A symbol that begins
+  while two or more symbols before it are still being collected takes a
+  slot only when the drop of the symbol before it is already decided and
+  the collected symbol has been named. Otherwise it finds no free slot and
+  is dropped. With single faults this does not happen. The sequencer
+  follows a stream up to 510 symbols past the collected one. An
+  ``fft_sop`` of a stream that far ahead is refused and drops the latest
+  symbol.
 - Symbols are started or dropped exactly once each, in order, and every
   start and every drop advances the symbol count of the pilot polarity by
   one. ``sym_first`` marks the first data symbol of a packet, started or
