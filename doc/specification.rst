@@ -1512,9 +1512,16 @@ failing test or report in its commit:
      - Register handshake across a short core reset
      - bench run ``resets``: a core reset swept over a core-side read and
        write
+   * - b71f380
+     - A cut stream that began its symbol with the others is not re-matched;
+       streams are followed up to 510 symbols past the collected one
+     - bench run ``faults``: a stream cut after 1 to 256 tones and then
+       paused, and streams that cut two to six symbols while an earlier
+       one waits for a lagging stream
 
 Run 011 built and signed off the RTL of commit 2486d8e, and releases 1.0
-to 1.2 carry it. The changes from f99eada on are laid out from run 025.
+and 1.1 carry it. The changes from f99eada to 04355ba were laid out in run
+025, and all of them with b71f380 in run 028.
 The ECO revision's changes are patches on the base RTL (`Pilot gating (ECO
 revision)`_, `Loss-of-tracking flag (ECO revision)`_).
 
