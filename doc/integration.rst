@@ -214,13 +214,9 @@ Insertion delay and skew
 ========================
 
 The clock reaches the block's registers as below, from the ``clk`` pin. The
-figures are from the project's flat clock check on the final layouts of
-both levels (the top with its middle straps, as signed off in run 013),
-which times both levels together with the parasitics of every placement.
-The check has not been run on the 900 MHz layouts of the mended RTL (run
-027), whose clock trees were built again; their clock tree stage reports a
-mean register latency at SS of 202.3 ps in the partition and 444.6 ps at
-the top.
+figures are from the project's flat clock check on the 900 MHz final
+layouts of run 028 (commit 590f43a), which times both levels together with
+the parasitics of every placement.
 
 .. list-table::
    :header-rows: 1
@@ -229,24 +225,24 @@ the top.
      - Latency at SS
      - Latency at FF
    * - The top's registers
-     - 418.9 to 432.8 ps
-     - 262.0 to 279.0 ps
+     - 398.1 to 420.2 ps
+     - 241.7 to 266.6 ps
    * - Partition registers and SRAM clock pins
-     - 402.4 to 436.8 ps
-     - 241.3 to 276.2 ps
+     - 384.8 to 421.8 ps
+     - 228.7 to 271.1 ps
    * - SRAM clock pins
-     - 404.6 to 434.7 ps
-     - 251.1 to 276.2 ps
+     - 384.8 to 420.7 ps
+     - 234.9 to 268.8 ps
    * - Partition clock pins
-     - 223.8 to 243.4 ps
-     - 140.8 to 158.0 ps
+     - 225.4 to 237.8 ps
+     - 139.2 to 162.5 ps
 
-The insertion delay is therefore at most 436.8 ps at SS and 279.0 ps at FF,
+The insertion delay is therefore at most 421.8 ps at SS and 271.1 ps at FF,
 against the specification's 590 ps ("Clock plan"). From a partition's clock
-pin it is 193.4 ps at SS and 118.2 ps at FF, against 350 ps. The block leaves
-34.4 ps of skew at SS and 37.7 ps at FF with the SRAM clock pins, against
-100 ps. Inside a partition the skew with the SRAM clock pins is 14.8 ps at
-SS and 17.7 ps at FF, against 80 ps.
+pin it is 184.1 ps at SS and 108.7 ps at FF, against 350 ps. The block leaves
+37.0 ps of skew at SS and 42.4 ps at FF with the SRAM clock pins, against
+100 ps. Inside a partition the skew with the SRAM clock pins is 24.6 ps at
+SS and 19.2 ps at FF, against 80 ps.
 
 The timing models of the final views carry the clock tree as early and late
 paths, with the OCV derates. At an ideal clock edge they give the following,
@@ -427,10 +423,13 @@ revision should note the following:
 Timing differences
 ------------------
 
-The figures are from the layouts of run 027 (commit 91f1fff): the flow's
-final reports of the pilot gating ECO on the routed base partition and of
-the tracking flag ECO on the routed base top, and the models of both
-revisions' final views.
+The flow figures are from the layouts of run 028 (commit 590f43a): the
+flow's final reports of the pilot gating ECO on the routed base partition
+and of the tracking flag ECO on the routed base top. The partitions'
+layouts are those of run 027, since their RTL and settings did not change.
+The models' clock-to-output figures were read from the final views of run
+027 and were not read again on the top of run 028, whose sequencer
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -451,11 +450,11 @@ revisions' final views.
      - 146.7 to 206.9 ps
      - 146.7 to 207.0 ps
    * - Block setup slack at SS, flow
-     - 68.52 ps
-     - 68.52 ps
+     - 29.16 ps
+     - 29.03 ps
    * - Block hold slack at FF, flow
-     - 18.07 ps
-     - 18.07 ps
+     - 17.81 ps
+     - 17.81 ps
    * - Block clock to output at SS, model
      - 270.7 to 884.7 ps
      - 270.7 to 884.7 ps
@@ -467,10 +466,10 @@ The models of both levels differ by at most 0.1 ps, and the abstracts have
 the same outline, 1,017 signal pins and supply straps, so the chip can take
 either revision's views in the same place. The tracking flag ECO added 59
 cells and moved none, and leaves the block's flow slack as it was. The ECO
-revision's partition passed its whole sign-off in run 027 with the base's
-setup and hold slack, +31.5 ps and +15.8 ps, and 21.02 mW against the
-base's 21.01 mW. The ECO revision's top has not been signed off on these
-layouts.
+revision passed its whole sign-off at both levels in run 028: the
+partition with the base's setup and hold slack, +31.5 ps and +15.8 ps, and
+21.02 mW against the base's 21.01 mW, the top with +42.2 ps and +17.1 ps
+against the base's +42.3 ps and +17.1 ps.
 
 1 GHz grade
 ===========
@@ -483,12 +482,11 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-On the mended RTL (run 027, commit 91f1fff) the grade's partition passes
-every check of the sign-off command, and its top fails one, setup at SS by
-1.9 ps on three ``sig_value`` input paths, so the grade is not signed off.
-Its partition's hold repair aims 5 ps above the hold uncertainty, where the
-900 MHz grade aims 15 ps, and signs off at +8.3 ps of hold slack at FF. The
-figures below name their run.
+On the mended RTL (run 028, commit 590f43a) the grade passes every check
+of the sign-off command at both levels. Its partition's hold repair aims
+5 ps above the hold uncertainty, where the 900 MHz grade aims 15 ps, and
+signs off at +8.3 ps of hold slack at FF. Its top's timing ECO aims 8 ps
+of setup slack above the constraints. The figures below name their run.
 
 What is the same
 ----------------
@@ -518,20 +516,20 @@ What differs
      - 722 ps, 389 ps
      - 650 ps, 350 ps
    * - Setup and hold slack, partition (sign-off)
-     - +31.5 ps, +15.8 ps (run 027)
-     - +23.7 ps, +8.3 ps (run 027)
+     - +31.5 ps, +15.8 ps (run 028)
+     - +23.7 ps, +8.3 ps (run 028)
    * - Setup and hold slack, block (sign-off)
-     - +82.5 ps, +17.7 ps (run 027)
-     - -1.9 ps, fails; +17.7 ps (run 027)
+     - +42.3 ps, +17.1 ps (run 028)
+     - +15.5 ps, +17.5 ps (run 028)
    * - Insertion delay at SS and FF, block (flat)
-     - 436.8 ps, 279.0 ps
-     - 446.1 ps, 286.7 ps
+     - 421.8 ps, 271.1 ps
+     - 472.8 ps, 302.7 ps
    * - Insertion delay at SS and FF, from a partition's clock pin (flat)
-     - 193.4 ps, 118.2 ps
-     - 197.5 ps, 116.7 ps
+     - 184.1 ps, 108.7 ps
+     - 188.7 ps, 115.1 ps
    * - Skew at SS, block and worst partition, SRAM clock pins in (flat)
-     - 34.4 ps, 14.8 ps
-     - 44.3 ps, 20.5 ps
+     - 37.0 ps, 24.6 ps
+     - 56.8 ps, 17.4 ps
    * - Clock-to-output of the block's models, SS
      - 249.5 to 916.3 ps
      - 215.1 to 833.5 ps
@@ -545,17 +543,19 @@ What differs
      - 0.40% and 0.34%
      - 0.45% and 0.38%
    * - SLVT share over both levels, every copy counted
-     - 6.9%
-     - 7.7%
+     - 7.4%
+     - 9.2%
    * - Partition utilization (run 027)
      - 47.04%
      - 47.84%
 
-The flat figures are the project's own checks on each grade's final layouts
-(run 015 at 900 MHz, run 018 at 1 GHz). The chip clocks the block's
-neighbours at the block's mean register latency in either grade; the 1 GHz
-block's top-level registers sit 13 to 16 ps later at SS than the 900 MHz
-block's (435.1 to 446.1 ps against 418.9 to 432.8 ps).
+The flat figures and the SLVT share are the project's own checks on each
+grade's final layouts in run 028. The models' clock-to-output, power and
+drop rows are from run 015 at 900 MHz and run 018 at 1 GHz. The chip
+clocks the block's neighbours at the block's mean register latency in
+either grade; the 1 GHz block's top-level registers sit 52.6 to 56.3 ps
+later at SS than the 900 MHz block's (454.4 to 472.8 ps against 398.1 to
+420.2 ps).
 A chip that may take either grade uses the views of the grade it builds:
 the two grades' timing models differ, and neither grade's views time the
 other.
