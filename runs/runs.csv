@@ -76,3 +76,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 027,ternion_rud,91f1fff,signoff,82.5,0,17.7,0,0,5729.1,226153,PASS (round 2)
 027,ternion_rud_1ghz,91f1fff,signoff,-1.9,-3.5,17.7,0,0,5769.8,226153,FAIL (slack: setup at SS on three sig_value input paths)
 027,ternion_rud_eco,91f1fff,final (flow report),68.5,0,18.1,0,0,,226153,not signed off (run not started)
+028,rud_partition,590f43a,signoff,31.5,0,15.8,0,0,7309.1,19957,PASS (round 1)
+028,rud_partition_1ghz,590f43a,signoff,23.7,0,8.3,0,0,7433.4,19957,PASS (round 1)
+028,rud_partition_eco,590f43a,signoff,31.5,0,15.8,0,0,7328.1,19957,PASS (round 2)
+028,ternion_rud,590f43a,signoff,42.3,0,17.1,0,0,5845.4,226153,PASS (round 2)
+028,ternion_rud_1ghz,590f43a,signoff,15.5,0,17.5,0,0,5926.1,226153,PASS (round 3)
+028,ternion_rud_eco,590f43a,signoff,42.2,0,17.1,0,0,5853.6,226153,PASS (round 3)
