@@ -240,9 +240,11 @@ module rud_sequencer (
 
   // The latest symbol past the next one takes a slot only once the drop of
   // the symbol before it is decided, and only while the collected symbol
-  // holds its own, so that one symbol at most is named in a cycle. The
-  // symbols between the next one and the latest are dropped already.
-  assign after_open = current_named & (extend | (after_position != AFTER_NEXT) | doomed_next | (|fault_next));
+  // holds its own or is dropped, so that one symbol at most is named in a
+  // cycle. The symbols between the next one and the latest are dropped
+  // already.
+  assign after_open = (current_named | current_dropped | drop)
+                    & (extend | (after_position != AFTER_NEXT) | doomed_next | (|fault_next));
   assign after_granted = (after_named & ~extend) | (after_open & ~none_free);
   assign after_doomed = extend ? |opens_after_stray : (doomed_after_next | (|fault_after_direct));
 
