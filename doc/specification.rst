@@ -305,14 +305,14 @@ names the slot of each symbol. Each partition has two slots.
 - While the collected symbol waits for a lagging stream, a stream that
   cuts its symbols can run several symbols ahead. Each cut symbol is
   dropped when its cut is seen, and its ``sym_drop`` follows in order once
-  the symbols before it are started or dropped. A symbol that begins
-  while two or more symbols before it are still being collected takes a
-  slot only when the drop of the symbol before it is already decided and
-  the collected symbol has been named. Otherwise it finds no free slot and
-  is dropped. With single faults this does not happen. The sequencer
-  follows a stream up to 510 symbols past the collected one. An
-  ``fft_sop`` of a stream that far ahead is refused and drops the latest
-  symbol.
+  the symbols before it are started or dropped. A symbol that begins while
+  two or more symbols before it are still being collected takes a slot
+  only when the drop of the symbol before it is already decided and the
+  collected symbol has been named or is dropped, in that cycle or earlier.
+  Otherwise it finds no free slot and is dropped. With single faults this
+  does not happen. The sequencer follows a stream up to 510 symbols past
+  the collected one. An ``fft_sop`` of a stream that far ahead is refused
+  and drops the latest symbol.
 - Symbols are started or dropped exactly once each, in order, and every
   start and every drop advances the symbol count of the pilot polarity by
   one. ``sym_first`` marks the first data symbol of a packet, started or
@@ -1518,6 +1518,11 @@ failing test or report in its commit:
      - bench run ``faults``: a stream cut after 1 to 256 tones and then
        paused, and streams that cut two to six symbols while an earlier
        one waits for a lagging stream
+   * - 316c625
+     - A symbol begun past the next one takes a free slot while the
+       collected symbol is dropped
+     - bench run ``faults``: a whole symbol begun past a collected symbol
+       that is already dropped, on RU996 and RU2x996
 
 Run 011 built and signed off the RTL of commit 2486d8e, and releases 1.0
 and 1.1 carry it. The changes from f99eada to 04355ba were laid out in run
