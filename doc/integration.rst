@@ -215,7 +215,7 @@ Insertion delay and skew
 
 The clock reaches the block's registers as below, from the ``clk`` pin. The
 figures are from the project's flat clock check on the 900 MHz final
-layouts of run 028 (commit 590f43a), which times both levels together with
+layouts of run 029 (commit e533ef8), which times both levels together with
 the parasitics of every placement.
 
 .. list-table::
@@ -225,22 +225,22 @@ the parasitics of every placement.
      - Latency at SS
      - Latency at FF
    * - The top's registers
-     - 398.1 to 420.2 ps
-     - 241.7 to 266.6 ps
+     - 379.8 to 414.0 ps
+     - 237.2 to 254.0 ps
    * - Partition registers and SRAM clock pins
-     - 384.8 to 421.8 ps
-     - 228.7 to 271.1 ps
+     - 368.4 to 411.4 ps
+     - 222.7 to 263.5 ps
    * - SRAM clock pins
-     - 384.8 to 420.7 ps
-     - 234.9 to 268.8 ps
+     - 368.4 to 410.3 ps
+     - 228.9 to 261.2 ps
    * - Partition clock pins
-     - 225.4 to 237.8 ps
-     - 139.2 to 162.5 ps
+     - 209.0 to 227.4 ps
+     - 133.2 to 154.8 ps
 
-The insertion delay is therefore at most 421.8 ps at SS and 271.1 ps at FF,
+The insertion delay is therefore at most 414.0 ps at SS and 263.5 ps at FF,
 against the specification's 590 ps ("Clock plan"). From a partition's clock
 pin it is 184.1 ps at SS and 108.7 ps at FF, against 350 ps. The block leaves
-37.0 ps of skew at SS and 42.4 ps at FF with the SRAM clock pins, against
+45.6 ps of skew at SS and 40.8 ps at FF with the SRAM clock pins, against
 100 ps. Inside a partition the skew with the SRAM clock pins is 24.6 ps at
 SS and 19.2 ps at FF, against 80 ps.
 
@@ -423,13 +423,10 @@ revision should note the following:
 Timing differences
 ------------------
 
-The flow figures are from the layouts of run 028 (commit 590f43a): the
-flow's final reports of the pilot gating ECO on the routed base partition
-and of the tracking flag ECO on the routed base top. The partitions'
-layouts are those of run 027, since their RTL and settings did not change.
-The models' clock-to-output figures were read from the final views of run
-027 and were not read again on the top of run 028, whose sequencer
-changed.
+The figures are from the layouts and final views of run 029 (commit
+e533ef8): the flow's final reports of the pilot gating ECO on the routed
+base partition and of the tracking flag ECO on the routed base top, and
+the view check's reading of each timing model.
 
 .. list-table::
    :header-rows: 1
@@ -450,26 +447,26 @@ changed.
      - 146.7 to 206.9 ps
      - 146.7 to 207.0 ps
    * - Block setup slack at SS, flow
-     - 29.16 ps
-     - 29.03 ps
+     - 71.01 ps
+     - 70.52 ps
    * - Block hold slack at FF, flow
-     - 17.81 ps
-     - 17.81 ps
+     - 18.31 ps
+     - 18.31 ps
    * - Block clock to output at SS, model
-     - 270.7 to 884.7 ps
-     - 270.7 to 884.7 ps
+     - 241.8 to 875.7 ps
+     - 241.8 to 875.5 ps
    * - Block clock to output at FF, model
-     - 142.8 to 522.1 ps
-     - 142.8 to 522.1 ps
+     - 123.8 to 521.5 ps
+     - 123.8 to 521.5 ps
 
-The models of both levels differ by at most 0.1 ps, and the abstracts have
+The models of both levels differ by at most 0.2 ps, and the abstracts have
 the same outline, 1,017 signal pins and supply straps, so the chip can take
 either revision's views in the same place. The tracking flag ECO added 59
 cells and moved none, and leaves the block's flow slack as it was. The ECO
-revision passed its whole sign-off at both levels in run 028: the
+revision passed its whole sign-off at both levels in run 029: the
 partition with the base's setup and hold slack, +31.5 ps and +15.8 ps, and
-21.02 mW against the base's 21.01 mW, the top with +42.2 ps and +17.1 ps
-against the base's +42.3 ps and +17.1 ps.
+21.02 mW against the base's 21.01 mW, the top with +83.8 ps and +17.6 ps
+against the base's +84.4 ps and +17.6 ps.
 
 1 GHz grade
 ===========
@@ -482,7 +479,7 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-On the mended RTL (run 028, commit 590f43a) the grade passes every check
+On the mended RTL (run 029, commit e533ef8) the grade passes every check
 of the sign-off command at both levels. Its partition's hold repair aims
 5 ps above the hold uncertainty, where the 900 MHz grade aims 15 ps, and
 signs off at +8.3 ps of hold slack at FF. Its top's timing ECO aims 8 ps
@@ -516,46 +513,47 @@ What differs
      - 722 ps, 389 ps
      - 650 ps, 350 ps
    * - Setup and hold slack, partition (sign-off)
-     - +31.5 ps, +15.8 ps (run 028)
-     - +23.7 ps, +8.3 ps (run 028)
+     - +31.5 ps, +15.8 ps (run 029)
+     - +23.7 ps, +8.3 ps (run 029)
    * - Setup and hold slack, block (sign-off)
-     - +42.3 ps, +17.1 ps (run 028)
-     - +15.5 ps, +17.5 ps (run 028)
+     - +84.4 ps, +17.6 ps (run 029)
+     - +8.3 ps, +18.2 ps (run 029)
    * - Insertion delay at SS and FF, block (flat)
-     - 421.8 ps, 271.1 ps
-     - 472.8 ps, 302.7 ps
+     - 414.0 ps, 263.5 ps
+     - 448.6 ps, 288.6 ps
    * - Insertion delay at SS and FF, from a partition's clock pin (flat)
      - 184.1 ps, 108.7 ps
-     - 188.7 ps, 115.1 ps
+     - 188.7 ps, 115.0 ps
    * - Skew at SS, block and worst partition, SRAM clock pins in (flat)
-     - 37.0 ps, 24.6 ps
-     - 56.8 ps, 17.4 ps
+     - 45.6 ps, 24.6 ps
+     - 55.4 ps, 17.4 ps
    * - Clock-to-output of the block's models, SS
-     - 249.5 to 916.3 ps
-     - 215.1 to 833.5 ps
+     - 241.8 to 875.7 ps
+     - 218.2 to 824.2 ps
    * - Clock-to-output of the block's models, FF
-     - 125.1 to 541.0 ps
-     - 111.9 to 499.6 ps
-   * - Power in the workload at TT, each SRAM at 3 mW (900 MHz) or 3.33 mW
-     - partition 20.57 mW, block 180.55 mW
-     - partition 23.15 mW, block 202.77 mW
+     - 123.8 to 521.5 ps
+     - 113.1 to 493.2 ps
+   * - Power at TT (sign-off), each SRAM counted at 0.39 mW (900 MHz) or 0.45 mW
+     - partition 21.01 mW, block 183.83 mW
+     - partition 23.49 mW, block 205.65 mW
    * - Drop, partition and top, worst rail
-     - 0.40% and 0.34%
-     - 0.45% and 0.38%
+     - 0.40% and 0.35%
+     - 0.44% and 0.39%
    * - SLVT share over both levels, every copy counted
-     - 7.4%
-     - 9.2%
-   * - Partition utilization (run 027)
+     - 7.6%
+     - 9.8%
+   * - Partition utilization
      - 47.04%
      - 47.84%
 
 The flat figures and the SLVT share are the project's own checks on each
-grade's final layouts in run 028. The models' clock-to-output, power and
-drop rows are from run 015 at 900 MHz and run 018 at 1 GHz. The chip
+grade's final layouts in run 029. The models' clock-to-output rows are
+the view check's reading of run 029's final views, and the power and drop
+rows are the sign-off figures of run 029. The chip
 clocks the block's neighbours at the block's mean register latency in
-either grade; the 1 GHz block's top-level registers sit 52.6 to 56.3 ps
-later at SS than the 900 MHz block's (454.4 to 472.8 ps against 398.1 to
-420.2 ps).
+either grade; the 1 GHz block's top-level registers sit 34.6 to 34.8 ps
+later at SS than the 900 MHz block's (414.6 to 448.6 ps against 379.8 to
+414.0 ps).
 A chip that may take either grade uses the views of the grade it builds:
 the two grades' timing models differ, and neither grade's views time the
 other.
