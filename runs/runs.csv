@@ -82,3 +82,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 028,ternion_rud,590f43a,signoff,42.3,0,17.1,0,0,5845.4,226153,PASS (round 2)
 028,ternion_rud_1ghz,590f43a,signoff,15.5,0,17.5,0,0,5926.1,226153,PASS (round 3)
 028,ternion_rud_eco,590f43a,signoff,42.2,0,17.1,0,0,5853.6,226153,PASS (round 3)
+029,rud_partition,e533ef8,signoff,31.5,0,15.8,0,0,7309.1,19957,PASS (round 1)
+029,rud_partition_1ghz,e533ef8,signoff,23.7,0,8.3,0,0,7433.4,19957,PASS (round 1)
+029,rud_partition_eco,e533ef8,signoff,31.5,0,15.8,0,0,7328.1,19957,PASS (round 2)
+029,ternion_rud,e533ef8,signoff,84.4,0,17.6,0,0,5958.6,226153,PASS (round 2)
+029,ternion_rud_1ghz,e533ef8,signoff,8.3,0,18.2,0,0,5991.3,226153,PASS (round 3)
+029,ternion_rud_eco,e533ef8,signoff,83.8,0,17.6,0,0,5966.9,226153,PASS (round 3)
