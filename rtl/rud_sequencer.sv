@@ -91,7 +91,11 @@ module rud_sequencer (
   // the collected symbol's last tone, a stream that has not begun it could
   // not end 1,024 tones within the skew bound, so its next symbol is the one
   // after. An fft_sop that cuts short a symbol opened by a tone without
-  // fft_sop begins that same symbol, which the stray tone has already cost.
+  // fft_sop begins that same symbol, which the stray tone has already cost,
+  // while no active stream has sent that symbol's last tone, and otherwise
+  // the symbol after it. Only the collected symbol can have been ended by
+  // another stream, since a stream that ends the next one has delivered the
+  // collected one over 256 cycles before, and the skew bound has moved on.
   // A stream that began the collected symbol after another active stream had
   // sent more than 256 of its tones, and has itself sent at most 256 by then,
   // has skipped it and begun the one after early, so it is moved on to that
@@ -102,7 +106,8 @@ module rud_sequencer (
       begins[p] = tone_valid[p] & tone_sop[p];
       continues[p] = tone_valid[p] & ~tone_sop[p];
       moves[p] = begins[p] | (continues[p] & ~stream_busy[p]);
-      holds[p] = stream_busy[p] & stream_stray[p] & (stream_position[p] != BEHIND);
+      holds[p] = stream_busy[p] & stream_stray[p] & (stream_position[p] != BEHIND)
+               & ~(current_ended & (stream_position[p] == CURRENT));
       skips[p] = current_ended & (stream_position[p] == BEHIND);
       at_after[p] = moves[p] & ~holds[p] & (stream_position[p] == after_position);
       deep_current[p] = stream_active[p] & (stream_position[p] == CURRENT) & (~stream_busy[p] | ~stream_short[p]);
