@@ -294,9 +294,9 @@ names the slot of each symbol. Each partition has two slots.
   neither are those of a symbol that was already dropped when the stream
   began it.
 - A tone between symbols costs its stream's next symbol once. The tone
-  drops that symbol, and the stream's following ``fft_sop``, which comes
-  with the other streams' ``fft_sop`` of the same symbol, begins that same
-  symbol rather than a later one. The stream stays in step with the others.
+  drops that symbol, and the stream's following ``fft_sop`` begins that
+  same symbol while no other active stream has sent its last tone, and
+  otherwise the symbol after it. The stream stays in step with the others.
 - A drop that is sent after a later symbol has taken the dropped symbol's
   slot names a slot that no symbol holds, normally the one being read, so
   that it stops no write. A partition that still receives tones of the
@@ -1523,6 +1523,11 @@ failing test or report in its commit:
        collected symbol is dropped
      - bench run ``faults``: a whole symbol begun past a collected symbol
        that is already dropped, on RU996 and RU2x996
+   * - e641f61
+     - An ``fft_sop`` after a tone between symbols begins the symbol after
+       the stray one once another active stream has sent its last tone
+     - bench run ``faults``: a stream that sends part of a symbol without
+       ``fft_sop`` and stops, on RU996 and RU2x996
 
 Run 011 built and signed off the RTL of commit 2486d8e, and releases 1.0
 and 1.1 carry it. The changes from f99eada to 04355ba were laid out in run
