@@ -216,7 +216,9 @@ Insertion delay and skew
 The clock reaches the block's registers as below, from the ``clk`` pin. The
 figures are from the project's flat clock check on the 900 MHz final
 layouts of run 029 (commit e533ef8), which times both levels together with
-the parasitics of every placement.
+the parasitics of every placement. Record 030 gives the same check on the
+base revision's layouts of commit c7dc209, whose top holds the sequencer's
+change of commit e641f61.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +425,8 @@ revision should note the following:
 Timing differences
 ------------------
 
-The figures are from the layouts and final views of run 029 (commit
-e533ef8): the flow's final reports of the pilot gating ECO on the routed
+The figures are from the layouts and final views of run 030 (commit
+c7dc209): the flow's final reports of the pilot gating ECO on the routed
 base partition and of the tracking flag ECO on the routed base top, and
 the view check's reading of each timing model.
 
@@ -447,26 +449,26 @@ the view check's reading of each timing model.
      - 146.7 to 206.9 ps
      - 146.7 to 207.0 ps
    * - Block setup slack at SS, flow
-     - 71.01 ps
-     - 70.52 ps
+     - 57.20 ps
+     - 55.38 ps
    * - Block hold slack at FF, flow
-     - 18.31 ps
-     - 18.31 ps
+     - 17.99 ps
+     - 18.00 ps
    * - Block clock to output at SS, model
-     - 241.8 to 875.7 ps
-     - 241.8 to 875.5 ps
+     - 231.5 to 888.6 ps
+     - 231.5 to 888.6 ps
    * - Block clock to output at FF, model
-     - 123.8 to 521.5 ps
-     - 123.8 to 521.5 ps
+     - 119.1 to 524.2 ps
+     - 119.1 to 524.3 ps
 
-The models of both levels differ by at most 0.2 ps, and the abstracts have
+The models of both levels differ by at most 0.1 ps, and the abstracts have
 the same outline, 1,017 signal pins and supply straps, so the chip can take
 either revision's views in the same place. The tracking flag ECO added 59
-cells and moved none, and leaves the block's flow slack as it was. The ECO
-revision passed its whole sign-off at both levels in run 029: the
-partition with the base's setup and hold slack, +31.5 ps and +15.8 ps, and
-21.02 mW against the base's 21.01 mW, the top with +83.8 ps and +17.6 ps
-against the base's +84.4 ps and +17.6 ps.
+cells and moved none, and took 1.8 ps of the block's flow setup slack. In
+run 030 the ECO partition passed its whole sign-off with the base's setup
+and hold slack, +31.5 ps and +15.8 ps, and 21.02 mW against the base's
+21.01 mW. The ECO top's sign-off in run 030 did not finish; in run 029 it passed
+with +83.8 ps and +17.6 ps against the base's +84.4 ps and +17.6 ps.
 
 1 GHz grade
 ===========
@@ -479,8 +481,9 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-On the mended RTL (run 029, commit e533ef8) the grade passes every check
-of the sign-off command at both levels. Its partition's hold repair aims
+On the RTL of run 029 (commit e533ef8) the grade passes every check
+of the sign-off command at both levels. On commit c7dc209 (run 030) its
+partition passes, and its top's sign-off did not finish. Its partition's hold repair aims
 5 ps above the hold uncertainty, where the 900 MHz grade aims 15 ps, and
 signs off at +8.3 ps of hold slack at FF. Its top's timing ECO aims 8 ps
 of setup slack above the constraints. The figures below name their run.
@@ -516,8 +519,8 @@ What differs
      - +31.5 ps, +15.8 ps (run 029)
      - +23.7 ps, +8.3 ps (run 029)
    * - Setup and hold slack, block (sign-off)
-     - +84.4 ps, +17.6 ps (run 029)
-     - +8.3 ps, +18.2 ps (run 029)
+     - +64.5 ps, +17.8 ps (run 030)
+     - +8.3 ps, +18.2 ps (run 029; run 030's did not finish)
    * - Insertion delay at SS and FF, block (flat)
      - 414.0 ps, 263.5 ps
      - 448.6 ps, 288.6 ps
@@ -528,13 +531,13 @@ What differs
      - 45.6 ps, 24.6 ps
      - 55.4 ps, 17.4 ps
    * - Clock-to-output of the block's models, SS
-     - 241.8 to 875.7 ps
-     - 218.2 to 824.2 ps
+     - 231.5 to 888.6 ps
+     - 191.9 to 833.1 ps
    * - Clock-to-output of the block's models, FF
-     - 123.8 to 521.5 ps
-     - 113.1 to 493.2 ps
+     - 119.1 to 524.2 ps
+     - 100.2 to 495.5 ps
    * - Power at TT (sign-off), each SRAM counted at 0.39 mW (900 MHz) or 0.45 mW
-     - partition 21.01 mW, block 183.83 mW
+     - partition 21.01 mW, block 183.53 mW (run 030)
      - partition 23.49 mW, block 205.65 mW
    * - Drop, partition and top, worst rail
      - 0.40% and 0.35%
@@ -547,9 +550,11 @@ What differs
      - 47.84%
 
 The flat figures and the SLVT share are the project's own checks on each
-grade's final layouts in run 029. The models' clock-to-output rows are
-the view check's reading of run 029's final views, and the power and drop
-rows are the sign-off figures of run 029. The chip
+grade's final layouts in run 029, whose top is the one before the
+sequencer's change of commit e641f61 (record 030 gives the base
+revision's on the layouts of commit c7dc209). The models' clock-to-output rows are the view check's
+reading of run 030's final views, and the power and drop rows are the
+sign-off figures of run 029 where no run is named. The chip
 clocks the block's neighbours at the block's mean register latency in
 either grade; the 1 GHz block's top-level registers sit 34.6 to 34.8 ps
 later at SS than the 900 MHz block's (414.6 to 448.6 ps against 379.8 to
