@@ -88,3 +88,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 029,ternion_rud,e533ef8,signoff,84.4,0,17.6,0,0,5958.6,226153,PASS (round 2)
 029,ternion_rud_1ghz,e533ef8,signoff,8.3,0,18.2,0,0,5991.3,226153,PASS (round 3)
 029,ternion_rud_eco,e533ef8,signoff,83.8,0,17.6,0,0,5966.9,226153,PASS (round 3)
+030,rud_partition,c7dc209,signoff,31.5,0,15.8,0,0,7309.1,19957,PASS (round 1)
+030,rud_partition_1ghz,c7dc209,signoff,23.7,0,8.3,0,0,7433.4,19957,PASS (round 1)
+030,rud_partition_eco,c7dc209,signoff,31.5,0,15.8,0,0,7328.1,19957,PASS (round 2)
+030,ternion_rud,c7dc209,signoff,64.5,0,17.8,0,0,5689.5,226153,PASS (round 2)
+030,ternion_rud_1ghz,c7dc209,route,20.3,0,18.5,0,0,,226153,stopped in sign-off (round 3)
+030,ternion_rud_eco,c7dc209,route,55.4,0,18.0,0,0,,226153,stopped in sign-off (round 3)

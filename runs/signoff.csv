@@ -124,19 +124,19 @@ ternion_rud,bench_symbol_cycles_ru52,70
 ternion_rud,bench_symbol_cycles_ru52_dcm,75
 ternion_rud,bench_symbol_cycles_ru996,530
 ternion_rud,bench_symbol_cycles_ru996_dcm,530
-ternion_rud,cell_area_um2,5958.6
+ternion_rud,cell_area_um2,5689.48
 ternion_rud,core_area_um2,225172
 ternion_rud,die_area_um2,226153
 ternion_rud,excepted_endpoints,336
 ternion_rud,exceptions,12
-ternion_rud,hold_slack_ns,0.017594
+ternion_rud,hold_slack_ns,0.017752
 ternion_rud,max_delays_ns,11.111
 ternion_rud,period_ns,1.111
-ternion_rud,power_mw,183.833
-ternion_rud,setup_slack_ns,0.084351
-ternion_rud,synth_cells,23600
+ternion_rud,power_mw,183.526
+ternion_rud,setup_slack_ns,0.064523
+ternion_rud,synth_cells,24019
 ternion_rud,timed_endpoints,26624
-ternion_rud,wire_length_um,753835
+ternion_rud,wire_length_um,750022
 ternion_rud_1ghz,bench_edge_residual_millidegrees,643
 ternion_rud_1ghz,bench_pilot_loop_cycles,26
 ternion_rud_1ghz,bench_symbol_cycles,530
