@@ -75,3 +75,10 @@ output_ns = [0.0, 6.5]
 [[fault]]
 patch = "tests/faults/core_read_without_error.patch"
 fails = "bench:run/test=resets"
+
+# The correlator's sat16 lets an 18-bit value from 32,768 to 65,535 through unsaturated. The pilots
+# run's references rotated above full scale, and its tone weight of 2^15 at tone index -2048, must
+# fail on it.
+[[fault]]
+patch = "tests/faults/correlator_positive_saturation.patch"
+fails = "bench:run/test=pilots"
