@@ -129,11 +129,15 @@ modes = ["shift"]
 output_ns = [0.0, 0.400]
 
 # FAULTS
+# A fault's copy of the project leaves out built files of over 1 MB once the project is over 3 GB,
+# so each fault names its run's vectors.
+#
 # The APB bridge answers a core-side read in a short core reset at once and without an error. The
 # resets run's core-side reads set up just after a short core reset must fail on it.
 [[fault]]
 patch = "tests/faults/core_read_without_error.patch"
 fails = "bench:run/test=resets"
+needs = ["build/cases/resets/*"]
 
 # The correlator's sat16 lets an 18-bit value from 32,768 to 65,535 through unsaturated. The pilots
 # run's references rotated above full scale, and its tone weight of 2^15 at tone index -2048, must
@@ -141,3 +145,4 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/correlator_positive_saturation.patch"
 fails = "bench:run/test=pilots"
+needs = ["build/cases/pilots/*"]
