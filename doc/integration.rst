@@ -214,11 +214,9 @@ Insertion delay and skew
 ========================
 
 The clock reaches the block's registers as below, from the ``clk`` pin. The
-figures are from the project's flat clock check on the 900 MHz final
-layouts of run 029 (commit e533ef8), which times both levels together with
-the parasitics of every placement. Record 030 gives the same check on the
-base revision's layouts of commit c7dc209, whose top holds the sequencer's
-change of commit e641f61.
+figures are from the project's flat clock check on the base revision's
+final layouts of run 031 (commit 5565d53), which times both levels together
+with the parasitics of every placement.
 
 .. list-table::
    :header-rows: 1
@@ -227,22 +225,22 @@ change of commit e641f61.
      - Latency at SS
      - Latency at FF
    * - The top's registers
-     - 379.8 to 414.0 ps
-     - 237.2 to 254.0 ps
+     - 377.3 to 403.2 ps
+     - 233.0 to 253.7 ps
    * - Partition registers and SRAM clock pins
-     - 368.4 to 411.4 ps
-     - 222.7 to 263.5 ps
+     - 369.5 to 414.4 ps
+     - 222.2 to 264.6 ps
    * - SRAM clock pins
-     - 368.4 to 410.3 ps
-     - 228.9 to 261.2 ps
+     - 369.5 to 413.3 ps
+     - 228.4 to 262.3 ps
    * - Partition clock pins
-     - 209.0 to 227.4 ps
-     - 133.2 to 154.8 ps
+     - 210.1 to 230.4 ps
+     - 132.8 to 156.0 ps
 
-The insertion delay is therefore at most 414.0 ps at SS and 263.5 ps at FF,
+The insertion delay is therefore at most 414.4 ps at SS and 264.6 ps at FF,
 against the specification's 590 ps ("Clock plan"). From a partition's clock
 pin it is 184.1 ps at SS and 108.7 ps at FF, against 350 ps. The block leaves
-45.6 ps of skew at SS and 40.8 ps at FF with the SRAM clock pins, against
+44.9 ps of skew at SS and 42.4 ps at FF with the SRAM clock pins, against
 100 ps. Inside a partition the skew with the SRAM clock pins is 24.6 ps at
 SS and 19.2 ps at FF, against 80 ps.
 
@@ -425,10 +423,10 @@ revision should note the following:
 Timing differences
 ------------------
 
-The figures are from the layouts and final views of run 030 (commit
-c7dc209): the flow's final reports of the pilot gating ECO on the routed
-base partition and of the tracking flag ECO on the routed base top, and
-the view check's reading of each timing model.
+The figures are from the layouts and final views of run 031 (commit
+5565d53), the same as run 030's: the flow's final reports of the pilot
+gating ECO on the routed base partition and of the tracking flag ECO on
+the routed base top, and the view check's reading of each timing model.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +463,10 @@ The models of both levels differ by at most 0.1 ps, and the abstracts have
 the same outline, 1,017 signal pins and supply straps, so the chip can take
 either revision's views in the same place. The tracking flag ECO added 59
 cells and moved none, and took 1.8 ps of the block's flow setup slack. In
-run 030 the ECO partition passed its whole sign-off with the base's setup
+run 031 the ECO partition passed its whole sign-off with the base's setup
 and hold slack, +31.5 ps and +15.8 ps, and 21.02 mW against the base's
-21.01 mW. The ECO top's sign-off in run 030 did not finish; in run 029 it passed
-with +83.8 ps and +17.6 ps against the base's +84.4 ps and +17.6 ps.
+21.01 mW, and the ECO top passed with +62.7 ps and +17.8 ps against the
+base's +64.5 ps and +17.8 ps, and 183.53 mW as the base.
 
 1 GHz grade
 ===========
@@ -481,9 +479,9 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-On the RTL of run 029 (commit e533ef8) the grade passes every check
-of the sign-off command at both levels. On commit c7dc209 (run 030) its
-partition passes, and its top's sign-off did not finish. Its partition's hold repair aims
+On commit 5565d53 (run 031) the grade passes every check of the sign-off
+command at both levels, as it did on the RTL before the sequencer's change
+of commit e641f61 (run 029). Its partition's hold repair aims
 5 ps above the hold uncertainty, where the 900 MHz grade aims 15 ps, and
 signs off at +8.3 ps of hold slack at FF. Its top's timing ECO aims 8 ps
 of setup slack above the constraints. The figures below name their run.
@@ -516,20 +514,20 @@ What differs
      - 722 ps, 389 ps
      - 650 ps, 350 ps
    * - Setup and hold slack, partition (sign-off)
-     - +31.5 ps, +15.8 ps (run 029)
-     - +23.7 ps, +8.3 ps (run 029)
+     - +31.5 ps, +15.8 ps
+     - +23.7 ps, +8.3 ps
    * - Setup and hold slack, block (sign-off)
-     - +64.5 ps, +17.8 ps (run 030)
-     - +8.3 ps, +18.2 ps (run 029; run 030's did not finish)
+     - +64.5 ps, +17.8 ps
+     - +22.8 ps, +18.1 ps
    * - Insertion delay at SS and FF, block (flat)
-     - 414.0 ps, 263.5 ps
-     - 448.6 ps, 288.6 ps
+     - 414.4 ps, 264.6 ps
+     - 447.5 ps, 291.2 ps
    * - Insertion delay at SS and FF, from a partition's clock pin (flat)
      - 184.1 ps, 108.7 ps
-     - 188.7 ps, 115.0 ps
+     - 188.6 ps, 115.0 ps
    * - Skew at SS, block and worst partition, SRAM clock pins in (flat)
-     - 45.6 ps, 24.6 ps
-     - 55.4 ps, 17.4 ps
+     - 44.9 ps, 24.6 ps
+     - 45.8 ps, 17.4 ps
    * - Clock-to-output of the block's models, SS
      - 231.5 to 888.6 ps
      - 191.9 to 833.1 ps
@@ -537,28 +535,26 @@ What differs
      - 119.1 to 524.2 ps
      - 100.2 to 495.5 ps
    * - Power at TT (sign-off), each SRAM counted at 0.39 mW (900 MHz) or 0.45 mW
-     - partition 21.01 mW, block 183.53 mW (run 030)
-     - partition 23.49 mW, block 205.65 mW
+     - partition 21.01 mW, block 183.53 mW
+     - partition 23.49 mW, block 205.48 mW
    * - Drop, partition and top, worst rail
      - 0.40% and 0.35%
      - 0.44% and 0.39%
    * - SLVT share over both levels, every copy counted
-     - 7.6%
-     - 9.8%
+     - 7.4%
+     - 9.1%
    * - Partition utilization
      - 47.04%
      - 47.84%
 
 The flat figures and the SLVT share are the project's own checks on each
-grade's final layouts in run 029, whose top is the one before the
-sequencer's change of commit e641f61 (record 030 gives the base
-revision's on the layouts of commit c7dc209). The models' clock-to-output rows are the view check's
-reading of run 030's final views, and the power and drop rows are the
-sign-off figures of run 029 where no run is named. The chip
-clocks the block's neighbours at the block's mean register latency in
-either grade; the 1 GHz block's top-level registers sit 34.6 to 34.8 ps
-later at SS than the 900 MHz block's (414.6 to 448.6 ps against 379.8 to
-414.0 ps).
+grade's final layouts in run 031 (commit 5565d53), the models'
+clock-to-output rows are the view check's reading of run 031's final views
+(the same as run 030's), and the power, drop and slack rows are the
+sign-off figures of run 031. The chip clocks the block's neighbours at the
+block's mean register latency in either grade; the 1 GHz block's top-level
+registers sit 44.3 to 49.2 ps later at SS than the 900 MHz block's (426.5
+to 447.5 ps against 377.3 to 403.2 ps).
 A chip that may take either grade uses the views of the grade it builds:
 the two grades' timing models differ, and neither grade's views time the
 other.

@@ -94,3 +94,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 030,ternion_rud,c7dc209,signoff,64.5,0,17.8,0,0,5689.5,226153,PASS (round 2)
 030,ternion_rud_1ghz,c7dc209,route,20.3,0,18.5,0,0,,226153,stopped in sign-off (round 3)
 030,ternion_rud_eco,c7dc209,route,55.4,0,18.0,0,0,,226153,stopped in sign-off (round 3)
+031,rud_partition,5565d53,signoff,31.5,0,15.8,0,0,7309.1,19957,PASS (round 1)
+031,rud_partition_1ghz,5565d53,signoff,23.7,0,8.3,0,0,7433.4,19957,PASS (round 1)
+031,rud_partition_eco,5565d53,signoff,31.5,0,15.8,0,0,7328.1,19957,PASS (round 2)
+031,ternion_rud,5565d53,signoff,64.5,0,17.8,0,0,5689.5,226153,PASS (round 2)
+031,ternion_rud_1ghz,5565d53,signoff,22.8,0,18.1,0,0,5775.7,226153,PASS (round 3)
+031,ternion_rud_eco,5565d53,signoff,62.7,0,17.8,0,0,5697.7,226153,PASS (round 3)
