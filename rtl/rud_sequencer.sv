@@ -87,15 +87,27 @@ module rud_sequencer (
   logic       extend;
   logic [8:0] after_target;                     // the latest symbol past the next one, after this cycle
 
+  // An active stream that has sent more than 256 tones of its symbol, or
+  // has ended it, is deep in that symbol.
+  always_comb begin
+    for (int p = 0; p < STREAMS; p++) begin
+      deep_current[p] = stream_active[p] & (stream_position[p] == CURRENT) & (~stream_busy[p] | ~stream_short[p]);
+      deep_next[p] = stream_active[p] & (stream_position[p] == NEXT) & (~stream_busy[p] | ~stream_short[p]);
+    end
+  end
+
   // Streams are matched to symbols by time. Once an active stream has sent
   // the collected symbol's last tone, a stream that has not begun it could
   // not end 1,024 tones within the skew bound, so its next symbol is the one
   // after. An fft_sop that cuts short a symbol opened by a tone without
   // fft_sop begins that same symbol, which the stray tone has already cost,
-  // while no active stream has sent that symbol's last tone, and otherwise
-  // the symbol after it. Only the collected symbol can have been ended by
-  // another stream, since a stream that ends the next one has delivered the
-  // collected one over 256 cycles before, and the skew bound has moved on.
+  // while no other active stream has sent more than 256 of that symbol's
+  // tones, and otherwise the symbol after it, since it could not begin that
+  // symbol within the skew bound. The collected symbol's last tone counts
+  // as well, even when the stream that sent it has moved on. Only the
+  // collected symbol and the next one can be that far along on another
+  // stream, since a stream that has sent 257 tones of a later one delivered
+  // the collected one over 256 cycles before, and the skew bound has moved on.
   // A stream that began the collected symbol after another active stream had
   // sent more than 256 of its tones, and has itself sent at most 256 by then,
   // has skipped it and begun the one after early, so it is moved on to that
@@ -107,11 +119,11 @@ module rud_sequencer (
       continues[p] = tone_valid[p] & ~tone_sop[p];
       moves[p] = begins[p] | (continues[p] & ~stream_busy[p]);
       holds[p] = stream_busy[p] & stream_stray[p] & (stream_position[p] != BEHIND)
-               & ~(current_ended & (stream_position[p] == CURRENT));
+               & ~(current_ended & (stream_position[p] == CURRENT))
+               & ~((stream_position[p] == CURRENT) & (|(deep_current & ~(8'd1 << p))))
+               & ~((stream_position[p] == NEXT) & (|(deep_next & ~(8'd1 << p))));
       skips[p] = current_ended & (stream_position[p] == BEHIND);
       at_after[p] = moves[p] & ~holds[p] & (stream_position[p] == after_position);
-      deep_current[p] = stream_active[p] & (stream_position[p] == CURRENT) & (~stream_busy[p] | ~stream_short[p]);
-      deep_next[p] = stream_active[p] & (stream_position[p] == NEXT) & (~stream_busy[p] | ~stream_short[p]);
     end
   end
 
