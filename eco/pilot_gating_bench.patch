@@ -34,7 +34,7 @@
  from model.scenario import DEFAULT_GAINS, signaling_fields, slope_gain
  from model.toneplan import (BANDWIDTH, DCM, MRU52_26, MRU106_26, MRU484_242, PILOT_OFFSET, PUNCTURING,
                              RU_ALLOCATION, RU26, RU52, RU106, RU242, RU484, RU996, RU2X996, RU4X996, config_words)
-@@ -449,6 +452,97 @@
+@@ -467,6 +470,97 @@
      run.packet("RU996 1 segment ending in correlated pilot 8 at tone 1023", RU996, 1, symbols=1, seed=420,
                 cpe_degrees=65.0, noise=0.01, window_words={1: words}, window=(0, 1023))
  
