@@ -171,8 +171,8 @@ FFT streams
   that began the symbol with the others and was cut stays in it. A
   tone between symbols drops its stream's next symbol, and the stream's
   following ``fft_sop`` begins the same symbol while no other active stream
-  has sent its last tone, and otherwise the symbol after it (specification,
-  "Symbols and slots").
+  has sent more than 256 of its tones, and otherwise the symbol after it
+  (specification, "Symbols and slots").
 - A symbol is dropped in every partition, and ``EVENTS.SYMBOL_DROPPED`` is
   set, when a stream cuts it short, lacks its ``fft_sop``, or breaks the
   skew bound (specification, "Symbols and slots"). Every other symbol is

@@ -295,8 +295,9 @@ names the slot of each symbol. Each partition has two slots.
   began it.
 - A tone between symbols costs its stream's next symbol once. The tone
   drops that symbol, and the stream's following ``fft_sop`` begins that
-  same symbol while no other active stream has sent its last tone, and
-  otherwise the symbol after it. The stream stays in step with the others.
+  same symbol while no other active stream has sent more than 256 of its
+  tones, and otherwise the symbol after it. The stream stays in step with
+  the others.
 - A drop that is sent after a later symbol has taken the dropped symbol's
   slot names a slot that no symbol holds, normally the one being read, so
   that it stops no write. A partition that still receives tones of the
@@ -1528,6 +1529,13 @@ failing test or report in its commit:
        the stray one once another active stream has sent its last tone
      - bench run ``faults``: a stream that sends part of a symbol without
        ``fft_sop`` and stops, on RU996 and RU2x996
+   * - 4a4761a
+     - An ``fft_sop`` after a tone between symbols begins the symbol after
+       the stray one once another active stream has sent more than 256 of
+       its tones
+     - bench run ``faults``: a stream that sends part of a symbol without
+       ``fft_sop``, stops, and begins the next symbol 1 to 256 cycles ahead
+       of the other stream, on RU996
 
 Run 011 built and signed off the RTL of commit 2486d8e, and releases 1.0
 and 1.1 carry it. The changes from f99eada to 04355ba were laid out in run
