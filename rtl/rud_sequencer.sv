@@ -104,10 +104,10 @@ module rud_sequencer (
   // while no other active stream has sent more than 256 of that symbol's
   // tones, and otherwise the symbol after it, since it could not begin that
   // symbol within the skew bound. The collected symbol's last tone counts
-  // as well, even when the stream that sent it has moved on. Only the
-  // collected symbol and the next one can be that far along on another
-  // stream, since a stream that has sent 257 tones of a later one delivered
-  // the collected one over 256 cycles before, and the skew bound has moved on.
+  // as well, even when the stream that sent it has moved on. How far the
+  // other streams are into a symbol is followed at the collected symbol and
+  // the next one, as for a late start (begins_late); a stray symbol further
+  // ahead is held.
   // A stream that began the collected symbol after another active stream had
   // sent more than 256 of its tones, and has itself sent at most 256 by then,
   // has skipped it and begun the one after early, so it is moved on to that
