@@ -215,7 +215,7 @@ Insertion delay and skew
 
 The clock reaches the block's registers as below, from the ``clk`` pin. The
 figures are from the project's flat clock check on the base revision's
-final layouts of run 031 (commit 5565d53), which times both levels together
+final layouts of run 032 (commit 1b307ad), which times both levels together
 with the parasitics of every placement.
 
 .. list-table::
@@ -225,28 +225,29 @@ with the parasitics of every placement.
      - Latency at SS
      - Latency at FF
    * - The top's registers
-     - 377.3 to 403.2 ps
-     - 233.0 to 253.7 ps
+     - 425.3 to 451.5 ps
+     - 258.1 to 286.5 ps
    * - Partition registers and SRAM clock pins
-     - 369.5 to 414.4 ps
-     - 222.2 to 264.6 ps
+     - 400.8 to 438.9 ps
+     - 245.7 to 280.3 ps
    * - SRAM clock pins
-     - 369.5 to 413.3 ps
-     - 228.4 to 262.3 ps
+     - 400.8 to 437.8 ps
+     - 251.9 to 278.1 ps
    * - Partition clock pins
-     - 210.1 to 230.4 ps
-     - 132.8 to 156.0 ps
+     - 241.4 to 254.8 ps
+     - 156.2 to 171.6 ps
 
-The insertion delay is therefore at most 414.4 ps at SS and 264.6 ps at FF,
+The insertion delay is therefore at most 451.5 ps at SS and 286.5 ps at FF,
 against the specification's 590 ps ("Clock plan"). From a partition's clock
 pin it is 184.1 ps at SS and 108.7 ps at FF, against 350 ps. The block leaves
-44.9 ps of skew at SS and 42.4 ps at FF with the SRAM clock pins, against
+50.7 ps of skew at SS and 40.8 ps at FF with the SRAM clock pins, against
 100 ps. Inside a partition the skew with the SRAM clock pins is 24.6 ps at
 SS and 19.2 ps at FF, against 80 ps.
 
 The timing models of the final views carry the clock tree as early and late
-paths, with the OCV derates. At an ideal clock edge they give the following,
-and a slower edge lengthens both:
+paths, with the OCV derates. At an ideal rising clock edge the base
+revision's models of run 032 give the following, and a slower edge
+lengthens both:
 
 .. list-table::
    :header-rows: 1
@@ -256,16 +257,16 @@ and a slower edge lengthens both:
      - TT
      - FF
    * - ``clk``
-     - 381.7 to 451.2 ps
-     - 287.2 to 348.2 ps
-     - 234.0 to 290.6 ps
+     - 383.6 to 437.5 ps
+     - 291.7 to 338.2 ps
+     - 238.8 to 285.1 ps
    * - ``pclk``
-     - 50.0 to 60.8 ps
-     - 38.4 to 45.2 ps
-     - 32.0 to 37.2 ps
+     - 51.6 to 56.8 ps
+     - 39.8 to 44.3 ps
+     - 33.3 to 37.4 ps
 
-Clock-to-output from the clock pin, as the view check reads the models of
-the final views with ideal edges and the pin loads only:
+Clock-to-output from the clock pin, as the view check reads the base
+revision's models of run 032 with ideal edges and the pin loads only:
 
 .. list-table::
    :header-rows: 1
@@ -275,17 +276,17 @@ the final views with ideal edges and the pin loads only:
      - TT
      - FF
    * - ``eq_*``
-     - 601.1 to 886.9 ps
-     - 438.1 to 642.5 ps
-     - 344.5 to 501.7 ps
+     - 582.8 to 909.3 ps
+     - 430.3 to 653.0 ps
+     - 342.9 to 507.3 ps
    * - ``apb_*``
-     - 249.5 to 334.4 ps
-     - 169.6 to 229.2 ps
-     - 125.1 to 169.2 ps
+     - 229.9 to 348.9 ps
+     - 159.0 to 240.5 ps
+     - 119.3 to 177.6 ps
    * - ``scan_out``
-     - 301.6 to 916.3 ps
-     - 208.3 to 677.4 ps
-     - 154.7 to 541.0 ps
+     - 281.1 to 907.8 ps
+     - 195.9 to 670.1 ps
+     - 146.1 to 533.5 ps
 
 Supplies and IR drop
 ====================
@@ -423,8 +424,8 @@ revision should note the following:
 Timing differences
 ------------------
 
-The figures are from the layouts and final views of run 031 (commit
-5565d53), the same as run 030's: the flow's final reports of the pilot
+The figures are from the layouts and final views of run 032 (commit
+1b307ad): the flow's final reports of the pilot
 gating ECO on the routed base partition and of the tracking flag ECO on
 the routed base top, and the view check's reading of each timing model.
 
@@ -447,26 +448,26 @@ the routed base top, and the view check's reading of each timing model.
      - 146.7 to 206.9 ps
      - 146.7 to 207.0 ps
    * - Block setup slack at SS, flow
-     - 57.20 ps
-     - 55.38 ps
+     - 51.37 ps
+     - 51.36 ps
    * - Block hold slack at FF, flow
-     - 17.99 ps
-     - 18.00 ps
+     - 18.02 ps
+     - 18.02 ps
    * - Block clock to output at SS, model
-     - 231.5 to 888.6 ps
-     - 231.5 to 888.6 ps
+     - 229.9 to 909.3 ps
+     - 229.9 to 909.5 ps
    * - Block clock to output at FF, model
-     - 119.1 to 524.2 ps
-     - 119.1 to 524.3 ps
+     - 119.3 to 533.5 ps
+     - 119.3 to 533.6 ps
 
 The models of both levels differ by at most 0.1 ps, and the abstracts have
 the same outline, 1,017 signal pins and supply straps, so the chip can take
-either revision's views in the same place. The tracking flag ECO added 59
-cells and moved none, and took 1.8 ps of the block's flow setup slack. In
-run 031 the ECO partition passed its whole sign-off with the base's setup
+either revision's views in the same place. The tracking flag ECO added 60
+cells and moved none, and took 0.01 ps of the block's flow setup slack. In
+run 032 the ECO partition passed its whole sign-off with the base's setup
 and hold slack, +31.5 ps and +15.8 ps, and 21.02 mW against the base's
-21.01 mW, and the ECO top passed with +62.7 ps and +17.8 ps against the
-base's +64.5 ps and +17.8 ps, and 183.53 mW as the base.
+21.01 mW, and the ECO top passed with +58.6 ps and +17.6 ps against the
+base's +58.7 ps and +17.6 ps, and 183.73 mW as the base.
 
 1 GHz grade
 ===========
@@ -479,9 +480,10 @@ with the same files as the 900 MHz grade's, each timing model written in a
 session with its own corner alone and checked as it is written. The ECO
 revision is a 900 MHz revision only; no 1 GHz build of it exists.
 
-On commit 5565d53 (run 031) the grade passes every check of the sign-off
+On commit 1b307ad (run 032) the grade passes every check of the sign-off
 command at both levels, as it did on the RTL before the sequencer's change
-of commit e641f61 (run 029). Its partition's hold repair aims
+of commit e641f61 (run 029) and before that of commit 4a4761a (run 031).
+Its partition's hold repair aims
 5 ps above the hold uncertainty, where the 900 MHz grade aims 15 ps, and
 signs off at +8.3 ps of hold slack at FF. Its top's timing ECO aims 8 ps
 of setup slack above the constraints. The figures below name their run.
@@ -517,44 +519,44 @@ What differs
      - +31.5 ps, +15.8 ps
      - +23.7 ps, +8.3 ps
    * - Setup and hold slack, block (sign-off)
-     - +64.5 ps, +17.8 ps
-     - +22.8 ps, +18.1 ps
+     - +58.7 ps, +17.6 ps
+     - +18.9 ps, +17.7 ps
    * - Insertion delay at SS and FF, block (flat)
-     - 414.4 ps, 264.6 ps
-     - 447.5 ps, 291.2 ps
+     - 451.5 ps, 286.5 ps
+     - 444.1 ps, 280.4 ps
    * - Insertion delay at SS and FF, from a partition's clock pin (flat)
      - 184.1 ps, 108.7 ps
-     - 188.6 ps, 115.0 ps
+     - 188.8 ps, 115.1 ps
    * - Skew at SS, block and worst partition, SRAM clock pins in (flat)
-     - 44.9 ps, 24.6 ps
-     - 45.8 ps, 17.4 ps
+     - 50.7 ps, 24.6 ps
+     - 44.7 ps, 17.4 ps
    * - Clock-to-output of the block's models, SS
-     - 231.5 to 888.6 ps
-     - 191.9 to 833.1 ps
+     - 229.9 to 909.3 ps
+     - 218.4 to 820.1 ps
    * - Clock-to-output of the block's models, FF
-     - 119.1 to 524.2 ps
-     - 100.2 to 495.5 ps
+     - 119.3 to 533.5 ps
+     - 112.7 to 491.5 ps
    * - Power at TT (sign-off), each SRAM counted at 0.39 mW (900 MHz) or 0.45 mW
-     - partition 21.01 mW, block 183.53 mW
-     - partition 23.49 mW, block 205.48 mW
+     - partition 21.01 mW, block 183.73 mW
+     - partition 23.49 mW, block 205.33 mW
    * - Drop, partition and top, worst rail
      - 0.40% and 0.35%
      - 0.44% and 0.39%
    * - SLVT share over both levels, every copy counted
-     - 7.4%
-     - 9.1%
+     - 7.5%
+     - 9.3%
    * - Partition utilization
      - 47.04%
      - 47.84%
 
 The flat figures and the SLVT share are the project's own checks on each
-grade's final layouts in run 031 (commit 5565d53), the models'
-clock-to-output rows are the view check's reading of run 031's final views
-(the same as run 030's), and the power, drop and slack rows are the
-sign-off figures of run 031. The chip clocks the block's neighbours at the
-block's mean register latency in either grade; the 1 GHz block's top-level
-registers sit 44.3 to 49.2 ps later at SS than the 900 MHz block's (426.5
-to 447.5 ps against 377.3 to 403.2 ps).
+grade's final layouts in run 032 (commit 1b307ad), the models'
+clock-to-output rows are the view check's reading of run 032's final
+views, and the power, drop and slack rows are the sign-off figures of run
+032. The chip clocks the block's neighbours at the block's mean register
+latency in either grade; the 1 GHz block's top-level registers sit 5.0 to
+7.4 ps earlier at SS than the 900 MHz block's (420.3 to 444.1 ps against
+425.3 to 451.5 ps).
 A chip that may take either grade uses the views of the grade it builds:
 the two grades' timing models differ, and neither grade's views time the
 other.
