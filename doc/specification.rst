@@ -1542,7 +1542,8 @@ and 1.1 carry it. The changes from f99eada to 04355ba were laid out in run
 025, all of them with b71f380 in run 028, with 316c625 in run 029, and
 with e641f61 in runs 030 and 031: run 030's sign-off finished for the
 three partitions and the base top, and run 031 signed off every revision
-and grade at both levels.
+and grade at both levels. Run 032 laid out 4a4761a with all of them and
+signed off every revision and grade at both levels.
 The ECO revision's changes are patches on the base RTL (`Pilot gating (ECO
 revision)`_, `Loss-of-tracking flag (ECO revision)`_).
 

@@ -100,3 +100,9 @@ run,level,commit,stage_reached,worst_setup_slack_ps,setup_tns_ps,worst_hold_slac
 031,ternion_rud,5565d53,signoff,64.5,0,17.8,0,0,5689.5,226153,PASS (round 2)
 031,ternion_rud_1ghz,5565d53,signoff,22.8,0,18.1,0,0,5775.7,226153,PASS (round 3)
 031,ternion_rud_eco,5565d53,signoff,62.7,0,17.8,0,0,5697.7,226153,PASS (round 3)
+032,rud_partition,1b307ad,signoff,31.5,0,15.8,0,0,7309.1,19957,PASS (round 1)
+032,rud_partition_1ghz,1b307ad,signoff,23.7,0,8.3,0,0,7433.4,19957,PASS (round 1)
+032,rud_partition_eco,1b307ad,signoff,31.5,0,15.8,0,0,7328.1,19957,PASS (round 2)
+032,ternion_rud,1b307ad,signoff,58.7,0,17.6,0,0,5679.1,226153,PASS (round 2)
+032,ternion_rud_1ghz,1b307ad,signoff,18.9,0,17.7,0,0,5850.7,226153,PASS (round 3)
+032,ternion_rud_eco,1b307ad,signoff,58.6,0,17.6,0,0,5687.4,226153,PASS (round 3)

@@ -124,19 +124,19 @@ ternion_rud,bench_symbol_cycles_ru52,70
 ternion_rud,bench_symbol_cycles_ru52_dcm,75
 ternion_rud,bench_symbol_cycles_ru996,530
 ternion_rud,bench_symbol_cycles_ru996_dcm,530
-ternion_rud,cell_area_um2,5689.48
+ternion_rud,cell_area_um2,5679.07
 ternion_rud,core_area_um2,225172
 ternion_rud,die_area_um2,226153
 ternion_rud,excepted_endpoints,336
 ternion_rud,exceptions,12
-ternion_rud,hold_slack_ns,0.017752
+ternion_rud,hold_slack_ns,0.017593
 ternion_rud,max_delays_ns,11.111
 ternion_rud,period_ns,1.111
-ternion_rud,power_mw,183.526
-ternion_rud,setup_slack_ns,0.064523
-ternion_rud,synth_cells,24019
+ternion_rud,power_mw,183.729
+ternion_rud,setup_slack_ns,0.058685
+ternion_rud,synth_cells,23174
 ternion_rud,timed_endpoints,26624
-ternion_rud,wire_length_um,750022
+ternion_rud,wire_length_um,756984
 ternion_rud_1ghz,bench_edge_residual_millidegrees,643
 ternion_rud_1ghz,bench_pilot_loop_cycles,26
 ternion_rud_1ghz,bench_symbol_cycles,530
@@ -159,19 +159,19 @@ ternion_rud_1ghz,bench_symbol_cycles_ru52,70
 ternion_rud_1ghz,bench_symbol_cycles_ru52_dcm,75
 ternion_rud_1ghz,bench_symbol_cycles_ru996,530
 ternion_rud_1ghz,bench_symbol_cycles_ru996_dcm,530
-ternion_rud_1ghz,cell_area_um2,5775.74
+ternion_rud_1ghz,cell_area_um2,5850.66
 ternion_rud_1ghz,core_area_um2,225172
 ternion_rud_1ghz,die_area_um2,226153
 ternion_rud_1ghz,excepted_endpoints,336
 ternion_rud_1ghz,exceptions,12
-ternion_rud_1ghz,hold_slack_ns,0.018106
+ternion_rud_1ghz,hold_slack_ns,0.017734
 ternion_rud_1ghz,max_delays_ns,11
 ternion_rud_1ghz,period_ns,1
-ternion_rud_1ghz,power_mw,205.478
-ternion_rud_1ghz,setup_slack_ns,0.022844
-ternion_rud_1ghz,synth_cells,24224
+ternion_rud_1ghz,power_mw,205.332
+ternion_rud_1ghz,setup_slack_ns,0.01888
+ternion_rud_1ghz,synth_cells,24214
 ternion_rud_1ghz,timed_endpoints,26624
-ternion_rud_1ghz,wire_length_um,745549
+ternion_rud_1ghz,wire_length_um,737928
 ternion_rud_eco,bench_edge_residual_millidegrees,643
 ternion_rud_eco,bench_pilot_loop_cycles,26
 ternion_rud_eco,bench_symbol_cycles,530
@@ -194,16 +194,16 @@ ternion_rud_eco,bench_symbol_cycles_ru52,70
 ternion_rud_eco,bench_symbol_cycles_ru52_dcm,75
 ternion_rud_eco,bench_symbol_cycles_ru996,530
 ternion_rud_eco,bench_symbol_cycles_ru996_dcm,530
-ternion_rud_eco,cell_area_um2,5697.73
+ternion_rud_eco,cell_area_um2,5687.37
 ternion_rud_eco,core_area_um2,225172
 ternion_rud_eco,die_area_um2,226153
 ternion_rud_eco,excepted_endpoints,336
 ternion_rud_eco,exceptions,12
-ternion_rud_eco,hold_slack_ns,0.01776
+ternion_rud_eco,hold_slack_ns,0.017593
 ternion_rud_eco,max_delays_ns,11.111
 ternion_rud_eco,period_ns,1.111
-ternion_rud_eco,power_mw,183.53
-ternion_rud_eco,setup_slack_ns,0.062675
-ternion_rud_eco,synth_cells,23730
+ternion_rud_eco,power_mw,183.733
+ternion_rud_eco,setup_slack_ns,0.058639
+ternion_rud_eco,synth_cells,23486
 ternion_rud_eco,timed_endpoints,26632
-ternion_rud_eco,wire_length_um,750812
+ternion_rud_eco,wire_length_um,757917
